@@ -1,0 +1,4 @@
+# Vector switch slice
+
+include tools/tools.mk
+include flow/flow.mk
