@@ -14,3 +14,9 @@ SIM = poppy
 
 # Equivalence
 EQUIV = eqcheck
+
+# Synthesis script of one level, run from the project's root
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+# Equivalence job of one level: reference, netlist copy and job file in the real build folder
+EQUIV_RUN = SYNTH=$(SYNTH) EQUIV=$(EQUIV) THREADS=$(THREADS) tools/eqcheck_job
