@@ -1,0 +1,11 @@
+===================
+Vector Switch Slice
+===================
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   design_review

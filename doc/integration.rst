@@ -1,0 +1,206 @@
+=======================================
+Vector Switch Slice Integration Notes
+=======================================
+
+The slice is delivered as one hard block, ``sxm_slice``, with four placed
+instances of the hardened partition ``sxm_lane_group`` inside it. You place it
+in the functional-slice column, where it exchanges streams with its neighbours
+in one cycle. This is the first version of these notes. Nothing has been
+routed or signed off yet, and figures will be added per run.
+
+
+Hand-off Views
+==============
+
+The Makefile will build every view from a clean checkout. None has been
+built yet. The views below are delivered for the top and, where the top's
+views refer to them, for the partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - View
+     - Levels
+     - Content
+   * - GDS
+     - ``sxm_slice``
+     - Full layout, with the partitions and the macros merged in
+   * - LEF
+     - ``sxm_slice``, ``sxm_lane_group``
+     - Abstract with pins, blockages and supply pins
+   * - Liberty
+     - ``sxm_slice``
+     - Timing model per corner, slow (SS, 0.63 V, 100 C) and fast (FF,
+       0.77 V, 0 C)
+   * - Netlist
+     - ``sxm_slice``, ``sxm_lane_group``
+     - Verilog after scan stitching, clock tree and hold fixing
+   * - SPEF
+     - ``sxm_slice``, ``sxm_lane_group``
+     - Extracted parasitics per corner
+   * - SDC
+     - ``sxm_slice``
+     - Constraints per mode, ``func`` and ``shift``
+
+The block contains these macros from the ASAP7 kit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Macro
+     - Count
+     - Use
+   * - ``fakeram7_64x256``
+     - 7 (14 at depth 128)
+     - Pattern table in the top
+   * - ``fakeregfile_64x64``
+     - 16
+     - Transpose staging, four per partition
+
+The macros' Liberty holds one typical view, which is used at every corner.
+Every arc of the slice's Liberty that passes through a macro is therefore an
+estimate.
+
+
+Clocks and Resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Signal
+     - Supply
+     - Notes
+   * - ``clk``
+     - 1.176 ns (850 MHz)
+     - Enters on the west edge at the band's centre line. Insertion is at
+       most 595 ps to any flop or macro, skew within 100 ps.
+   * - ``regclk``
+     - 10 ns (100 MHz)
+     - Asynchronous to ``clk``. Enters on the south edge.
+   * - ``rst_n``
+     - synchronous to ``clk``
+     - Active low. ``clk`` must run while it is low.
+   * - ``reg_rst_n``
+     - synchronous to ``regclk``
+     - Active low. ``regclk`` must run while it is low.
+
+In the ``shift`` mode both clocks run at 10 ns and ``scan_en`` is 1.
+
+Each reset is registered at the slice's pin and is timed as an ordinary input
+of its clock. The resets need no order between them. Either can be applied
+alone while the other domain runs, and the outcome is given in the Interface,
+section Resets. After ``rst_n`` you must rewrite MODE, which returns to 0.
+The pattern table, the write buffer and SELECT keep their contents.
+
+
+Port Budgets
+============
+
+Your logic outside the slice must fit within these budgets. They apply to the
+named prefixes, and the clock ports are outside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Ports
+     - Clock
+     - Budget outside the slice
+   * - ``stream_in_*``
+     - ``clk``
+     - 530 ps input delay
+   * - ``stream_out_*``
+     - ``clk``
+     - 530 ps output delay
+   * - ``instr_*``
+     - ``clk``
+     - 640 ps input delay
+   * - ``reg_*``
+     - ``regclk``
+     - 4 ns input delay and 4 ns output delay
+
+The instruction port carries the op three cycles ahead of the first vector it
+covers. Stream inputs enter on the west edge and outputs leave on the east
+edge, in lane order with lane 0 at the south. The instruction, register and
+scan ports are on the south edge.
+
+
+Scan
+====
+
+The slice has nine scan chains. They are stitched by location after the first
+global placement, with a lockup latch at the end of each partition chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Chain
+     - Clock
+     - Order from ``scan_in`` to ``scan_out``
+   * - 0 to 7
+     - ``clk``
+     - ``scan_in[k]``, the top's share of ``clk`` registers, then chain k of
+       ``u_group0``, ``u_group1``, ``u_group2`` and ``u_group3``, each ending
+       in a lockup latch, then ``scan_out[k]``
+   * - 8
+     - ``regclk``
+     - ``scan_in[8]``, the ``regclk`` registers only, ``scan_out[8]``
+
+No chain mixes the two clocks and no chain ends on the first stage of a
+synchronizer. ``scan_en`` is also the test enable of every clock gate, so the
+gated select registers shift with the rest. A ``clk`` chain holds about 1,900
+flops and chain 8 holds 82 (estimates until stitching). At 100 MHz one load
+takes about 19 us.
+
+
+Power
+=====
+
+The partitions put their supply pins on M6. The top's grid runs on M7, M8 and
+M9, and the slice's supply pins are on M9. The top routes signals on M1 to M7.
+
+The static IR drop limit is 3% per rail for the slice. It is shared out as
+1.0% inside a partition and 2.0% in the top, because the drops of the two
+levels add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macro power (estimate)
+     - Each
+     - Count
+     - Total
+   * - ``fakeregfile_64x64``
+     - 2 mW
+     - 16
+     - 32 mW
+   * - ``fakeram7_64x256``
+     - 4 mW
+     - 7
+     - 28 mW
+   * - All macros
+     -
+     -
+     - 60 mW
+
+Logic power has not been estimated yet. It will come from the activity of the
+sustained workload run on the routed netlist.
+
+Only RVT and LVT cells are used. The netlists hold no SLVT instance.
+
+
+Status
+======
+
+Nothing has been routed or signed off yet. None of the views above has been
+produced, and no timing, IR drop, DRC or LVS figure exists. Figures will be
+added per run, together with the routed outline and pin positions. Until
+then the outline of about 165 x 415 um, the insertion and skew figures and
+the power figures are estimates from the Specification, sections Floorplan,
+Clocking and Power.
