@@ -1,0 +1,15 @@
+# Place and route tool settings
+
+switch $::flow_stage {
+  place {
+    set_effort normal
+    set_extraction_rules_file $::platform_dir/rcx_patterns.rules
+  }
+  views {
+    set_extraction_rules_file $::platform_dir/rcx_patterns.rules
+  }
+  place_report {
+    report_failing_paths -format tsv -max_count 200 -file $::out_dir/failing_paths.tsv
+    report_failing_paths -format tsv -slack_max 1176 -max_count 20 -file $::out_dir/worst_paths.tsv
+  }
+}
