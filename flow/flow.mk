@@ -1,0 +1,107 @@
+# Floorplan and placement stages
+
+LEVEL ?= sxm_lane_group
+PARTITION = sxm_lane_group
+TOP = sxm_slice
+PATTERN_DEPTH ?= 64
+BUILD ?= build
+KIT ?= $(BUILD)/kit
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_DIR = $(CURDIR)/flow
+
+# Physical and timing views of the kit
+-include $(KIT)/kit.mk
+TECH_LEF = $(KIT_TECH_LEF)
+CELL_LEFS = $(KIT_CELL_LEF)
+MACRO_LEFS = $(KIT_MACRO_LEF)
+LIBS_SLOW = $(KIT_LIB_SS) $(KIT_MACRO_LIB)
+LIBS_FAST = $(KIT_LIB_FF) $(KIT_MACRO_LIB)
+LIBS_TYPICAL = $(KIT_LIB_TT) $(KIT_MACRO_LIB)
+CORNERS = slow fast typical
+
+PARTITION_VIEWS = $(BUILD)/$(PARTITION)/views
+PARTITION_LEF = $(PARTITION_VIEWS)/$(PARTITION).lef
+PARTITION_LIBS = $(foreach corner,$(CORNERS),$(PARTITION_VIEWS)/$(PARTITION)_$(corner).lib)
+
+export THREADS PATTERN_DEPTH PLATFORM_DIR FLOW_DIR TECH_LEF CELL_LEFS MACRO_LEFS KIT_DONT_USE
+export LIBS_SLOW LIBS_FAST LIBS_TYPICAL PARTITION_LEF PARTITION_VIEWS PNR_HOOKS
+
+PLACE_DENSITY_$(PARTITION) = 0.60
+PLACE_DENSITY_$(TOP) = 0.60
+
+# Inputs of each level
+NETLIST_$(PARTITION) ?= $(BUILD)/$(PARTITION)/synth/netlist.v
+NETLIST_$(TOP) ?= $(BUILD)/$(TOP)/synth/netlist.v
+SDC_$(PARTITION) ?= constraints/$(PARTITION)_func.sdc
+SDC_$(TOP) ?= constraints/$(TOP)_func.sdc
+
+# Stage scripts of each level
+FLOORPLAN_SCRIPTS_$(PARTITION) = flow/partition_floorplan.tcl flow/partition_pins.tcl flow/partition_pdn.tcl
+FLOORPLAN_SCRIPTS_$(TOP) = flow/top_floorplan.tcl flow/top_pins.tcl flow/top_pdn.tcl
+FLOORPLAN_INPUTS_$(TOP) = $(PARTITION_LEF) $(PARTITION_LIBS)
+COMMON_SCRIPTS = $(KIT)/kit.mk flow/setup.tcl flow/slice_plan.tcl flow/scan_swap.tcl $(wildcard tools/pnr_hooks.tcl)
+
+define level_stages
+$(BUILD)/$(1)/floorplan/floorplan.odb: $$(NETLIST_$(1)) $$(SDC_$(1)) \
+    $$(FLOORPLAN_SCRIPTS_$(1)) $$(FLOORPLAN_INPUTS_$(1)) $(COMMON_SCRIPTS)
+	mkdir -p $$(@D)
+	LEVEL=$(1) NETLIST=$$< SDC_FILE=$$(SDC_$(1)) OUT_DIR=$$(@D) \
+	  $$(PNR) $$(word 1,$$(FLOORPLAN_SCRIPTS_$(1))) > $$(@D)/floorplan.log 2>&1 || (tail -20 $$(@D)/floorplan.log; exit 1)
+	@grep -E '^(Outline|Netlist|Scan swap|Design area)' $$(@D)/floorplan.log
+
+$(BUILD)/$(1)/place/place.odb: $(BUILD)/$(1)/floorplan/floorplan.odb $$(SDC_$(1)) flow/place.tcl flow/scan_stitch.tcl $(COMMON_SCRIPTS)
+	mkdir -p $$(@D)
+	LEVEL=$(1) FLOORPLAN_DB=$$< SDC_FILE=$$(SDC_$(1)) OUT_DIR=$$(@D) \
+	  PLACE_DENSITY=$$(PLACE_DENSITY_$(1)) \
+	  $$(PNR) flow/place.tcl > $$(@D)/place.log 2>&1 || (tail -20 $$(@D)/place.log; exit 1)
+	@grep -E '^(Scan stitch|Design area|worst slack|tns)' $$(@D)/place.log
+
+$(BUILD)/$(1)/place/layout.png: $(BUILD)/$(1)/place/place.odb flow/layout_image.tcl
+	LEVEL=$(1) DEF_FILE=$(BUILD)/$(1)/place/place.def IMAGE=$$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/layout_image.tcl \
+	  > $(BUILD)/$(1)/place/layout_image.log 2>&1
+endef
+$(foreach level,$(PARTITION) $(TOP),$(eval $(call level_stages,$(level))))
+
+# Abstract views of the placed partition, one corner a session
+$(PARTITION_LEF): $(BUILD)/$(PARTITION)/place/place.odb flow/partition_views.tcl
+	mkdir -p $(PARTITION_VIEWS)
+	LEVEL=$(PARTITION) DESIGN_DB=$< SDC_FILE=$(SDC_$(PARTITION)) OUT_DIR=$(PARTITION_VIEWS) \
+	  VIEW=lef $(PNR) flow/partition_views.tcl > $(PARTITION_VIEWS)/lef.log 2>&1
+
+$(PARTITION_VIEWS)/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/place/place.odb flow/partition_views.tcl
+	mkdir -p $(PARTITION_VIEWS)
+	LEVEL=$(PARTITION) DESIGN_DB=$< SDC_FILE=$(SDC_$(PARTITION)) OUT_DIR=$(PARTITION_VIEWS) \
+	  VIEW=liberty CORNER=$* $(PNR) flow/partition_views.tcl > $(PARTITION_VIEWS)/$*.log 2>&1
+
+LEVEL_DIR = $(BUILD)/$(LEVEL)
+
+.PHONY: floorplan place views check-floorplan check-floorplan-bad
+floorplan: $(LEVEL_DIR)/floorplan/floorplan.odb
+place: $(LEVEL_DIR)/place/place.odb $(LEVEL_DIR)/place/layout.png
+views: $(PARTITION_LEF) $(PARTITION_LIBS)
+
+# Hold the placement to the floorplan and scan targets
+check-floorplan: $(LEVEL_DIR)/place/place.odb
+	LEVEL=$(LEVEL) DESIGN_DB=$< OUT_DIR=$(LEVEL_DIR)/place \
+	  $(PNR) scripts/check_floorplan.tcl > $(LEVEL_DIR)/place/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(pass|FAIL|check_floorplan|Checking)' $(LEVEL_DIR)/place/check_floorplan.log; \
+	  grep -q '^check_floorplan: [0-9]* passed, 0 failed' $(LEVEL_DIR)/place/check_floorplan.log && exit $$status; \
+	  tail -5 $(LEVEL_DIR)/place/check_floorplan.log; exit 1
+
+# Show that the check fails on a damaged partition placement
+DAMAGED = $(BUILD)/$(PARTITION)/place/damaged
+check-floorplan-bad: $(BUILD)/$(PARTITION)/place/place.odb
+	mkdir -p $(DAMAGED)
+	LEVEL=$(PARTITION) DESIGN_DB=$< OUT_DIR=$(DAMAGED) $(PNR) tests/cases/floorplan_damage.tcl > $(DAMAGED)/damage.log 2>&1
+	@grep '^Damage' $(DAMAGED)/damage.log
+	LEVEL=$(PARTITION) DESIGN_DB=$(DAMAGED)/damaged.odb OUT_DIR=$(DAMAGED) \
+	  $(PNR) scripts/check_floorplan.tcl > $(DAMAGED)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|check_floorplan)' $(DAMAGED)/check_floorplan.log; \
+	  test $$status -ne 0 && \
+	  grep -q '^FAIL: west bank .* is MY' $(DAMAGED)/check_floorplan.log && \
+	  grep -q '^FAIL: in_valid and in_data on the west edge in lane order' $(DAMAGED)/check_floorplan.log && \
+	  grep -q '^FAIL: chain 3 runs' $(DAMAGED)/check_floorplan.log && \
+	  grep -q '^FAIL: routing layers' $(DAMAGED)/check_floorplan.log && \
+	  echo "check_floorplan fails on the damaged placement, as it must"

@@ -1,0 +1,134 @@
+# Slice floorplan
+
+source $::env(FLOW_DIR)/setup.tcl
+
+read_verilog $::env(NETLIST)
+link_design sxm_slice
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+run_hooks floorplan
+
+set block [ord::get_db_block]
+source $::env(FLOW_DIR)/slice_plan.tcl
+
+# Take the partition size from its abstract
+set partition_master [[ord::get_db] findMaster sxm_lane_group]
+set partition_width [ord::dbu_to_microns [$partition_master getWidth]]
+set partition_height [ord::dbu_to_microns [$partition_master getHeight]]
+
+# Derive the outline
+# The band takes the height that the strip, the partitions and the channels leave
+# of a die slice_aspect times as tall as wide. u_group3 keeps a row margin inside
+# the core at the north edge.
+set die_width [expr {$partition_width + 2 * $strip_width}]
+if {$die_width < $band_min_width} {
+  flow_fail "partition width $partition_width leaves the band narrower than $band_min_width um"
+}
+set die_height [snap_up [expr {$slice_aspect * $die_width}] [expr {2 * $row_height}]]
+set band_bottom [expr {$strip_width + 2 * $partition_height + $channel_width}]
+set north_margin [expr {2 * $core_margin_y}]
+set band_height [expr {$die_height - $north_margin - $band_bottom - 2 * $partition_height - $channel_width}]
+if {$band_height < $band_min_height} {
+  set die_height [snap_up [expr {$die_height + $band_min_height - $band_height}] [expr {2 * $row_height}]]
+  set band_height [expr {$die_height - $north_margin - $band_bottom - 2 * $partition_height - $channel_width}]
+  puts "Outline: die raised to fit a band of $band_min_height um"
+}
+set band_top [expr {$band_bottom + $band_height}]
+puts [format "Outline: %.3f x %.3f um (%.2f:1), partitions %.3f x %.3f um, band %.3f um from y = %.3f" \
+  $die_width $die_height [expr {$die_height / $die_width}] $partition_width $partition_height \
+  $band_height $band_bottom]
+
+set core_width [expr {floor(($die_width - 2 * $core_margin_x) / $site_width) * $site_width}]
+set core_height [expr {floor(($die_height - 2 * $core_margin_y) / $row_height) * $row_height}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Swap in scan flops
+source $::env(FLOW_DIR)/scan_swap.tcl
+
+# Place the partitions
+# The upper two are mirrored about the x axis, so that each faces the band with its north edge.
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sxm_lane_group"} {
+    lappend partitions [$inst getName]
+  }
+}
+set partitions [lsort -dictionary $partitions]
+if {$partitions ne {u_group0 u_group1 u_group2 u_group3}} {
+  flow_fail "expected partitions u_group0 to u_group3, found $partitions"
+}
+set partition_y [list \
+  $strip_width \
+  [expr {$strip_width + $partition_height + $channel_width}] \
+  $band_top \
+  [expr {$band_top + $partition_height + $channel_width}]]
+set partition_orient {R0 R0 MX MX}
+foreach name $partitions y $partition_y orient $partition_orient {
+  place_macro -macro_name $name -location [list $strip_width $y] -orientation $orient
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# Place the pattern macros
+# Rows of back-to-back R0 and MY pairs face their pins into the logic columns
+# between the pairs. The lower rows stand under the switch strip, the rest above it.
+set patterns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+    lappend patterns [$inst getName]
+  }
+}
+set patterns [lsort -dictionary $patterns]
+if {[llength $patterns] != $pattern_count} {
+  flow_fail "expected $pattern_count pattern macros, found [llength $patterns]"
+}
+
+# Columns share the core width less the grid step that the macro origins snap to.
+set column_width [expr {($core_width - $site_width - $pattern_per_row * $pattern_width) / $band_columns}]
+set rows_below [expr {($pattern_rows + 1) / 2}]
+set strip_bottom [expr {$band_bottom + $band_edge_gap + $rows_below * $pattern_height \
+  + ($band_height - $band_min_height) / 2}]
+set strip_top [expr {$strip_bottom + $switch_strip}]
+
+set index 0
+foreach name $patterns {
+  set row [expr {$index / $pattern_per_row}]
+  set slot [expr {$index % $pattern_per_row}]
+  if {$slot % 2 == 0} {
+    set x [snap_up [expr {$core_margin_x + ($slot / 2 + 1) * $column_width + $slot * $pattern_width}] $site_width]
+    set orient R0
+  } else {
+    set x [expr {$x + $pattern_width}]
+    set orient MY
+  }
+  if {$row < $rows_below} {
+    set y [expr {$strip_bottom - ($row + 1) * $pattern_height}]
+  } else {
+    set y [expr {$strip_top + ($row - $rows_below) * $pattern_height}]
+  }
+  place_macro -macro_name $name -location [list $x [snap_up $y 0.048]] -orientation $orient -exact
+  [$block findInst $name] setPlacementStatus FIRM
+  incr index
+}
+
+# Place the pins
+source $::env(FLOW_DIR)/top_pins.tcl
+
+# Insert taps and endcaps
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 0.5 -halo_width_y 0.5
+
+# Build the power grid
+source $::env(FLOW_DIR)/top_pdn.tcl
+
+# Limit the routing layers
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Save the floorplan
+write_db $out_dir/floorplan.odb
+write_def $out_dir/floorplan.def
+report_design_area
