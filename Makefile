@@ -34,3 +34,9 @@ equiv:
 # Vt mix of every netlist of the levels
 slvt:
 	tclsh scripts/count_slvt.tcl $$(find build/sxm_lane_group build/sxm_slice -name '*.v' -not -path '*/stages/*' 2>/dev/null | sort)
+
+# Continuous integration: sign-off of sources and bench, the partition through
+# global placement, equivalence, constraints of every level and the Vt count
+.PHONY: ci
+ci:
+	scripts/ci_steps.sh

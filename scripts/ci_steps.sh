@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+set -uo pipefail
+
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+# Run one step, keep its log and count it
+step() {
+    local name=$1
+    shift
+    local log="$log_dir/$name.log"
+    local start=$(date +%s)
+    echo "ci: step $name: $*"
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: step $name passed in $(( $(date +%s) - start )) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: step $name FAILED in $(( $(date +%s) - start )) s; last lines of $log:"
+        tail -25 "$log" | sed 's/^/    /'
+    fi
+    grep -E '^SIGNOFF|^(PASS|FAIL|OPEN) ' "$log" | tail -40 | sed 's/^/    /' || true
+}
+
+threads=${THREADS:-4}
+
+# Sign-off of sources, bench and mutants on both levels
+step tools make tools-check
+step slice_function signoff run signoff/sxm_slice.toml -j 8 --only lock,design,bench,mutants --out build/ci/slice_function
+step partition_function signoff run signoff/sxm_lane_group.toml -j 8 --only lock,design,bench --out build/ci/partition_function
+
+# Synthesis of both levels and the partition through global placement
+step kit make kit
+step partition_synthesis make synth LEVEL=sxm_lane_group THREADS=$threads
+step slice_synthesis make synth LEVEL=sxm_slice THREADS=$threads
+step partition_place make place LEVEL=sxm_lane_group THREADS=$threads
+step partition_floorplan_check make check-floorplan LEVEL=sxm_lane_group THREADS=$threads
+step partition_equivalence make equiv LEVEL=sxm_lane_group NETLIST=build/sxm_lane_group/place/place.v THREADS=$threads
+step vt_count make slvt
+
+# Constraints and taps of every level before routing
+step partition_early signoff run signoff/sxm_lane_group.toml -j 8 --early build/sxm_lane_group/place/place.def --out build/ci/partition_early
+step slice_early signoff run signoff/sxm_slice.toml -j 8 --early build/sxm_slice/synth/netlist.v --out build/ci/slice_early
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
