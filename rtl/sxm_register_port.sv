@@ -36,7 +36,7 @@ module sxm_register_port (
   );
 
   assign capture = reg_rst_q && reg_req && !reg_ack && !ack_synced && !forward;
-  assign complete = forward && ack_synced;
+  assign complete = reg_rst_q && forward && ack_synced;
 
   // Forward the request
   always_ff @(posedge regclk) begin
