@@ -1,0 +1,1260 @@
+// Vector switch slice testbench
+
+`timescale 1ns/1ps
+
+import sxm_model_pkg::*;
+
+// Stream stimulus, one entry per clk cycle
+typedef struct packed {
+  logic       rst_n;
+  logic       probe;
+  logic       instr_valid;
+  logic [1:0] op;
+  logic [6:0] index;
+  logic       valid;
+  sxm_model_pkg::vector_t data;
+} stimulus_t;
+
+// Stimulus program and register requests, kept in a class so that each helper is built once
+class sxm_driver;
+  string          test_name;
+  sxm_slice_model model;
+  sxm_random      rng;
+
+  function new(string name, sxm_slice_model slice_model, sxm_random generator);
+    test_name = name;
+    model = slice_model;
+    rng = generator;
+  endfunction
+
+  function void fail(string message);
+    $display("test=%s FAIL at %0t ns: %s", test_name, $realtime, message);
+    $display("BENCH FAIL");
+    $fatal(1, "test=%s: %s", test_name, message);
+  endfunction
+
+  stimulus_t program_q[$];
+  bit        next_instr_valid;
+  int        next_op;
+  int        next_index;
+
+  function void issue(int op, int index);
+    next_instr_valid = 1;
+    next_op = op;
+    next_index = index;
+  endfunction
+
+  function void push(bit valid, vector_t data, bit probe = 0);
+    stimulus_t s;
+    s.rst_n = 1'b1;
+    s.probe = probe;
+    s.instr_valid = next_instr_valid;
+    s.op = 2'(next_op);
+    s.index = 7'(next_index);
+    s.valid = valid;
+    s.data = valid ? data : '0;
+    program_q.push_back(s);
+    next_instr_valid = 0;
+  endfunction
+
+  function void vectors(int count);
+    repeat (count) push(1, rng.vector());
+  endfunction
+
+  function void gap(int count);
+    repeat (count) push(0, '0);
+  endfunction
+
+  function void push_reset(int count);
+    stimulus_t s;
+    s = '0;
+    repeat (count) program_q.push_back(s);
+  endfunction
+
+  // Instructions every spacing cycles, entries taken in turn, vectors in every cycle
+  function void permute_stream(int entries[$], int count, int spacing);
+    for (int i = 0; i < count; i++) begin
+      issue(OP_PERMUTE, entries[i % entries.size()]);
+      vectors(spacing);
+    end
+  endfunction
+
+  bit          request_pending;
+  bit          request_write;
+  int          request_addr;
+  logic [31:0] request_wdata;
+  int          request_limit;
+  logic [31:0] request_rdata;
+  int          requests_done;
+
+  task reg_access(input bit write, input int addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, input int limit_edges = 400);
+    int ticket = requests_done;
+    request_write = write;
+    request_addr = addr;
+    request_wdata = wdata;
+    request_limit = limit_edges;
+    request_pending = 1;
+    wait (requests_done != ticket);
+    rdata = request_rdata;
+  endtask
+
+  task reg_write_word(int addr, logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1, addr, data, unused);
+  endtask
+
+  task reg_read_word(int addr, output logic [31:0] data);
+    reg_access(0, addr, '0, data);
+  endtask
+
+  // Read a register and also hold it to a value given here
+  task expect_read(int addr, logic [31:0] value, logic [31:0] care = '1);
+    logic [31:0] data;
+    reg_access(0, addr, '0, data);
+    if (((data ^ value) & care) != 0)
+      fail($sformatf("register 0x%03h: expected %08h (mask %08h) got %08h", addr, value, care, data));
+  endtask
+
+  task wait_not_pending(int limit = 50);
+    logic [31:0] status;
+    for (int i = 0; i < limit; i++) begin
+      reg_read_word(ADDR_STATUS, status);
+      if (status[0] == 1'b0) return;
+    end
+    fail("STATUS.PENDING did not clear");
+  endtask
+
+  // Pattern table through the window
+
+  task select(int entry, int macro);
+    if (!model.select_known || model.select_entry != entry || model.select_macro != macro)
+      reg_write_word(ADDR_SELECT, entry | (macro << 8));
+  endtask
+
+  task fill_buffer(word_t w);
+    for (int i = 0; i < 8; i++) begin
+      if (!(model.buffer_known[i] && model.buffer_candidates.size() == 1 &&
+            model.buffer_candidates[0][32*i +: 32] === w[32*i +: 32]))
+        reg_write_word(ADDR_BUFFER + i, w[32*i +: 32]);
+    end
+  endtask
+
+  task write_macro(int entry, int macro, word_t w);
+    fill_buffer(w);
+    select(entry, macro);
+    reg_write_word(ADDR_COMMAND, CMD_COMMIT);
+  endtask
+
+  task write_entry(int entry, pattern_t p);
+    for (int k = 0; k < MACROS; k++) write_macro(entry, k, macro_word(p, k));
+  endtask
+
+  // LOAD and read the buffer back; the model checks every word
+  task read_macro(int entry, int macro);
+    logic [31:0] data;
+    select(entry, macro);
+    reg_write_word(ADDR_COMMAND, CMD_LOAD);
+    for (int i = 0; i < 8; i++) reg_read_word(ADDR_BUFFER + i, data);
+  endtask
+
+  task read_entry(int entry);
+    for (int k = 0; k < MACROS; k++) read_macro(entry, k);
+  endtask
+
+  task read_error_and_clear();
+    logic [31:0] data;
+    reg_read_word(ADDR_ERROR, data);
+    if (data != 0) reg_write_word(ADDR_ERROR, data);
+  endtask
+endclass
+
+module sxm_slice_tb;
+
+  localparam real REGCLK_HALF_NS = 5.0;
+  // Start regclk at an odd offset so that its edges walk across the clk period
+  localparam real REGCLK_PHASE_NS = 3.217;
+  localparam real WATCHDOG_NS = 400000.0;
+  localparam int  FIRST_CHECKED_CYCLE = 4;
+  localparam int  ACK_EDGES = 3;
+
+  // Clocks and ports
+
+  real  clk_period_ns = 1.176;
+  logic clk = 1'b0;
+  logic regclk = 1'b0;
+
+  logic           rst_n = 1'b0;
+  logic           reg_rst_n = 1'b0;
+  logic           stream_in_valid = 1'b0;
+  logic [1023:0]  stream_in_data = '0;
+  logic           stream_out_valid;
+  logic [1023:0]  stream_out_data;
+  logic           instr_valid = 1'b0;
+  logic [1:0]     instr_op = '0;
+  logic [6:0]     instr_pattern = '0;
+  logic           reg_req = 1'b0;
+  logic           reg_write = 1'b0;
+  logic [11:0]    reg_addr = '0;
+  logic [31:0]    reg_wdata = '0;
+  logic           reg_ack;
+  logic [31:0]    reg_rdata;
+  logic           scan_en = 1'b0;
+  logic [8:0]     scan_in = '0;
+  // scan_out is tied low in RTL and stitched after placement, so it is not checked here
+  logic [8:0]     scan_out;
+
+  sxm_slice dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .regclk           (regclk),
+    .reg_rst_n        (reg_rst_n),
+    .stream_in_valid  (stream_in_valid),
+    .stream_in_data   (stream_in_data),
+    .stream_out_valid (stream_out_valid),
+    .stream_out_data  (stream_out_data),
+    .instr_valid      (instr_valid),
+    .instr_op         (instr_op),
+    .instr_pattern    (instr_pattern),
+    .reg_req          (reg_req),
+    .reg_write        (reg_write),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_ack          (reg_ack),
+    .reg_rdata        (reg_rdata),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 1.176;
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #(REGCLK_PHASE_NS);
+    forever #(REGCLK_HALF_NS) regclk = ~regclk;
+  end
+
+  // Run state
+
+  string          test_name = "smoke";
+  int unsigned    seed = 1;
+  int             step_number = 0;
+  int             cycle = 0;
+  sxm_slice_model model;
+  sxm_random      rng;
+  sxm_driver      drv;
+
+  function automatic void fail(string message);
+    $display("test=%s FAIL at %0t ns: %s", test_name, $realtime, message);
+    $display("BENCH FAIL");
+    $fatal(1, "test=%s: %s", test_name, message);
+  endfunction
+
+  function automatic void step(string text);
+    step_number++;
+    $display("test=%s step %0d: %s (cycle %0d)", test_name, step_number, text, cycle);
+  endfunction
+
+  initial begin
+    #(WATCHDOG_NS);
+    fail("watchdog: the test did not finish");
+  end
+
+  // Core driver and stream checker
+
+  int      core_resets = 0;
+  int      release_cycle = -1;
+  event    core_released;
+  bit      probe_armed = 0;
+  vector_t probe_value;
+  int      probe_input_cycle = -1;
+  int      probe_latency = -1;
+  bit      measuring = 0;
+  int      busy_outputs = 0;
+  int      busy_first = -1;
+  int      busy_last = -1;
+  real     busy_first_ns;
+  real     busy_last_ns;
+
+  always @(negedge clk) begin
+    stimulus_t s;
+    string message;
+    cycle++;
+
+    // Check this cycle's outputs
+    if (cycle >= FIRST_CHECKED_CYCLE) begin
+      if ($isunknown(stream_out_valid)) fail($sformatf("cycle %0d: stream_out_valid unknown", cycle));
+      message = model.check_output(cycle, stream_out_valid, stream_out_data);
+      if (message != "") fail(message);
+    end
+    if (probe_armed && probe_input_cycle >= 0 && stream_out_valid === 1'b1 &&
+        stream_out_data === probe_value) begin
+      probe_latency = cycle - probe_input_cycle;
+      probe_armed = 0;
+    end
+    if (measuring && stream_out_valid === 1'b1) begin
+      busy_outputs++;
+      if (busy_first < 0) begin
+        busy_first = cycle;
+        busy_first_ns = $realtime;
+      end
+      busy_last = cycle;
+      busy_last_ns = $realtime;
+    end
+
+    // Drive the next cycle
+    if (drv.program_q.size() > 0) begin
+      s = drv.program_q.pop_front();
+    end else begin
+      s = '0;
+      s.rst_n = 1'b1;
+    end
+    if (s.probe) probe_input_cycle = cycle;
+    if (!s.rst_n && rst_n) core_resets++;
+    if (s.rst_n && !rst_n) begin
+      release_cycle = cycle;
+      -> core_released;
+    end
+    rst_n = s.rst_n;
+    instr_valid = s.instr_valid;
+    instr_op = s.op;
+    instr_pattern = s.index;
+    stream_in_valid = s.valid;
+    stream_in_data = s.data;
+    model.step(cycle, s.rst_n, s.instr_valid, int'(s.op), int'(s.index), s.valid, s.data);
+  end
+
+  task automatic drain();
+    while (drv.program_q.size() > 0) @(negedge clk);
+  endtask
+
+  // Wait until every scheduled output has left the port
+  task automatic settle();
+    drain();
+    repeat (TRANSPOSE_LATENCY + TILE_ROWS + 4) @(negedge clk);
+  endtask
+
+  // Register port checker: reg_ack and reg_rdata in every regclk cycle
+
+  int   reg_edge = 0;
+  int   reg_resets = 0;
+  logic req_sampled = 1'b0;
+  logic rst_sampled = 1'b0;
+  logic rst_sampled_before = 1'b0;
+  logic ack_before = 1'b0;
+  logic [31:0] rdata_before = '0;
+
+  always @(posedge regclk) begin
+    reg_edge++;
+    rst_sampled_before = rst_sampled;
+    rst_sampled = reg_rst_n;
+    req_sampled = reg_req;
+  end
+
+  always @(negedge regclk) begin
+    if (reg_edge >= 3) begin
+      if ($isunknown(reg_ack)) fail("reg_ack unknown");
+      if (rst_sampled_before === 1'b0 && reg_ack !== 1'b0)
+        fail($sformatf("regclk edge %0d: reg_ack high while the register port is in reset", reg_edge));
+      if (!ack_before && reg_ack && req_sampled !== 1'b1)
+        fail($sformatf("regclk edge %0d: reg_ack rose without reg_req", reg_edge));
+      if (ack_before && !reg_ack && req_sampled !== 1'b0 && rst_sampled_before !== 1'b0)
+        fail($sformatf("regclk edge %0d: reg_ack fell while reg_req was high", reg_edge));
+      if (!(!ack_before && reg_ack) && reg_rdata !== rdata_before)
+        fail($sformatf("regclk edge %0d: reg_rdata changed from %08h to %08h without an acknowledge",
+                       reg_edge, rdata_before, reg_rdata));
+    end
+    ack_before = reg_ack;
+    rdata_before = reg_rdata;
+  end
+
+  initial begin : requester
+    int first, last, sample_edge, resets_before, reg_resets_before;
+    bit immediate;
+    bit held;
+    string message;
+    wait (drv != null);
+    forever begin
+      wait (drv.request_pending);
+      @(negedge regclk);
+      while (reg_ack !== 1'b0) @(negedge regclk);
+      immediate = (drv.request_addr == ADDR_INFO || drv.request_addr == ADDR_MODE ||
+                   drv.request_addr == ADDR_STATUS || drv.request_addr == ADDR_ERROR);
+      held = model.is_window(drv.request_addr) && model.pending_expect(cycle, cycle) != 0;
+      resets_before = core_resets;
+      reg_resets_before = reg_resets;
+      reg_write = drv.request_write;
+      reg_addr = 12'(drv.request_addr);
+      reg_wdata = drv.request_wdata;
+      reg_req = 1'b1;
+      first = cycle;
+      sample_edge = reg_edge + 1;
+      if (drv.request_write) model.write_start(drv.request_addr, drv.request_wdata, first);
+      do begin
+        @(negedge regclk);
+        if (reg_edge - sample_edge > drv.request_limit)
+          fail($sformatf("no reg_ack for %s of 0x%03h after %0d regclk cycles",
+                         drv.request_write ? "write" : "read", drv.request_addr, drv.request_limit));
+      end while (reg_ack !== 1'b1);
+      last = cycle;
+      drv.request_rdata = reg_rdata;
+      reg_req = 1'b0;
+
+      // Fixed latency when nothing holds the access: fwd, two synchronizer flops, then reg_ack
+      if ((immediate || !held) && rst_n && reg_rst_n && core_resets == resets_before &&
+          reg_resets == reg_resets_before && !model.reset_between(first, last) &&
+          reg_edge != sample_edge + ACK_EDGES)
+        fail($sformatf("reg_ack for 0x%03h at regclk edge %0d, expected %0d (request sampled at %0d)",
+                       drv.request_addr, reg_edge, sample_edge + ACK_EDGES, sample_edge));
+
+      if (drv.request_write) begin
+        if (drv.request_rdata !== 32'h0)
+          fail($sformatf("reg_rdata %08h after a write acknowledge, expected 0", drv.request_rdata));
+        model.write_finish(drv.request_addr, drv.request_wdata, first, last);
+      end else begin
+        message = model.read_check(drv.request_addr, first, last, drv.request_rdata);
+        if (message != "") fail(message);
+      end
+      do begin
+        @(negedge regclk);
+        if (reg_edge - sample_edge > drv.request_limit + 40) fail("reg_ack did not fall after reg_req fell");
+      end while (reg_ack !== 1'b0);
+      drv.request_pending = 0;
+      drv.requests_done++;
+    end
+  end
+
+  task automatic reg_reset_pulse(int edges);
+    @(negedge regclk);
+    reg_rst_n = 1'b0;
+    reg_resets++;
+    repeat (edges) @(negedge regclk);
+    reg_rst_n = 1'b1;
+  endtask
+
+  // Tests
+
+  task automatic test_smoke();
+    step("register defaults after reset");
+    drv.expect_read(ADDR_INFO, DEPTH);
+    drv.expect_read(ADDR_MODE, 0);
+    drv.expect_read(ADDR_STATUS, 0);
+    drv.expect_read(ADDR_ERROR, 0);
+    drv.expect_read(ADDR_SELECT, 0);
+    drv.expect_read(ADDR_COMMAND, 0);
+
+    step("load a shift and a rotate");
+    drv.reg_write_word(ADDR_MODE, 32'h5a);
+    drv.write_entry(1, route(shift_map(3)));
+    drv.write_entry(2, route(rotate_map(1)));
+
+    step("permute and transpose");
+    drv.issue(OP_PERMUTE, 1);
+    drv.vectors(15);
+    drv.issue(OP_PERMUTE, 2);
+    drv.vectors(15);
+    drv.issue(OP_TRANSPOSE, 0);
+    drv.vectors(35);
+    drv.issue(OP_IDLE, 0);
+    drv.vectors(4);
+    settle();
+
+    step("read entry 1 back");
+    drv.read_entry(1);
+    drv.expect_read(ADDR_ERROR, 0);
+  endtask
+
+  task automatic test_permute();
+    int failures;
+    lane_map_t forward;
+    lane_map_t reverse;
+    int pairs[$];
+    int spacings[4] = '{1, 2, 3, 5};
+
+    step("route permutations, shifts, rotates and broadcasts in the model and undo them");
+    failures = self_test(seed, 24);
+    if (failures != 0) fail($sformatf("model routing self test: %0d failures", failures));
+
+    step("load shift, rotate, arbitrary, inverse, broadcast and random patterns");
+    forward = rng.permutation();
+    for (int lane = 0; lane < LANES; lane++) reverse[8*lane +: 8] = 8'(LANES - 1 - lane);
+    drv.write_entry(3, route(shift_map(5)));
+    drv.write_entry(4, route(shift_map(-9)));
+    drv.write_entry(5, route(rotate_map(37)));
+    drv.write_entry(6, route(forward));
+    drv.write_entry(7, route(inverse_map(forward)));
+    drv.write_entry(8, route(broadcast_map(77)));
+    drv.write_entry(9, rng.pattern());
+    drv.write_entry(10, route(reverse));
+
+    step("stream each pattern");
+    drv.reg_write_word(ADDR_MODE, 32'h00);
+    for (int e = 3; e <= 10; e++) begin
+      drv.issue(OP_PERMUTE, e);
+      drv.vectors(20);
+    end
+    settle();
+
+    step("change between masked and unmasked patterns every 1, 2, 3 and 5 cycles");
+    drv.reg_write_word(ADDR_MODE, 32'ha5);
+    pairs = '{3, 5, 4, 9, 8, 3};
+    foreach (spacings[i]) drv.permute_stream(pairs, 24, spacings[i]);
+    settle();
+
+    step("change MODE.FILL while a shift streams");
+    drv.issue(OP_PERMUTE, 4);
+    drv.vectors(300);
+    repeat (20) @(negedge clk);
+    drv.reg_write_word(ADDR_MODE, 32'h3c);
+    settle();
+    drv.expect_read(ADDR_MODE, 32'h3c);
+    drv.expect_read(ADDR_ERROR, 0);
+  endtask
+
+  // Tile rows whose 16-bit elements are all different
+  function automatic vector_t distinct_row(int tile, int row);
+    vector_t v;
+    for (int g = 0; g < GROUPS; g++)
+      for (int e = 0; e < TILE_ROWS; e++)
+        v[256*g + 16*e +: 16] = 16'({tile[5:0], row[3:0], g[1:0], e[3:0]});
+    return v;
+  endfunction
+
+  task automatic test_transpose();
+    step("back-to-back tiles of distinct elements");
+    drv.issue(OP_TRANSPOSE, 0);
+    drv.gap(3);
+    for (int tile = 0; tile < 8; tile++)
+      for (int row = 0; row < TILE_ROWS; row++) drv.push(1, distinct_row(tile, row));
+    drv.gap(1);
+    settle();
+
+    step("tile cut at row 10 by a new instruction, then full tiles");
+    drv.issue(OP_TRANSPOSE, 0);
+    drv.vectors(13);
+    drv.issue(OP_TRANSPOSE, 0);
+    for (int tile = 8; tile < 11; tile++)
+      for (int row = 0; row < TILE_ROWS; row++) drv.push(1, distinct_row(tile, row));
+    drv.push(1, distinct_row(11, 0));
+    drv.push(1, distinct_row(11, 1));
+    drv.push(1, distinct_row(11, 2));
+
+    step("tile cut at row 1 by a new instruction, then full tiles");
+    drv.issue(OP_TRANSPOSE, 0);
+    for (int row = 0; row < 3 + 2 * TILE_ROWS; row++) drv.push(1, distinct_row(12 + row / TILE_ROWS, row % TILE_ROWS));
+
+    step("tiles cut by a missing stream_in_valid at rows 7 and 15, then full tiles");
+    drv.vectors(TILE_ROWS - 3 + 7);
+    drv.gap(1);
+    drv.vectors(2 * TILE_ROWS + 15);
+    drv.gap(1);
+    for (int row = 0; row < 2 * TILE_ROWS; row++) drv.push(1, distinct_row(20 + row / TILE_ROWS, row % TILE_ROWS));
+    settle();
+
+    step("IDLE right after a full tile, cut inside a tile, and a transpose naming index 100");
+    drv.issue(OP_TRANSPOSE, 100);
+    drv.vectors(3 + TILE_ROWS);
+    drv.issue(OP_IDLE, 0);
+    drv.vectors(12);
+    drv.issue(OP_TRANSPOSE, 0);
+    drv.vectors(3 + 9);
+    drv.issue(OP_IDLE, 127);
+    drv.vectors(10);
+    drv.gap(1);
+    drv.issue(OP_TRANSPOSE, 5);
+    drv.gap(3);
+    drv.vectors(TILE_ROWS);
+    drv.gap(5);
+    drv.vectors(TILE_ROWS);
+    settle();
+    drv.expect_read(ADDR_ERROR, 0);
+    if (model.tiles_cut < 5) fail($sformatf("only %0d tiles were cut", model.tiles_cut));
+    $display("test=%s tiles completed %0d, cut %0d, rows out %0d", test_name, model.tiles_completed,
+             model.tiles_cut, model.transposed_out);
+  endtask
+
+  task automatic test_mixed();
+    step("load a rotate and a shift with fill");
+    drv.write_entry(11, route(rotate_map(11)));
+    drv.write_entry(12, route(shift_map(-3)));
+    drv.reg_write_word(ADDR_MODE, 32'h11);
+
+    step("permute, transpose, permute back to back: transposed rows win");
+    drv.issue(OP_PERMUTE, 11);
+    drv.vectors(30);
+    drv.issue(OP_TRANSPOSE, 0);
+    drv.vectors(3 + 3 * TILE_ROWS);
+    drv.issue(OP_PERMUTE, 12);
+    drv.vectors(40);
+    settle();
+    if (model.collisions == 0) fail("no collision was scheduled");
+    drv.expect_read(ADDR_ERROR, 1 << ERR_COLLISION);
+    drv.reg_write_word(ADDR_ERROR, 1 << ERR_COLLISION);
+    drv.expect_read(ADDR_ERROR, 0);
+
+    step("transpose then permute after 13 vectors under IDLE: no collision");
+    drv.issue(OP_TRANSPOSE, 0);
+    drv.vectors(3 + 2 * TILE_ROWS);
+    drv.issue(OP_IDLE, 0);
+    drv.vectors(10);
+    drv.issue(OP_PERMUTE, 11);
+    drv.vectors(30);
+    settle();
+    drv.expect_read(ADDR_ERROR, 0);
+
+    step("a new instruction in every cycle, undefined ops among them");
+    for (int i = 0; i < 80; i++) begin
+      int choice = rng.below(10);
+      drv.issue(choice < 3 ? OP_PERMUTE : choice < 6 ? OP_TRANSPOSE : choice < 8 ? OP_IDLE : OP_UNDEFINED,
+            choice < 2 ? 11 : 12);
+      drv.push(rng.below(8) != 0, rng.vector());
+    end
+    drv.vectors(20);
+    settle();
+    drv.expect_read(ADDR_ERROR, 1 << ERR_BAD_OP, 32'hffff_fffe);
+    drv.read_error_and_clear();
+
+    step("change MODE.FILL under a shift, then transpose after permute");
+    drv.issue(OP_PERMUTE, 12);
+    drv.vectors(200);
+    drv.issue(OP_TRANSPOSE, 0);
+    drv.vectors(3 + 4 * TILE_ROWS);
+    repeat (30) @(negedge clk);
+    drv.reg_write_word(ADDR_MODE, 32'hee);
+    settle();
+    drv.expect_read(ADDR_ERROR, 0);
+  endtask
+
+  task automatic test_table();
+    logic [31:0] data;
+    pattern_t p0, p63;
+    int unmapped[5] = '{'h006, 'h007, 'h010, 'h0ff, 'hfff};
+
+    step("unmapped addresses read 0 and ignore writes");
+    foreach (unmapped[i]) begin
+      drv.reg_write_word(unmapped[i], 32'hffff_ffff);
+      drv.expect_read(unmapped[i], 0);
+    end
+    drv.expect_read(ADDR_INFO, DEPTH);
+
+    step("unused bits read 0, COMMAND reads 0, commands 0 and 3 do nothing");
+    drv.reg_write_word(ADDR_MODE, 32'hffff_ffff);
+    drv.expect_read(ADDR_MODE, 32'hff);
+    drv.reg_write_word(ADDR_SELECT, 32'hffff_ffff);
+    drv.expect_read(ADDR_SELECT, 32'h77f);
+    drv.reg_write_word(ADDR_INFO, 32'h0);
+    drv.expect_read(ADDR_INFO, DEPTH);
+    drv.reg_write_word(ADDR_ERROR, 32'hffff_ffff);
+    drv.reg_write_word(ADDR_COMMAND, 0);
+    drv.reg_write_word(ADDR_COMMAND, 3);
+    drv.expect_read(ADDR_COMMAND, 0);
+    drv.expect_read(ADDR_STATUS, 0);
+    drv.expect_read(ADDR_ERROR, 0);
+    drv.reg_write_word(ADDR_MODE, 32'h42);
+
+    step("buffer words hold what was written");
+    for (int i = 0; i < 8; i++) drv.reg_write_word(ADDR_BUFFER + i, 32'h0101_0101 * (i + 1) ^ 32'h8000_0000);
+    for (int i = 0; i < 8; i++) drv.expect_read(ADDR_BUFFER + i, 32'h0101_0101 * (i + 1) ^ 32'h8000_0000);
+
+    step("write entries 0 and 63 in full, spare bits included, and read them back");
+    p0 = rng.pattern();
+    p63 = route(rng.permutation());
+    p63[767:512+128] = rng.word();
+    drv.write_entry(0, p0);
+    drv.write_entry(63, p63);
+    drv.read_entry(0);
+    drv.read_entry(63);
+
+    step("stream entries 0 and 63");
+    drv.issue(OP_PERMUTE, 0);
+    drv.vectors(20);
+    drv.issue(OP_PERMUTE, 63);
+    drv.vectors(20);
+    settle();
+
+    step("change the fill masks of groups 0 and 3 in entry 63 by LOAD, modify, COMMIT");
+    drv.select(63, 4);
+    drv.reg_write_word(ADDR_COMMAND, CMD_LOAD);
+    drv.reg_write_word(ADDR_BUFFER + 5, 32'hf0f0_000f);
+    drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
+    drv.select(63, 6);
+    drv.reg_write_word(ADDR_COMMAND, CMD_LOAD);
+    drv.reg_write_word(ADDR_BUFFER + 7, 32'h8000_0001);
+    drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
+
+    step("read the whole entry back and stream it");
+    drv.read_entry(63);
+    drv.issue(OP_PERMUTE, 63);
+    drv.vectors(20);
+    settle();
+    drv.expect_read(ADDR_ERROR, 0);
+    drv.expect_read(ADDR_STATUS, 0);
+  endtask
+
+  // Commit to an entry while a stream names it every spacing cycles
+  task automatic commit_during_stream(int spacing, int macro, int entry, int other);
+    int names[$];
+    int stop_cycle;
+    logic [31:0] status;
+    word_t w = rng.word();
+
+    step($sformatf("spacing %0d: commit to entry %0d macro %0d while the stream names it", spacing,
+                   entry, macro));
+    drv.fill_buffer(w);
+    names = (spacing == 2) ? '{entry, other} : '{entry};
+    drv.permute_stream(names, 420 / spacing, spacing);
+    stop_cycle = cycle + drv.program_q.size();
+    repeat (30) @(negedge clk);
+    drv.select(entry, macro);
+    drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
+    drv.reg_read_word(ADDR_STATUS, status);
+    if (spacing <= 4 && cycle < stop_cycle - 20 && status[0] !== 1'b1)
+      fail("STATUS.PENDING is 0 while the stream holds the commit off");
+    drv.reg_read_word(ADDR_ERROR, status);
+    drv.reg_read_word(ADDR_STATUS, status);
+
+    // SELECT is held while the commit waits
+    drv.reg_read_word(ADDR_SELECT, status);
+    if (spacing <= 4 && cycle < stop_cycle)
+      fail($sformatf("SELECT read served at cycle %0d while the commit was held off until %0d", cycle,
+                     stop_cycle));
+    drain();
+    drv.wait_not_pending();
+
+    step($sformatf("spacing %0d: instructions after PENDING reads 0 use the new pattern", spacing));
+    drv.permute_stream(names, 6, 5);
+    settle();
+    drv.reg_read_word(ADDR_ERROR, status);
+    if (spacing <= 4 && status[ERR_ENTRY_BUSY] !== 1'b1)
+      fail("ERROR.ENTRY_BUSY not set after instructions named an entry with a commit pending");
+    if (status != 0) drv.reg_write_word(ADDR_ERROR, status);
+    drv.expect_read(ADDR_ERROR, 0);
+  endtask
+
+  task automatic test_arbitration();
+    logic [31:0] status;
+    int names[$];
+
+    step("load entries 20, 21 and 22");
+    drv.write_entry(20, rng.pattern());
+    drv.write_entry(21, rng.pattern());
+    drv.write_entry(22, route(rng.permutation()));
+
+    commit_during_stream(1, 0, 20, 21);
+    commit_during_stream(2, 3, 20, 21);
+    commit_during_stream(4, 4, 20, 21);
+    commit_during_stream(6, 6, 20, 21);
+    commit_during_stream(6, 1, 21, 20);
+
+    step("commit to an entry the stream does not name: it lands between reads");
+    drv.fill_buffer(rng.word());
+    names = '{20, 21};
+    drv.permute_stream(names, 200, 2);
+    repeat (20) @(negedge clk);
+    drv.select(22, 2);
+    drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
+    drv.expect_read(ADDR_STATUS, 0);
+    drv.read_macro(22, 5);
+    drain();
+    settle();
+
+    step("LOAD while instructions come every cycle: held until the stream stops");
+    drv.permute_stream(names, 300, 1);
+    repeat (20) @(negedge clk);
+    drv.select(21, 3);
+    drv.reg_write_word(ADDR_COMMAND, CMD_LOAD);
+    drv.expect_read(ADDR_STATUS, 1);
+    drv.reg_read_word(ADDR_BUFFER + 2, status);
+    if (drv.program_q.size() > 0) fail("buffer read served while a LOAD was held off");
+    for (int i = 0; i < 8; i++) drv.reg_read_word(ADDR_BUFFER + i, status);
+    settle();
+
+    step("LOAD while instructions come every 2 cycles");
+    drv.permute_stream(names, 200, 2);
+    repeat (20) @(negedge clk);
+    drv.read_macro(21, 5);
+    drv.read_macro(20, 0);
+    drain();
+    settle();
+
+    step("entry 22 streams with its new macro word");
+    drv.issue(OP_PERMUTE, 22);
+    drv.vectors(20);
+    settle();
+    drv.expect_read(ADDR_ERROR, 0);
+  endtask
+
+  task automatic test_errors();
+    logic [31:0] status;
+    int names[$];
+
+    step("load entry 40");
+    drv.write_entry(40, rng.pattern());
+
+    step("undefined op");
+    drv.issue(OP_UNDEFINED, 5);
+    drv.vectors(10);
+    drv.issue(OP_PERMUTE, 40);
+    drv.vectors(6);
+    settle();
+    drv.expect_read(ADDR_ERROR, 1 << ERR_BAD_OP);
+    drv.reg_write_word(ADDR_ERROR, 1 << ERR_BAD_OP);
+    drv.expect_read(ADDR_ERROR, 0);
+
+    step("pattern index 64 and 127");
+    drv.issue(OP_PERMUTE, 64);
+    drv.vectors(8);
+    drv.issue(OP_PERMUTE, 40);
+    drv.vectors(4);
+    drv.issue(OP_PERMUTE, 127);
+    drv.vectors(8);
+    settle();
+    drv.expect_read(ADDR_ERROR, 1 << ERR_BAD_INDEX);
+    drv.reg_write_word(ADDR_ERROR, 1 << ERR_BAD_INDEX);
+
+    step("undefined op naming 100, transpose and IDLE naming high indexes");
+    drv.issue(OP_UNDEFINED, 100);
+    drv.vectors(5);
+    drv.issue(OP_TRANSPOSE, 120);
+    drv.vectors(3 + TILE_ROWS);
+    drv.issue(OP_IDLE, 99);
+    drv.vectors(5);
+    settle();
+    drv.expect_read(ADDR_ERROR, 1 << ERR_BAD_OP);
+
+    step("bad selects");
+    drv.reg_write_word(ADDR_SELECT, 64);
+    drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
+    drv.expect_read(ADDR_STATUS, 0);
+    drv.expect_read(ADDR_ERROR, (1 << ERR_BAD_OP) | (1 << ERR_BAD_SELECT));
+
+    step("W1C clears only the bits written with 1");
+    drv.reg_write_word(ADDR_ERROR, 0);
+    drv.expect_read(ADDR_ERROR, (1 << ERR_BAD_OP) | (1 << ERR_BAD_SELECT));
+    drv.reg_write_word(ADDR_ERROR, 1 << ERR_BAD_SELECT);
+    drv.expect_read(ADDR_ERROR, 1 << ERR_BAD_OP);
+    drv.reg_write_word(ADDR_SELECT, 5 | (7 << 8));
+    drv.reg_write_word(ADDR_COMMAND, CMD_LOAD);
+    drv.reg_write_word(ADDR_SELECT, 127 | (6 << 8));
+    drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
+    drv.expect_read(ADDR_STATUS, 0);
+    drv.expect_read(ADDR_ERROR, (1 << ERR_BAD_OP) | (1 << ERR_BAD_SELECT));
+    drv.reg_write_word(ADDR_ERROR, 32'h1f);
+    drv.expect_read(ADDR_ERROR, 0);
+
+    step("instruction naming an entry with a commit pending");
+    drv.fill_buffer(rng.word());
+    names = '{40};
+    drv.permute_stream(names, 400, 1);
+    repeat (20) @(negedge clk);
+    drv.select(40, 2);
+    drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
+    repeat (20) @(negedge clk);
+    drv.expect_read(ADDR_ERROR, 1 << ERR_ENTRY_BUSY);
+    drv.expect_read(ADDR_STATUS, 1);
+    drain();
+    drv.wait_not_pending();
+    drv.reg_write_word(ADDR_ERROR, 1 << ERR_ENTRY_BUSY);
+    drv.expect_read(ADDR_ERROR, 0);
+
+    step("collision");
+    drv.issue(OP_TRANSPOSE, 0);
+    drv.vectors(3 + TILE_ROWS);
+    drv.issue(OP_PERMUTE, 40);
+    drv.vectors(20);
+    settle();
+    drv.expect_read(ADDR_ERROR, 1 << ERR_COLLISION);
+    drv.reg_write_word(ADDR_ERROR, 1 << ERR_COLLISION);
+    drv.expect_read(ADDR_ERROR, 0);
+  endtask
+
+  // Pulse rst_n a given time after the request of a register write
+  task automatic write_across_core_reset(int addr, logic [31:0] data, real delay_ns);
+    fork
+      drv.reg_write_word(addr, data);
+      begin
+        @(posedge reg_req);
+        #(delay_ns);
+        drv.push_reset(4);
+      end
+    join
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] data;
+    int names[$];
+    int start;
+    word_t old_word, new_word;
+    vector_t first_vector;
+    pattern_t p31 = route(rotate_map(3));
+    real delays[6] = '{2.0, 5.0, 9.0, 14.0, 22.0, 31.0};
+
+    step("load entries 0, 30 and 31");
+    drv.write_macro(0, 0, rng.word());
+    drv.write_entry(30, rng.pattern());
+    drv.write_entry(31, p31);
+    drv.reg_write_word(ADDR_MODE, 32'h77);
+    drv.reg_write_word(ADDR_BUFFER + 4, 32'hcafe_f00d);
+
+    step("rst_n alone in mid-traffic, instruction and vector in the first accepted cycles");
+    drv.issue(OP_PERMUTE, 30);
+    drv.vectors(30);
+    drv.issue(OP_TRANSPOSE, 0);
+    drv.vectors(3 + TILE_ROWS + 5);
+    drv.push_reset(5);
+    drv.push(0, '0);
+    drv.issue(OP_PERMUTE, 31);
+    drv.gap(3);
+    first_vector = rng.vector();
+    probe_value = permute_vector(p31, first_vector, 8'h00);
+    probe_armed = 1;
+    drv.push(1, first_vector, 1);
+    drv.vectors(12);
+    @(core_released);
+    drv.reg_read_word(ADDR_MODE, data);
+    if (data != 0) fail("MODE not reset by rst_n");
+    settle();
+    if (probe_armed || probe_latency != PERMUTE_LATENCY)
+      fail($sformatf("first vector after rst_n: latency %0d", probe_latency));
+    drv.expect_read(ADDR_SELECT, 0);
+    drv.expect_read(ADDR_ERROR, 0);
+    drv.expect_read(ADDR_STATUS, 0);
+    drv.expect_read(ADDR_BUFFER + 4, 32'hcafe_f00d);
+
+    step("transpose in the first accepted cycle after rst_n");
+    drv.issue(OP_TRANSPOSE, 0);
+    drv.vectors(10);
+    drv.push_reset(3);
+    drv.push(0, '0);
+    drv.issue(OP_TRANSPOSE, 0);
+    drv.gap(3);
+    drv.vectors(2 * TILE_ROWS);
+    settle();
+
+    step("register request raised while rst_n is low is served after it");
+    drv.push_reset(30);
+    repeat (4) @(negedge clk);
+    drv.reg_read_word(ADDR_INFO, data);
+    if (release_cycle < 0 || model.in_reset) fail("register read served during rst_n");
+    settle();
+
+    step("rst_n inside the acknowledge window of buffer writes");
+    foreach (delays[i]) begin
+      write_across_core_reset(ADDR_BUFFER + 3, 32'h1234_0000 + i, delays[i]);
+      drv.expect_read(ADDR_BUFFER + 3, 32'h1234_0000 + i);
+    end
+
+    step("rst_n inside the acknowledge window of commits, then the entry read back");
+    foreach (delays[i]) begin
+      new_word = rng.word();
+      drv.fill_buffer(new_word);
+      drv.select(30, 5);
+      write_across_core_reset(ADDR_COMMAND, CMD_COMMIT, delays[i]);
+      drv.read_macro(30, 5);
+      drv.read_macro(0, 0);
+      drv.write_macro(30, 5, new_word);
+      drv.read_macro(30, 5);
+      drv.read_macro(0, 0);
+    end
+
+    step("rst_n discards a commit that the stream holds off");
+    drv.fill_buffer(rng.word());
+    names = '{30};
+    drv.permute_stream(names, 200, 1);
+    repeat (20) @(negedge clk);
+    drv.select(30, 1);
+    drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
+    drv.expect_read(ADDR_STATUS, 1);
+    drain();
+    drv.push_reset(4);
+    settle();
+    drv.expect_read(ADDR_STATUS, 0);
+    drv.read_macro(30, 1);
+    drv.issue(OP_PERMUTE, 30);
+    drv.vectors(10);
+    settle();
+    drv.expect_read(ADDR_ERROR, 0);
+  endtask
+
+  task automatic test_reset_reg();
+    logic [31:0] data;
+    int names[$];
+    word_t new_word;
+
+    step("load entry 50");
+    drv.write_entry(50, rng.pattern());
+    drv.reg_write_word(ADDR_MODE, 32'h3c);
+
+    step("reg_rst_n alone in mid-traffic");
+    names = '{50};
+    drv.permute_stream(names, 40, 6);
+    drv.issue(OP_TRANSPOSE, 0);
+    drv.vectors(3 + 4 * TILE_ROWS);
+    drv.permute_stream(names, 40, 3);
+    repeat (30) @(negedge clk);
+    fork
+      drv.reg_read_word(ADDR_STATUS, data);
+      begin
+        @(posedge reg_req);
+        repeat (2) @(posedge regclk);
+        reg_reset_pulse(3);
+      end
+    join
+    drv.expect_read(ADDR_MODE, 32'h3c);
+    drain();
+    settle();
+
+    step("request in the first accepted regclk cycle after reg_rst_n");
+    reg_reset_pulse(3);
+    drv.expect_read(ADDR_INFO, DEPTH);
+    reg_reset_pulse(2);
+    drv.reg_write_word(ADDR_MODE, 32'h5d);
+    drv.expect_read(ADDR_MODE, 32'h5d);
+
+    step("reg_rst_n inside the acknowledge window of buffer writes, request held");
+    for (int edges = 0; edges < 5; edges++) begin
+      fork
+        drv.reg_write_word(ADDR_BUFFER + 2, 32'h00ab_0000 + edges);
+        begin
+          @(posedge reg_req);
+          repeat (edges) @(posedge regclk);
+          reg_reset_pulse(2);
+        end
+      join
+      drv.expect_read(ADDR_BUFFER + 2, 32'h00ab_0000 + edges);
+    end
+
+    step("reg_rst_n inside the acknowledge window of commits, then the entry read back");
+    for (int edges = 0; edges < 4; edges++) begin
+      new_word = rng.word();
+      drv.fill_buffer(new_word);
+      drv.select(50, 6);
+      fork
+        drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
+        begin
+          @(posedge reg_req);
+          repeat (edges) @(posedge regclk);
+          reg_reset_pulse(2);
+        end
+      join
+      drv.read_macro(50, 6);
+    end
+
+    step("request dropped during reg_rst_n, then the next access");
+    @(negedge regclk);
+    reg_write = 1'b0;
+    reg_addr = 12'(ADDR_ERROR);
+    reg_req = 1'b1;
+    repeat (2) @(negedge regclk);
+    reg_rst_n = 1'b0;
+    reg_resets++;
+    reg_req = 1'b0;
+    repeat (2) @(negedge regclk);
+    reg_rst_n = 1'b1;
+    repeat (8) @(negedge regclk);
+    if (reg_ack !== 1'b0) fail("reg_ack high after a dropped request");
+    drv.expect_read(ADDR_INFO, DEPTH);
+    drv.expect_read(ADDR_MODE, 32'h5d);
+
+    step("stream entry 50 after the register port resets");
+    drv.issue(OP_PERMUTE, 50);
+    drv.vectors(20);
+    settle();
+    drv.expect_read(ADDR_ERROR, 1 << ERR_COLLISION);
+  endtask
+
+  task automatic test_workload();
+    int entries[4] = '{1, 2, 3, 4};
+    vector_t tile[TILE_ROWS];
+    vector_t first_vector;
+    pattern_t patterns[4];
+    int remaining;
+    int permute_latency;
+    int transpose_latency;
+    int start_cycle;
+    real ratio;
+
+    step("load four patterns");
+    patterns[0] = route(rng.permutation());
+    patterns[1] = route(rotate_map(5));
+    patterns[2] = route(shift_map(-2));
+    patterns[3] = route(broadcast_map(10));
+    foreach (entries[i]) drv.write_entry(entries[i], patterns[i]);
+    drv.reg_write_word(ADDR_MODE, 32'h00);
+
+    step("sustained stream: 40 tiles, then permutes with pattern changes");
+    drv.issue(OP_TRANSPOSE, 0);
+    drv.gap(3);
+    for (int row = 0; row < TILE_ROWS; row++) tile[row] = rng.vector();
+    probe_value = transpose_row(tile, 0);
+    probe_armed = 1;
+    measuring = 1;
+    for (int row = 0; row < TILE_ROWS; row++) drv.push(1, tile[row], row == 0);
+    drv.vectors(TILE_ROWS * 39 - 3);
+    drv.issue(OP_IDLE, 0);
+    drv.vectors(3 + 10);
+    drv.issue(OP_PERMUTE, entries[0]);
+    drv.vectors(3);
+    start_cycle = cycle;
+    while (!(probe_armed == 0 && probe_latency >= 0)) @(negedge clk);
+    transpose_latency = probe_latency;
+
+    first_vector = rng.vector();
+    probe_value = permute_vector(patterns[0], first_vector, 8'h00);
+    probe_latency = -1;
+    probe_input_cycle = -1;
+    probe_armed = 1;
+    drv.push(1, first_vector, 1);
+    drv.vectors(40);
+    remaining = 1400;
+    while (remaining > 0) begin
+      int choice = rng.below(4);
+      int span = (rng.below(3) == 0) ? 1 + rng.below(3) : 8 + rng.below(60);
+      if (span > remaining) span = remaining;
+      drv.issue(OP_PERMUTE, entries[choice]);
+      drv.vectors(span);
+      remaining -= span;
+    end
+    settle();
+    measuring = 0;
+    permute_latency = probe_latency;
+    if (probe_armed) fail("permuted probe vector never seen");
+    if (permute_latency != PERMUTE_LATENCY) fail($sformatf("permute latency %0d", permute_latency));
+    if (transpose_latency != TRANSPOSE_LATENCY) fail($sformatf("transpose latency %0d", transpose_latency));
+    ratio = real'(busy_outputs) / real'(busy_last - busy_first + 1);
+    if (busy_last - busy_first + 1 < 2000) fail("busy window shorter than 2000 cycles");
+    if (busy_outputs != busy_last - busy_first + 1)
+      fail($sformatf("%0d output vectors in %0d busy cycles", busy_outputs, busy_last - busy_first + 1));
+    drv.expect_read(ADDR_ERROR, 0);
+    $display("FIGURE vectors_per_cycle %0.3f", ratio);
+    $display("FIGURE permute_latency_cycles %0d", permute_latency);
+    $display("FIGURE transpose_latency_cycles %0d", transpose_latency);
+    $display("FIGURE busy_cycles %0d", busy_last - busy_first + 1);
+    $display("FIGURE busy_start_ns %0.1f", busy_first_ns);
+    $display("FIGURE busy_end_ns %0.1f", busy_last_ns);
+  endtask
+
+  // Random instruction mix with register traffic alongside
+  task automatic test_random();
+    int entries[$];
+    int segments = 8;
+    int spans[11] = '{1, 1, 2, 3, 4, 6, 8, 16, 17, 32, 48};
+
+    step($sformatf("load four entries (seed %0d)", seed));
+    while (entries.size() < 4) begin
+      int e = rng.below(DEPTH);
+      bit taken = 0;
+      foreach (entries[i]) if (entries[i] == e) taken = 1;
+      if (!taken) entries.push_back(e);
+    end
+    drv.write_entry(entries[0], rng.pattern());
+    drv.write_entry(entries[1], rng.pattern());
+    drv.write_entry(entries[2], route(rng.permutation()));
+    drv.write_entry(entries[3], route(shift_map(rng.below(61) - 30)));
+    drv.reg_write_word(ADDR_MODE, rng.below(256));
+
+    for (int segment = 0; segment < segments; segment++) begin
+      int length = 0;
+      step($sformatf("segment %0d", segment));
+      while (length < 350) begin
+        int choice = rng.below(100);
+        int span = spans[rng.below(11)];
+        int op = choice < 55 ? OP_PERMUTE : choice < 80 ? OP_TRANSPOSE : choice < 90 ? OP_IDLE :
+                 choice < 95 ? OP_UNDEFINED : -1;
+        int index = entries[rng.below(entries.size())];
+        if (op == OP_PERMUTE && rng.below(25) == 0) index = DEPTH + rng.below(DEPTH);
+        if (op != OP_PERMUTE) index = rng.below(128);
+        if (op >= 0) drv.issue(op, index);
+        repeat (span) drv.push(rng.below(12) != 0, rng.vector());
+        length += span;
+      end
+      if (segment == segments / 2 && seed % 2 == 1) drv.push_reset(3 + rng.below(4));
+
+      // Register traffic while the segment streams
+      repeat (6) begin
+        logic [31:0] data;
+        int choice = rng.below(10);
+        case (choice)
+          0: drv.reg_write_word(ADDR_MODE, rng.below(256));
+          1: drv.reg_read_word(ADDR_STATUS, data);
+          2: drv.reg_read_word(ADDR_ERROR, data);
+          3: drv.reg_write_word(ADDR_ERROR, rng.below(32));
+          4, 5: begin
+            int e = entries[rng.below(entries.size())];
+            int k = rng.below(MACROS);
+            if (model.buffer_known != 8'hff || model.buffer_candidates.size() != 1)
+              drv.fill_buffer(rng.word());
+            drv.reg_write_word(ADDR_BUFFER + rng.below(8), rng.next());
+            drv.select(e, k);
+            drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
+          end
+          6: begin
+            drv.select(entries[rng.below(entries.size())], rng.below(MACROS));
+            drv.reg_write_word(ADDR_COMMAND, CMD_LOAD);
+            drv.reg_read_word(ADDR_BUFFER + rng.below(8), data);
+          end
+          7: begin
+            drv.reg_write_word(ADDR_SELECT, DEPTH + rng.below(DEPTH));
+            drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
+          end
+          8: drv.reg_read_word(ADDR_MODE, data);
+          default: begin
+            if (rng.below(3) == 0) reg_reset_pulse(2);
+            drv.reg_read_word(ADDR_INFO, data);
+          end
+        endcase
+      end
+      drain();
+      settle();
+      drv.wait_not_pending();
+      drv.read_error_and_clear();
+    end
+    $display("test=%s permuted %0d, transposed %0d, collisions %0d, tiles cut %0d", test_name,
+             model.permuted_out, model.transposed_out, model.collisions, model.tiles_cut);
+  endtask
+
+  // Main sequence
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    model = new();
+    rng = new(seed);
+    drv = new(test_name, model, rng);
+    drv.push_reset(8);
+
+    // Reset both domains, then start
+    repeat (3) @(negedge regclk);
+    reg_rst_n = 1'b1;
+    drain();
+    repeat (4) @(negedge regclk);
+    $display("test=%s seed %0d clk %0.3f ns regclk %0.1f ns", test_name, seed, clk_period_ns,
+             2.0 * REGCLK_HALF_NS);
+
+    case (test_name)
+      "smoke":       test_smoke();
+      "permute":     test_permute();
+      "transpose":   test_transpose();
+      "mixed":       test_mixed();
+      "table":       test_table();
+      "arbitration": test_arbitration();
+      "errors":      test_errors();
+      "reset_core":  test_reset_core();
+      "reset_reg":   test_reset_reg();
+      "workload":    test_workload();
+      "random":      test_random();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    settle();
+    $display("test=%s done: %0d cycles, %0d permuted, %0d transposed rows, %0d collisions", test_name,
+             cycle, model.permuted_out, model.transposed_out, model.collisions);
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
