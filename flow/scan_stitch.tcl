@@ -61,17 +61,38 @@ proc split_stripes {flops count} {
   return $stripes
 }
 
-# Order one stripe as a loop that leaves and returns to one edge
-# With from_north the chain runs south through the west half and back north
-# through the east half, else the other way round.
-proc order_stripe {keyed from_north} {
-  set half [expr {[llength $keyed] / 2}]
-  set west [lrange $keyed 0 [expr {$half - 1}]]
-  set east [lrange $keyed $half end]
-  if {$from_north} {
-    set ordered [concat [lsort -real -decreasing -index 1 $west] [lsort -real -increasing -index 1 $east]]
-  } else {
-    set ordered [concat [lsort -real -increasing -index 1 $west] [lsort -real -decreasing -index 1 $east]]
+# Order one stripe
+# A loop leaves one edge and returns to it: from the north it runs south through the
+# west half and back north through the east half, from the south the other way round.
+# A descent runs from the north end to the south end in rows of 5 um, snaking in x.
+proc order_stripe {keyed route} {
+  switch $route {
+    loop_north - loop_south {
+      set half [expr {[llength $keyed] / 2}]
+      set west [lrange $keyed 0 [expr {$half - 1}]]
+      set east [lrange $keyed $half end]
+      if {$route eq "loop_north"} {
+        set ordered [concat [lsort -real -decreasing -index 1 $west] [lsort -real -increasing -index 1 $east]]
+      } else {
+        set ordered [concat [lsort -real -increasing -index 1 $west] [lsort -real -decreasing -index 1 $east]]
+      }
+    }
+    descent {
+      set rows {}
+      foreach item $keyed {
+        dict lappend rows [expr {int([lindex $item 1] / 5.0)}] $item
+      }
+      set ordered {}
+      set eastward 1
+      foreach row [lsort -integer -decreasing [dict keys $rows]] {
+        set direction [expr {$eastward ? "-increasing" : "-decreasing"}]
+        lappend ordered {*}[lsort -real $direction -index 0 [dict get $rows $row]]
+        set eastward [expr {!$eastward}]
+      }
+    }
+    default {
+      flow_fail "unknown chain route $route"
+    }
   }
   set flops {}
   foreach item $ordered {
@@ -177,7 +198,7 @@ if {$level eq "sxm_lane_group"} {
   # Eight chains, each in its own stripe, from scan_in on the north edge and back
   set stripes [split_stripes [scan_flops] 8]
   for {set chain 0} {$chain < 8} {incr chain} {
-    set flops [order_stripe [lindex $stripes $chain] 1]
+    set flops [order_stripe [lindex $stripes $chain] loop_north]
     set last_net [thread_chain $flops [port_net "scan_in\[$chain\]"] chain$chain]
     add_lockup scan_lockup_$chain [lindex $flops end] $last_net [free_output "scan_out\[$chain\]"]
     lappend chain_lengths [llength $flops]
@@ -197,23 +218,59 @@ if {$level eq "sxm_lane_group"} {
     }
   }
 
-  # Chains 0 to 7 run through a stripe of core flops and a lockup latch into u_group0
-  set partition [$block findInst u_group0]
+  # Chains 0 to 7 run from the south edge up to u_group3, down through u_group2,
+  # through a stripe of core flops from the north of the band to its south, a lockup
+  # latch, u_group1 and u_group0, which stands next to scan_out. Every hop that starts
+  # at a lockup latch, and so has half a cycle, is then short, and the band is crossed
+  # from flop to flop. The netlist chains the partitions from u_group0 up, so every
+  # partition scan net is taken down and laid anew.
   set stripes [split_stripes $core_flops 8]
   for {set chain 0} {$chain < 8} {incr chain} {
-    set flops [order_stripe [lindex $stripes $chain] 0]
-    set entry [$partition findITerm "scan_in\[$chain\]"]
-    set source_net [$entry getNet]
-    $entry disconnect
-    set last_net [thread_chain $flops $source_net top$chain]
-    set latch_net [new_net scan_lockup_${chain}_q]
-    add_lockup scan_lockup_$chain [lindex $flops end] $last_net $latch_net
-    $entry connect $latch_net
+    set ports {}
+    foreach partition {u_group0 u_group1 u_group2 u_group3} {
+      foreach pin [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+        set iterm [[$block findInst $partition] findITerm $pin]
+        set net [$iterm getNet]
+        $iterm disconnect
+        if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+          remove_if_unused [[$net getFirstOutput] getInst]
+        }
+        if {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 0} {
+          odb::dbNet_destroy $net
+        }
+        dict set ports $partition $pin $iterm
+      }
+    }
+
+    # Upper partitions
+    set net [port_net "scan_in\[$chain\]"]
+    foreach partition {u_group3 u_group2} {
+      [dict get $ports $partition "scan_in\[$chain\]"] connect $net
+      set net [new_net scan_${partition}_$chain]
+      [dict get $ports $partition "scan_out\[$chain\]"] connect $net
+    }
+
+    # Core flops of the stripe
+    set flops [order_stripe [lindex $stripes $chain] descent]
+    set last_net [thread_chain $flops $net top$chain]
+    set net [new_net scan_lockup_${chain}_q]
+    add_lockup scan_lockup_$chain [lindex $flops end] $last_net $net
+
+    # Lower partitions
+    foreach partition {u_group1 u_group0} {
+      [dict get $ports $partition "scan_in\[$chain\]"] connect $net
+      if {$partition eq "u_group0"} {
+        set net [free_output "scan_out\[$chain\]"]
+      } else {
+        set net [new_net scan_${partition}_$chain]
+      }
+      [dict get $ports $partition "scan_out\[$chain\]"] connect $net
+    }
     lappend chain_lengths [llength $flops]
   }
 
   # Chain 8 holds the register-port flops alone and shifts on regclk
-  set flops [order_stripe [lindex [split_stripes $register_flops 1] 0] 0]
+  set flops [order_stripe [lindex [split_stripes $register_flops 1] 0] loop_south]
   set last_net [thread_chain $flops [port_net "scan_in\[8\]"] top8]
   set out_net [free_output "scan_out\[8\]"]
   [$block findBTerm "scan_out\[8\]"] connect $last_net

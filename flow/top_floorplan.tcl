@@ -11,19 +11,11 @@ run_hooks floorplan
 set block [ord::get_db_block]
 source $::env(FLOW_DIR)/slice_plan.tcl
 
-# Take the partition size from its abstract
-set partition_master [[ord::get_db] findMaster sxm_lane_group]
-set partition_width [ord::dbu_to_microns [$partition_master getWidth]]
-set partition_height [ord::dbu_to_microns [$partition_master getHeight]]
-
 # Derive the outline
 # The band takes the height that the strip, the partitions and the channels leave
 # of a die slice_aspect times as tall as wide. u_group3 keeps a row margin inside
 # the core at the north edge.
-set die_width [expr {$partition_width + 2 * $strip_width}]
-if {$die_width < $band_min_width} {
-  flow_fail "partition width $partition_width leaves the band narrower than $band_min_width um"
-}
+set die_width [expr {$partition_width + 2 * $side_strip}]
 set die_height [snap_up [expr {$slice_aspect * $die_width}] [expr {2 * $row_height}]]
 set band_bottom [expr {$strip_width + 2 * $partition_height + $channel_width}]
 set north_margin [expr {2 * $core_margin_y}]
@@ -34,9 +26,9 @@ if {$band_height < $band_min_height} {
   puts "Outline: die raised to fit a band of $band_min_height um"
 }
 set band_top [expr {$band_bottom + $band_height}]
-puts [format "Outline: %.3f x %.3f um (%.2f:1), partitions %.3f x %.3f um, band %.3f um from y = %.3f" \
+puts [format "Outline: %.3f x %.3f um (%.2f:1), partitions %.3f x %.3f um, side strips %.3f um, band %.3f um from y = %.3f" \
   $die_width $die_height [expr {$die_height / $die_width}] $partition_width $partition_height \
-  $band_height $band_bottom]
+  $side_strip $band_height $band_bottom]
 
 set core_width [expr {floor(($die_width - 2 * $core_margin_x) / $site_width) * $site_width}]
 set core_height [expr {floor(($die_height - 2 * $core_margin_y) / $row_height) * $row_height}]
@@ -67,7 +59,7 @@ set partition_y [list \
   [expr {$band_top + $partition_height + $channel_width}]]
 set partition_orient {R0 R0 MX MX}
 foreach name $partitions y $partition_y orient $partition_orient {
-  place_macro -macro_name $name -location [list $strip_width $y] -orientation $orient
+  place_macro -macro_name $name -location [list $side_strip $y] -orientation $orient
   [$block findInst $name] setPlacementStatus FIRM
 }
 
@@ -113,6 +105,27 @@ foreach name $patterns {
   incr index
 }
 
+# Hold the instruction port registers at the band's south-west corner
+# Unguided they settle beside their loads in the switch strip, 300 um from their pins,
+# and spend most of the 640 ps input budget on wire. From here the pins are a straight
+# climb up the west strip, and the hop on into the band has the whole cycle.
+set port_region [odb::dbRegion_create $block instruction_port]
+$port_region setRegionType INCLUSIVE
+odb::dbBox_create $port_region \
+  [ord::microns_to_dbu $core_margin_x] [ord::microns_to_dbu [expr {$band_bottom + $macro_keepout}]] \
+  [ord::microns_to_dbu $side_strip] [ord::microns_to_dbu [expr {$band_bottom + $macro_keepout + 10 * $row_height}]]
+set port_group [odb::dbGroup_create $port_region instruction_port]
+set port_registers 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(u_instruction\.instr_|rst_q)} [$inst getName]]} {
+    $port_group addInst $inst
+    incr port_registers
+  }
+}
+if {$port_registers != 11} {
+  flow_fail "found $port_registers instruction port and reset registers, not 11"
+}
+
 # Place the pins
 source $::env(FLOW_DIR)/top_pins.tcl
 
@@ -120,7 +133,7 @@ source $::env(FLOW_DIR)/top_pins.tcl
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x 0.5 -halo_width_y 0.5
+  -halo_width_x $macro_keepout -halo_width_y $macro_keepout
 
 # Build the power grid
 source $::env(FLOW_DIR)/top_pdn.tcl

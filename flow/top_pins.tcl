@@ -46,31 +46,42 @@ place_pin -pin_name stream_in_valid -layer M4 -location [list 0 [expr {$band_cen
 place_pin -pin_name clk -layer M4 -location [list 0 $band_center] -force_to_die_boundary
 
 # Control ports on the south edge
-set south {}
-foreach port {rst_n instr_valid} {
-  lappend south $port
-}
+# The instruction port and the core reset enter below the west strip, straight under
+# their registers at the band's south-west corner, so that repeaters can stand the whole
+# way up. Their 640 ps input budget leaves the least for wire. The register port, whose
+# logic also settles at the west end of the band and whose budget is 4 ns, follows east
+# of them under u_group0.
+set instruction {instr_valid}
 for {set bit 0} {$bit < 2} {incr bit} {
-  lappend south "instr_op\[$bit\]"
+  lappend instruction "instr_op\[$bit\]"
 }
 for {set bit 0} {$bit < 7} {incr bit} {
-  lappend south "instr_pattern\[$bit\]"
+  lappend instruction "instr_pattern\[$bit\]"
 }
-lappend south scan_en regclk reg_rst_n reg_req reg_write reg_ack
+lappend instruction rst_n scan_en
+set register_port {regclk reg_rst_n reg_req reg_write reg_ack}
 for {set bit 0} {$bit < 12} {incr bit} {
-  lappend south "reg_addr\[$bit\]"
+  lappend register_port "reg_addr\[$bit\]"
 }
 for {set bit 0} {$bit < 32} {incr bit} {
-  lappend south "reg_wdata\[$bit\]" "reg_rdata\[$bit\]"
+  lappend register_port "reg_wdata\[$bit\]" "reg_rdata\[$bit\]"
 }
 set south_pitch 0.48
-place_row $south M5 south [expr {$width / 2 - [llength $south] * $south_pitch / 2}] $south_pitch
+set instruction_start [expr {$side_strip - [llength $instruction] * $south_pitch}]
+place_row $instruction M5 south $instruction_start $south_pitch
+set register_start [expr {$side_strip + $south_pitch}]
+place_row $register_port M5 south $register_start $south_pitch
 
-# Scan ports of chain k below stripe k, on M3 beside the M5 row
-for {set chain 0} {$chain < 9} {incr chain} {
-  set center [expr {($chain + 0.5) * $width / 9}]
-  place_row [list "scan_in\[$chain\]" "scan_out\[$chain\]"] M3 south $center 0.288
+# Scan ports of chains 0 to 7 below u_group0's own, which end them
+# Chain 8 shifts on regclk and enters beside the register port.
+set group0_x [lindex [[$block findInst u_group0] getLocation] 0]
+for {set chain 0} {$chain < 8} {incr chain} {
+  set mterm [$partition_master findMTerm "scan_out\[$chain\]"]
+  set pin_box [[lindex [$mterm getMPins] 0] getBBox]
+  set x [expr {[ord::dbu_to_microns [expr {$group0_x + ([$pin_box xMin] + [$pin_box xMax]) / 2}]]}]
+  place_row [list "scan_out\[$chain\]" "scan_in\[$chain\]"] M3 south $x 0.288
 }
+place_row [list "scan_in\[8\]" "scan_out\[8\]"] M3 south [expr {$register_start + [llength $register_port] * $south_pitch}] 0.288
 
 # Check that every port has a place
 foreach bterm [$block getBTerms] {

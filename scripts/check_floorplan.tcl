@@ -26,6 +26,7 @@ set aspect_tolerance 0.15
 set hold_column_min 4.9
 set macro_keepout 0.5
 set band_column_min 7.9
+set switch_strip_min 15.0
 set scan_enable_fanout_max 64
 set scan_enable_depth_max 12
 set top_layer_target [dict get {sxm_lane_group M6 sxm_slice M7} $level]
@@ -295,8 +296,12 @@ if {$level eq "sxm_lane_group"} {
     check [format "channels %.2f and %.2f um at most %.0f um" $lower_channel $upper_channel $channel_max] \
       [expr {$lower_channel > 0 && $lower_channel <= $channel_max && $upper_channel > 0 && $upper_channel <= $channel_max}]
     check [format "south strip %.2f um" $g0y1] [near $g0y1 $strip_target $strip_tolerance]
-    check [format "west and east strips %.2f and %.2f um" $g0x1 [expr {$die_width - $g0x2}]] \
-      [expr {[near $g0x1 $strip_target $strip_tolerance] && [near [expr {$die_width - $g0x2}] $strip_target $strip_tolerance]}]
+    set west_strip $g0x1
+    set east_strip [expr {$die_width - $g0x2}]
+    set offset [expr {max(abs($g1x1 - $g0x1), abs($g2x1 - $g0x1), abs($g3x1 - $g0x1))}]
+    check [format "west and east strips %.2f and %.2f um, equal and at least %.0f um" $west_strip $east_strip $strip_target] \
+      [expr {$offset < 0.01 && [near $west_strip $east_strip 0.01] && $west_strip >= $strip_target - $strip_tolerance}] \
+      [format "(partitions %.3f um out of line)" $offset]
     set band_bottom $g1y2
     set band_top $g2y1
     check [format "band from %.1f to %.1f um between u_group1 and u_group2" $band_bottom $band_top] \
@@ -353,6 +358,30 @@ if {$level eq "sxm_lane_group"} {
       }
     }
     check "[llength $patterns] pattern macros inside the band" [expr {[llength $patterns] >= 7 && $outside == 0}] "($outside outside)"
+
+    # Macro rows: four and three at 64 entries, five, five and four at 128,
+    # with half the rows (rounded up) below the switch strip and the rest above it
+    set rows {}
+    foreach box $boxes {
+      dict incr rows [format %.3f [lindex $box 1]]
+    }
+    set row_bottoms [lsort -real [dict keys $rows]]
+    set row_counts [lmap bottom $row_bottoms {dict get $rows $bottom}]
+    set expected_rows [dict create 7 {4 3} 14 {5 5 4}]
+    set expected {}
+    if {[dict exists $expected_rows [llength $patterns]]} {
+      set expected [dict get $expected_rows [llength $patterns]]
+    }
+    check "pattern macro rows of $row_counts macros, south to north" \
+      [expr {[lsort -integer $row_counts] eq [lsort -integer $expected]}] "(expected $expected)"
+    set rows_below [expr {([llength $row_bottoms] + 1) / 2}]
+    set strip_height 0.0
+    if {[llength $row_bottoms] > $rows_below && $rows_below > 0} {
+      set strip_bottom [expr {[lindex $row_bottoms [expr {$rows_below - 1}]] + ([lindex $boxes 0 3] - [lindex $boxes 0 1])}]
+      set strip_height [expr {[lindex $row_bottoms $rows_below] - $strip_bottom}]
+    }
+    check [format "switch strip of %.2f um above the lower %d macro rows" $strip_height $rows_below] \
+      [expr {$strip_height >= $switch_strip_min}]
     check "pattern macros in back-to-back R0 and MY pairs" [expr {$unpaired == 0}] "($unpaired unpaired)"
     check "pattern macro pins face columns of at least $band_column_min um" [expr {$blocked == 0}] "($blocked blocked)"
     foreach inst $patterns {
@@ -484,6 +513,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set flops 0
   set latches 0
   set partitions_seen {}
+  set sequence {}
   set clocks {}
   set end ""
   set last_flop ""
@@ -503,15 +533,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$kind eq "flop"} {
       incr flops
       set last_flop $item
+      if {[lindex $sequence end] ne "top"} {
+        lappend sequence top
+      }
       lappend clocks [clock_root [$item findITerm CLK]]
       set net [[$item findITerm QN] getNet]
     } elseif {$kind eq "latch"} {
       incr latches
+      lappend sequence latch
       set last_before_latch $last_flop
       set net [[$item findITerm Q] getNet]
     } else {
       set inst [$item getInst]
       lappend partitions_seen [$inst getName]
+      lappend sequence [$inst getName]
       regexp {\[([0-9]+)\]} [[$item getMTerm] getName] -> index
       set net [[$inst findITerm "scan_out\[$index\]"] getNet]
     }
@@ -529,9 +564,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     check "chain $chain ends in a lockup latch" [expr {$latches == 1 && $last_before_latch eq $last_flop}]
     set ends_badly [expr {$last_flop ne "" && [regexp {stage1} [$last_flop getName]]}]
   } elseif {$chain < 8} {
-    check "chain $chain passes u_group0 to u_group3 behind a lockup latch" \
-      [expr {$partitions_seen eq {u_group0 u_group1 u_group2 u_group3} && $latches == 1 && $clock_set eq "clk"}] \
-      "($partitions_seen, $latches latches, $clock_set)"
+    check "chain $chain runs u_group3, u_group2, top flops, lockup latch, u_group1, u_group0" \
+      [expr {$sequence eq {u_group3 u_group2 top latch u_group1 u_group0} && $clock_set eq "clk"}] \
+      "($sequence, $clock_set)"
     set ends_badly [expr {$last_before_latch ne "" && [regexp {stage1} [$last_before_latch getName]]}]
   } else {
     check "chain 8 holds regclk flops alone" [expr {$clock_set eq "regclk" && $partitions_seen eq {}}] "($clock_set)"
