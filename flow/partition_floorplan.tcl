@@ -35,19 +35,19 @@ puts [format "Netlist: %.1f um2 of cells (%d flops as scan flops), %.1f um2 of m
   $cell_area $flop_count $macro_area]
 
 # Derive the outline
+# The core is as tall as the two stacks of two banks with the gap between them and
+# the keep-out above, and as wide as its area then needs. Nothing of the band enters,
+# so one partition serves every pattern depth.
 set bank_master [[ord::get_db] findMaster fakeregfile_64x64]
 set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
 set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
-
-# Snap the width to 0.576 um, a whole number of M3, M5 and M7 tracks.
-set die_width [slice_width $core_area]
-set partition_width [snap_up [expr {$die_width - 2 * $strip_width}] 0.576]
+set bank_gap 0.5
+set core_height [snap_up [expr {2 * $bank_height + $bank_gap + $macro_keepout}] [expr {2 * $row_height}]]
+set partition_width [snap_up [expr {$core_area / $core_height + 2 * $core_margin_x}] $track_grid]
 set core_width [expr {floor(($partition_width - 2 * $core_margin_x) / $site_width) * $site_width}]
-set core_height [snap_up [expr {$core_area / $core_width}] [expr {2 * $row_height}]]
-set core_height [expr {max($core_height, [snap_up [expr {2 * $bank_height + 1.0}] [expr {2 * $row_height}]])}]
 set partition_height [expr {$core_height + 2 * $core_margin_y}]
-puts [format "Outline: %.3f x %.3f um (slice %.1f um wide), core %.3f x %.3f um" \
-  $partition_width $partition_height $die_width $core_width $core_height]
+puts [format "Outline: %.3f x %.3f um, core %.3f x %.3f um" \
+  $partition_width $partition_height $core_width $core_height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $partition_width $partition_height] \
@@ -58,8 +58,11 @@ source $platform_dir/openRoad/make_tracks.tcl
 source $::env(FLOW_DIR)/scan_swap.tcl
 
 # Place the staging banks
-# Two stacks of two stand flush with the south edge, one on each side of the
+# Two stacks of two stand at the west and east ends, one on each side of the
 # corner turn, with their pin edges facing it across a column for hold cells.
+# The banks block M1 to M4 over the whole core height, so between the crossbars
+# they would leave only M6 to every west-east net. At the ends only the stream
+# pins' nets cross them, on M6.
 set hold_column 5.0
 set banks {}
 foreach inst [$block getInsts] {
@@ -79,10 +82,10 @@ set corner_turn_width [expr {2.0 * 1024 * $scan_flop_area / (2 * $bank_height) /
 set center_x [expr {$core_margin_x + $core_width / 2}]
 
 # Put the banks on the site grid in x and their M4 pins on tracks in y.
-set west_x [snap_up [expr {$center_x - $corner_turn_width / 2 - $hold_column - $bank_width}] 0.432]
-set east_x [snap_up [expr {$center_x + $corner_turn_width / 2 + $hold_column}] 0.432]
+set west_x [snap_up [expr {$core_margin_x + 1.0}] 0.432]
+set east_x [expr {floor(($core_margin_x + $core_width - 1.0 - $bank_width) / 0.432) * 0.432}]
 set lower_y [snap_up $core_margin_y 0.048]
-set upper_y [snap_up [expr {$lower_y + $bank_height + 0.5}] 0.048]
+set upper_y [snap_up [expr {$lower_y + $bank_height + $bank_gap}] 0.048]
 
 set macro_places [list \
   [lindex $banks 0] $west_x $lower_y MY \
@@ -110,14 +113,14 @@ foreach {name x y orient} $macro_places {
   $blockage setSoft
 }
 
-# Keep the corner turn between the stacks
+# Keep the corner turn in the middle
 # Its registers feed all four banks, and unguided they settle beside the input
-# register, west of the west stack and on the far side of its pins.
+# register at the west end.
 set turn_region [odb::dbRegion_create $block corner_turn]
 $turn_region setRegionType INCLUSIVE
 odb::dbBox_create $turn_region \
-  [ord::microns_to_dbu [expr {$west_x + $bank_width + $hold_column}]] [ord::microns_to_dbu $lower_y] \
-  [ord::microns_to_dbu [expr {$east_x - $hold_column}]] [ord::microns_to_dbu [expr {$upper_y + $bank_height}]]
+  [ord::microns_to_dbu [expr {$center_x - $corner_turn_width / 2}]] [ord::microns_to_dbu $lower_y] \
+  [ord::microns_to_dbu [expr {$center_x + $corner_turn_width / 2}]] [ord::microns_to_dbu [expr {$upper_y + $bank_height}]]
 set turn_group [odb::dbGroup_create $turn_region corner_turn]
 set turn_cells 0
 foreach inst [$block getInsts] {
@@ -137,7 +140,7 @@ source $::env(FLOW_DIR)/partition_pins.tcl
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x 0.5 -halo_width_y 0.5
+  -halo_width_x $macro_keepout -halo_width_y $macro_keepout
 
 # Build the power grid
 source $::env(FLOW_DIR)/partition_pdn.tcl

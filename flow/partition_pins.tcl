@@ -26,17 +26,18 @@ proc place_column {names layer edge start pitch} {
 }
 
 # Stream ports in lane order
-# Lane 0 is at the south end, and the valid bit sits below it.
+# Lane 0 is at the south end, and the valid bit sits below it. The pins are on
+# M6, which runs over the bank stacks at both ends.
 set stream_in [list in_valid]
 set stream_out [list out_valid]
 for {set bit 0} {$bit < 256} {incr bit} {
   lappend stream_in "in_data\[$bit\]"
   lappend stream_out "out_data\[$bit\]"
 }
-set side_pitch [pin_pitch [expr {$core_top - $core_bottom}] 257 0.048]
+set side_pitch [pin_pitch [expr {$core_top - $core_bottom}] 257 0.064]
 set side_start [expr {($core_bottom + $core_top) / 2 - 128 * $side_pitch}]
-place_column $stream_in M4 west $side_start $side_pitch
-place_column $stream_out M4 east $side_start $side_pitch
+place_column $stream_in M6 west $side_start $side_pitch
+place_column $stream_out M6 east $side_start $side_pitch
 
 # Crossing pins of middle switch m at its x
 # Each column holds byte m of xbar_data and mid_data and the selects of lane m.
