@@ -3,7 +3,15 @@
 LEVEL ?= sxm_lane_group
 PARTITION = sxm_lane_group
 TOP = sxm_slice
-PATTERN_DEPTH ?= 64
+
+# Pattern table depth from the slice RTL, unless make's command line gives it
+ifeq ($(origin PATTERN_DEPTH),undefined)
+  PATTERN_DEPTH := $(shell sed -n 's/^ *parameter int PATTERN_DEPTH *= *\([0-9]*\).*/\1/p' rtl/sxm_slice.sv)
+endif
+ifeq ($(filter 64 128,$(PATTERN_DEPTH)),)
+  $(error PATTERN_DEPTH must be 64 or 128, not '$(PATTERN_DEPTH)')
+endif
+
 BUILD ?= build
 KIT ?= $(BUILD)/kit
 FLOW_HOME ?= /opt/orfs/flow
@@ -64,20 +72,22 @@ $(BUILD)/$(1)/place/layout.png: $(BUILD)/$(1)/place/place.odb flow/layout_image.
 endef
 $(foreach level,$(PARTITION) $(TOP),$(eval $(call level_stages,$(level))))
 
-# Abstract views of the placed partition, one corner a session
-$(PARTITION_LEF): $(BUILD)/$(PARTITION)/place/place.odb flow/partition_views.tcl
+# Abstract views of the partition, one corner a session
+# They come from the final database once it exists, and from the placement until then.
+PARTITION_VIEW_DB = $(firstword $(wildcard $(BUILD)/$(PARTITION)/final/final.odb) $(BUILD)/$(PARTITION)/place/place.odb)
+$(PARTITION_LEF): $(PARTITION_VIEW_DB) flow/partition_views.tcl
 	mkdir -p $(PARTITION_VIEWS)
 	LEVEL=$(PARTITION) DESIGN_DB=$< SDC_FILE=$(SDC_$(PARTITION)) OUT_DIR=$(PARTITION_VIEWS) \
 	  VIEW=lef $(PNR) flow/partition_views.tcl > $(PARTITION_VIEWS)/lef.log 2>&1
 
-$(PARTITION_VIEWS)/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/place/place.odb flow/partition_views.tcl
+$(PARTITION_VIEWS)/$(PARTITION)_%.lib: $(PARTITION_VIEW_DB) flow/partition_views.tcl
 	mkdir -p $(PARTITION_VIEWS)
 	LEVEL=$(PARTITION) DESIGN_DB=$< SDC_FILE=$(SDC_$(PARTITION)) OUT_DIR=$(PARTITION_VIEWS) \
 	  VIEW=liberty CORNER=$* $(PNR) flow/partition_views.tcl > $(PARTITION_VIEWS)/$*.log 2>&1
 
 LEVEL_DIR = $(BUILD)/$(LEVEL)
 
-.PHONY: floorplan place views check-floorplan check-floorplan-bad
+.PHONY: floorplan place views check-floorplan check-floorplan-bad check-floorplan-bad-top
 floorplan: $(LEVEL_DIR)/floorplan/floorplan.odb
 place: $(LEVEL_DIR)/place/place.odb $(LEVEL_DIR)/place/layout.png
 views: $(PARTITION_LEF) $(PARTITION_LIBS)
@@ -105,3 +115,76 @@ check-floorplan-bad: $(BUILD)/$(PARTITION)/place/place.odb
 	  grep -q '^FAIL: chain 3 runs' $(DAMAGED)/check_floorplan.log && \
 	  grep -q '^FAIL: routing layers' $(DAMAGED)/check_floorplan.log && \
 	  echo "check_floorplan fails on the damaged placement, as it must"
+
+# Show that the check fails on a damaged slice placement
+DAMAGED_TOP = $(BUILD)/$(TOP)/place/damaged
+check-floorplan-bad-top: $(BUILD)/$(TOP)/place/place.odb
+	mkdir -p $(DAMAGED_TOP)
+	LEVEL=$(TOP) DESIGN_DB=$< OUT_DIR=$(DAMAGED_TOP) $(PNR) tests/cases/floorplan_damage_top.tcl > $(DAMAGED_TOP)/damage.log 2>&1
+	@grep '^Damage' $(DAMAGED_TOP)/damage.log
+	LEVEL=$(TOP) DESIGN_DB=$(DAMAGED_TOP)/damaged.odb OUT_DIR=$(DAMAGED_TOP) \
+	  $(PNR) scripts/check_floorplan.tcl > $(DAMAGED_TOP)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|check_floorplan)' $(DAMAGED_TOP)/check_floorplan.log; \
+	  test $$status -ne 0 && \
+	  grep -q '^FAIL: west and east strips' $(DAMAGED_TOP)/check_floorplan.log && \
+	  grep -q '^FAIL: pattern macro rows' $(DAMAGED_TOP)/check_floorplan.log && \
+	  echo "check_floorplan fails on the damaged slice placement, as it must"
+
+# Clock tree, routing and GDS stages
+
+HOLD_MARGIN = 15
+LAYER_ADJUSTMENT = 0.25
+ROUTE_TIME_LIMIT = 5400
+PYTHON_EXE ?= python3
+LAYER_MAP_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_BLACK_BOXES = fakeram7_* fakeregfile_*
+CELL_GDS_$(PARTITION) = $(KIT_GDS)
+CELL_GDS_$(TOP) = $(KIT_GDS) $(BUILD)/$(PARTITION)/final/final.gds
+GDS_LEFS_$(TOP) = $(PARTITION_LEF)
+STAGE_SCRIPTS = flow/setup.tcl $(wildcard tools/pnr_hooks.tcl)
+
+export HOLD_MARGIN LAYER_ADJUSTMENT ROUTE_TIME_LIMIT
+
+define level_closing
+$(BUILD)/$(1)/cts/cts.odb: $(BUILD)/$(1)/place/place.odb $$(SDC_$(1)) flow/cts.tcl $(STAGE_SCRIPTS)
+	mkdir -p $$(@D)
+	@start=$$$$(date +%s); \
+	LEVEL=$(1) PLACE_DB=$$< SDC_FILE=$$(SDC_$(1)) OUT_DIR=$$(@D) \
+	  $$(PNR) flow/cts.tcl > $$(@D)/cts.log 2>&1 || { tail -20 $$(@D)/cts.log; exit 1; }; \
+	echo "run_time_s $$$$(( $$$$(date +%s) - start ))" >> $$(@D)/cts.log
+	@grep -E '^(Gated clock|Design area|worst slack|tns|run_time_s)|CTS-0901' $$(@D)/cts.log
+
+$(BUILD)/$(1)/route/route.odb: $(BUILD)/$(1)/cts/cts.odb $$(SDC_$(1)) flow/route.tcl $(STAGE_SCRIPTS)
+	mkdir -p $$(@D)
+	@start=$$$$(date +%s); \
+	LEVEL=$(1) ROUTE_STAGE=route DESIGN_DB=$$< SDC_FILE=$$(SDC_$(1)) OUT_DIR=$$(@D) \
+	  $$(PNR) flow/route.tcl > $$(@D)/route.log 2>&1 || { grep -E 'GRT-9038|GRT-0116' $$(@D)/route.log | tail -3; tail -20 $$(@D)/route.log; exit 1; }; \
+	echo "run_time_s $$$$(( $$$$(date +%s) - start ))" >> $$(@D)/route.log
+	@grep -E '^(Total  |run_time_s)|GRT-9038|DRT-9999|violations' $$(@D)/route.log | tail -8
+
+$(BUILD)/$(1)/final/final.def $(BUILD)/$(1)/final/final.odb $(BUILD)/$(1)/final/final.v &: \
+    $(BUILD)/$(1)/route/route.odb $$(SDC_$(1)) flow/route.tcl $(STAGE_SCRIPTS)
+	mkdir -p $$(@D)
+	@start=$$$$(date +%s); \
+	LEVEL=$(1) ROUTE_STAGE=final DESIGN_DB=$$< SDC_FILE=$$(SDC_$(1)) OUT_DIR=$$(@D) \
+	  $$(PNR) flow/route.tcl > $$(@D)/final.log 2>&1 || { tail -20 $$(@D)/final.log; exit 1; }; \
+	echo "run_time_s $$$$(( $$$$(date +%s) - start ))" >> $$(@D)/final.log
+	@grep -E '^(Design area|worst slack|tns|run_time_s)' $$(@D)/final.log
+
+$(BUILD)/$(1)/final/final.gds: $(BUILD)/$(1)/final/final.def flow/gds_merge.py $$(CELL_GDS_$(1))
+	DEF_FILE=$$< GDS_FILE=$$@ CELL_GDS="$$(CELL_GDS_$(1))" LAYER_MAP_FILE=$(LAYER_MAP_FILE) \
+	  MACRO_LEFS="$(MACRO_LEFS) $$(GDS_LEFS_$(1))" BLACK_BOXES="$(GDS_BLACK_BOXES)" \
+	  $(PYTHON_EXE) flow/gds_merge.py > $$(@D)/gds.log 2>&1 || { tail -20 $$(@D)/gds.log; exit 1; }
+	@grep -E '^(Black boxes|Pin shapes|Wrote)' $$(@D)/gds.log
+endef
+$(foreach level,$(PARTITION) $(TOP),$(eval $(call level_closing,$(level))))
+
+.PHONY: cts route final gds signoff-partition
+cts: $(LEVEL_DIR)/cts/cts.odb
+route: $(LEVEL_DIR)/route/route.odb
+final: $(LEVEL_DIR)/final/final.def
+gds: $(LEVEL_DIR)/final/final.gds
+
+# Sign-off of the routed partition, one whole run on the machine at a time
+signoff-partition: $(BUILD)/$(PARTITION)/final/final.gds
+	signoff run signoff/$(PARTITION).toml -j 4 --out $(BUILD)/signoff/$(PARTITION)

@@ -3,6 +3,16 @@
 source $::env(FLOW_DIR)/setup.tcl
 
 read_db $::env(DESIGN_DB)
+set block [ord::get_db_block]
+
+# Tell a routed database from a placement
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
 
 if {$::env(VIEW) eq "lef"} {
 
@@ -23,11 +33,20 @@ if {$::env(VIEW) eq "lef"} {
   }
   close $source
   close $sink
-  read_sdc $view_sdc
 
+  # Time a routed partition on its tree and its extracted wires
+  # The port budgets then count from the registers' mean clock arrival, as at sign-off.
+  if {$routed} {
+    set ::clock_tree_built 1
+  }
+  read_sdc $view_sdc
   source $platform_dir/setRC.tcl
   run_hooks views
-  estimate_parasitics -placement
+  if {$routed} {
+    extract_parasitics -for_timing
+  } else {
+    estimate_parasitics -placement
+  }
   write_timing_model -library_name sxm_lane_group_$corner \
     -cell_name sxm_lane_group $out_dir/sxm_lane_group_$corner.lib
 }

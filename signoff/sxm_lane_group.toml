@@ -24,3 +24,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and the chains stitched by location after the first global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain ends in a DLLx1 lockup latch, open while the clock is low, so that the next partition or the slice's scan pin takes the last bit half a shift cycle later"
