@@ -222,7 +222,8 @@ if {$level eq "sxm_lane_group"} {
   # through a stripe of core flops from the north of the band to its south, a lockup
   # latch, u_group1 and u_group0, which stands next to scan_out. Every hop that starts
   # at a lockup latch, and so has half a cycle, is then short, and the band is crossed
-  # from flop to flop. The netlist chains the partitions from u_group0 up, so every
+  # from flop to flop. The netlist chains the partitions in the same order, but the
+  # core flops and the lockup latch join between u_group2 and u_group1, so every
   # partition scan net is taken down and laid anew.
   set stripes [split_stripes $core_flops 8]
   for {set chain 0} {$chain < 8} {incr chain} {

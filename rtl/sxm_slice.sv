@@ -167,7 +167,7 @@ module sxm_slice #(
     .clk       (clk),
     .rst_n     (rst_q),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[7:0]),
+    .scan_in   (group_scan[1]),
     .scan_out  (group_scan[0]),
     .in_valid  (stream_in_valid),
     .in_data   (stream_in_data[255:0]),
@@ -189,7 +189,7 @@ module sxm_slice #(
     .clk       (clk),
     .rst_n     (rst_q),
     .scan_en   (scan_en),
-    .scan_in   (group_scan[0]),
+    .scan_in   (group_scan[2]),
     .scan_out  (group_scan[1]),
     .in_valid  (stream_in_valid),
     .in_data   (stream_in_data[511:256]),
@@ -211,7 +211,7 @@ module sxm_slice #(
     .clk       (clk),
     .rst_n     (rst_q),
     .scan_en   (scan_en),
-    .scan_in   (group_scan[1]),
+    .scan_in   (group_scan[3]),
     .scan_out  (group_scan[2]),
     .in_valid  (stream_in_valid),
     .in_data   (stream_in_data[767:512]),
@@ -233,7 +233,7 @@ module sxm_slice #(
     .clk       (clk),
     .rst_n     (rst_q),
     .scan_en   (scan_en),
-    .scan_in   (group_scan[2]),
+    .scan_in   (scan_in[7:0]),
     .scan_out  (group_scan[3]),
     .in_valid  (stream_in_valid),
     .in_data   (stream_in_data[1023:768]),
@@ -251,8 +251,10 @@ module sxm_slice #(
     .collision (unused_collision[3])
   );
 
-  // Chain the scan ports through the groups; chain 8 is stitched after placement
-  assign scan_out = {1'b0, group_scan[3]};
+  // Chain the scan ports through the groups
+  // Chains 0 to 7 run from u_group3 down to u_group0, as the floorplan stacks
+  // them; the top's own flops and chain 8 are stitched after placement.
+  assign scan_out = {1'b0, group_scan[0]};
   assign unused_scan_in = scan_in[8];
 
 endmodule
