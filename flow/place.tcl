@@ -63,6 +63,7 @@ check_placement
 # Save the placement
 write_db $out_dir/place.odb
 write_def $out_dir/place.def
+write_verilog $out_dir/place.v
 
 # Report the slow corner
 estimate_parasitics -placement
