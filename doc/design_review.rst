@@ -9,10 +9,17 @@ concrete cases through the plan step by step and recomputed its budgets. Each
 of three passes hunted one kind of failure: ordinary operation, then limits,
 errors and mode changes, then budgets. Only faults shown with a failing case
 were kept. The plan was fixed for every finding, and the Specification
-describes the fixed design. Nothing was simulated or placed for the review.
+describes the fixed design. Nothing was simulated or placed for that review
+(findings R1 to R11).
 
-Testbench runs are selected with the plusarg ``+test=NAME``. No run has been
-made yet, so every status below reads "not yet run" until the run is made.
+Later changes of the architecture are reviewed in the same way. The change
+and the run that prompted it are read against the requirements, the failing
+case is worked through, and the finding is added to the table with its fix
+and the run that covers it (findings R12 on).
+
+Testbench runs are selected with the plusarg ``+test=NAME``. A status names
+the run that covered the finding once its record is written. Until then it
+reads "not yet recorded", or "planned" where the check does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +42,7 @@ made yet, so every status below reads "not yet run" until the run is made.
      - Testbench run ``test=transpose``. Back-to-back tiles of distinct
        values checked against the model, with an assertion of at most one
        write and one read per bank per cycle.
-     - not yet run
+     - not yet recorded
    * - R2
      - serious
      - The fill mask was loaded with the egress selects at cycle 4 but
@@ -46,7 +53,7 @@ made yet, so every status below reads "not yet run" until the run is made.
      - Testbench runs ``test=permute`` and ``test=mixed``. Instruction
        changes between patterns with different masks, checked vector by
        vector at the boundary.
-     - not yet run
+     - not yet recorded
    * - R3
      - serious
      - Waiting for any free cycle let a commit land between the ingress and
@@ -60,7 +67,7 @@ made yet, so every status below reads "not yet run" until the run is made.
      - Testbench run ``test=arbitration``. Commits during streams with
        instructions every 1, 2, 4 and 6 cycles, including the entry in use,
        with status reads during the stream.
-     - not yet run
+     - not yet recorded
    * - R4
      - serious
      - The ``regclk`` registers had no scan chain. Chains 0 to 7 pass
@@ -70,7 +77,7 @@ made yet, so every status below reads "not yet run" until the run is made.
        registers and shifts on ``regclk``.
      - Scan shift simulation ``scripts/scan_shift.tcl`` through all nine
        chains.
-     - planned, not yet run
+     - planned
    * - R5
      - serious
      - With auto-increment, a window write performed but not yet
@@ -82,7 +89,7 @@ made yet, so every status below reads "not yet run" until the run is made.
      - Testbench runs ``test=reset_core`` and ``test=reset_reg``. Each reset
        alone pulsed inside the acknowledge window of a buffer write and of a
        commit, then the entry read back.
-     - not yet run
+     - not yet recorded
    * - R6
      - serious
      - At depth 128 the fourteen pattern macros need about 21,800 um², more
@@ -93,7 +100,8 @@ made yet, so every status below reads "not yet run" until the run is made.
        macros a row.
      - Floorplan check ``scripts/check_floorplan.tcl`` in CI, at the depth
        that the first synthesis sets.
-     - not yet run
+     - Passed at depth 128 on the placement of commit ``44e7874`` (die
+       192.96 x 482.76 um, macro rows of 5, 5 and 4). See also R13.
    * - R7
      - serious
      - Partition flops at 460 to 530 ps nominal insertion read 437 to 557 ps
@@ -105,7 +113,7 @@ made yet, so every status below reads "not yet run" until the run is made.
        pins, measured in flat timing with and without derates.
      - Clock tree check ``scripts/clock_check.tcl`` on the flat routed
        slice, at every corner.
-     - planned, not yet run
+     - planned
    * - R8
      - serious
      - With the staging banks in one abutted row, two banks had their pin
@@ -116,7 +124,8 @@ made yet, so every status below reads "not yet run" until the run is made.
        counted in the partition's cells and utilization.
      - Placement of the partition (pin access, no overflow) and hold at the
        fast corner.
-     - placement in CI, not yet run. Hold not yet run.
+     - Placement and hold not yet recorded. The stacks moved to the
+       partition's ends (R12).
    * - R9
      - minor
      - Without a write mask, changing one 32-bit word committed whatever the
@@ -125,7 +134,7 @@ made yet, so every status below reads "not yet run" until the run is made.
        partial update is a read-modify-write.
      - Testbench run ``test=table``. One fill mask in an entry changed and
        the whole entry read back.
-     - not yet run
+     - not yet recorded
    * - R10
      - minor
      - The registered reset shifted the ports' first accepted cycle by one
@@ -135,7 +144,7 @@ made yet, so every status below reads "not yet run" until the run is made.
        accepted cycle of each port after its reset.
      - Testbench runs ``test=reset_core`` and ``test=reset_reg``. A transfer
        in exactly that cycle on the stream, instruction and register ports.
-     - not yet run
+     - not yet recorded
    * - R11
      - minor
      - A tile cut at row 10 overlapped the next tile's reads and output rows,
@@ -144,7 +153,55 @@ made yet, so every status below reads "not yet run" until the run is made.
        freed.
      - Testbench run ``test=transpose``. Tiles cut by a new instruction and
        by a missing ``stream_in_valid``, followed at once by full tiles.
-     - not yet run
+     - not yet recorded
+
+   * - R12
+     - serious
+     - With the two bank stacks beside the corner turn in the middle of the
+       partition, every west-east net of the crossbars had to cross a stack.
+       A bank blocks M1 to M4 over the whole core height and M5 runs north
+       and south, so these nets had only M6. Global routing of the partition
+       overflowed by 49,390 tracks on M2, M4 and M6.
+     - The stacks stand at the partition's west and east ends, their pin
+       edges still facing the corner turn in the middle across 5 um
+       hold-cell columns. The stream pins are on M6 on the west and east
+       edges, so only their wires cross the stacks, on M6.
+     - The partition's routing run, with no global-routing overflow and no
+       detailed-routing violation.
+     - not yet recorded
+   * - R13
+     - minor
+     - Follow-up of R6, which left the depth open between 64 and 128. At
+       depth 64 the slice falls well short of its planned size. The first
+       placement placed 20,581 partition cells and 25,627 top cells, about
+       107,900 for the slice against the planned 126,000.
+     - ``PATTERN_DEPTH`` is 128, the RTL default, and the flow reads it from
+       the RTL. The band holds 14 macros in rows of five, five and four, and
+       the slice 30 macros. INFO reads 128. Every 7-bit index is in range,
+       so ERROR.BAD_INDEX stays in the map and reads 0, and ERROR.BAD_SELECT
+       is set only by SELECT.MACRO = 7. Depth 64 stays a legal value.
+     - Placement of the top at depth 128. Testbench run ``test=errors`` at
+       depth 128 (INFO, indexes 64 and 127, SELECT.MACRO = 7).
+     - Top placed at depth 128 in commit ``44e7874`` (43,475 cells, about
+       125,800 for the slice). Testbench not yet recorded.
+   * - R14
+     - minor
+     - With chain k running from the top's flops through ``u_group0`` to
+       ``u_group3``, the hop from the lockup latch of ``u_group3`` to
+       ``scan_out`` on the south edge crossed 344 um in half a cycle. It was
+       among the worst paths of the top in the first placement, and at depth
+       128 the die is 87 um taller.
+     - Chain k runs ``scan_in[k]``, ``u_group3``, ``u_group2``, a stripe of
+       the top's ``clk`` flops from the band's north end to its south end, a
+       lockup latch, ``u_group1``, ``u_group0``, ``scan_out[k]``. Every hop
+       launched by a lockup latch spans at most one partition and a channel
+       or the south strip, and the band is crossed from flop to flop. The
+       RTL wires the partitions in the same order.
+     - Floorplan check of the placed slice (chain order, one clock a chain)
+       and timing of the placed top in both modes.
+     - Chain order passed the floorplan check on the placement of commit
+       ``44e7874``, top setup WNS +115.2 ps at the slow corner in the
+       functional mode. Shift mode not yet recorded.
 
 The review found these parts sound: the Clos bit count (1,664 = 4 x 352 +
 256) and a non-blocking setting for every permutation and for broadcast, the
@@ -153,6 +210,3 @@ outline and partition utilization estimates at depth 64, the pin pitch on
 every edge, the M7 capacity over the near partition, the lane re-ordering
 strips, the crossing and pattern read timing at the slow corner, the port
 budgets, and the IR drop split of 1.0% and 2.0%.
-
-Later work that changes the architecture gets the same review, and its
-findings are added to this table.

@@ -5,15 +5,16 @@ Vector Switch Slice Integration Notes
 The slice is delivered as one hard block, ``sxm_slice``, with four placed
 instances of the hardened partition ``sxm_lane_group`` inside it. You place it
 in the functional-slice column, where it exchanges streams with its neighbours
-in one cycle. This is the first version of these notes. Nothing has been
-routed or signed off yet, and figures will be added per run.
+in one cycle. The pattern table has the default depth of 128 entries. These
+notes record no routing or sign-off result yet, and figures will be added per
+run.
 
 
 Hand-off Views
 ==============
 
-The Makefile will build every view from a clean checkout. None has been
-built yet. The views below are delivered for the top and, where the top's
+The Makefile will build every view from a clean checkout. The hand-off set
+has not been built yet. The views below are delivered for the top and, where the top's
 views refer to them, for the partition.
 
 .. list-table::
@@ -53,7 +54,7 @@ The block contains these macros from the ASAP7 kit.
      - Count
      - Use
    * - ``fakeram7_64x256``
-     - 7 (14 at depth 128)
+     - 14 (7 at depth 64)
      - Pattern table in the top
    * - ``fakeregfile_64x64``
      - 16
@@ -94,7 +95,10 @@ Each reset is registered at the slice's pin and is timed as an ordinary input
 of its clock. The resets need no order between them. Either can be applied
 alone while the other domain runs, and the outcome is given in the Interface,
 section Resets. After ``rst_n`` you must rewrite MODE, which returns to 0.
-The pattern table, the write buffer and SELECT keep their contents.
+The pattern table, the write buffer and SELECT keep their contents. SELECT
+has no reset and is unknown at power-up, so you must write it before the
+first command. A command repeated after a core reset then acts on the same
+entry.
 
 
 Port Budgets
@@ -125,15 +129,19 @@ named prefixes, and the clock ports are outside them.
 
 The instruction port carries the op three cycles ahead of the first vector it
 covers. Stream inputs enter on the west edge and outputs leave on the east
-edge, in lane order with lane 0 at the south. The instruction, register and
-scan ports are on the south edge.
+edge, in lane order with lane 0 at the south. They are on M4 at 0.192 um, and
+each lane group stands level with its partition. ``stream_in_valid`` enters
+beside ``clk`` at the band's centre line, and ``stream_out_valid`` leaves just
+below lane 0. The instruction, register and scan ports are on the south edge,
+on M5 at 0.48 um and the scan pins on M3.
 
 
 Scan
 ====
 
 The slice has nine scan chains. They are stitched by location after the first
-global placement, with a lockup latch at the end of each partition chain.
+global placement. Each partition has eight chains of 341 or 342 flops, each
+ending in a ``DLLx1_ASAP7_75t_R`` lockup latch.
 
 .. list-table::
    :header-rows: 1
@@ -142,27 +150,30 @@ global placement, with a lockup latch at the end of each partition chain.
    * - Chain
      - Clock
      - Order from ``scan_in`` to ``scan_out``
-   * - 0 to 7
+   * - k = 0 to 7
      - ``clk``
-     - ``scan_in[k]``, the top's share of ``clk`` registers, then chain k of
-       ``u_group0``, ``u_group1``, ``u_group2`` and ``u_group3``, each ending
-       in a lockup latch, then ``scan_out[k]``
+     - ``scan_in[k]``, chain k of ``u_group3``, chain k of ``u_group2``, a
+       stripe of the top's ``clk`` flops from the north end of the band to
+       its south end, a lockup latch, chain k of ``u_group1``, chain k of
+       ``u_group0``, ``scan_out[k]``
    * - 8
      - ``regclk``
-     - ``scan_in[8]``, the ``regclk`` registers only, ``scan_out[8]``
+     - ``scan_in[8]``, the 82 ``regclk`` flops alone, ``scan_out[8]``
 
-No chain mixes the two clocks and no chain ends on the first stage of a
-synchronizer. ``scan_en`` is also the test enable of every clock gate, so the
-gated select registers shift with the rest. A ``clk`` chain holds about 1,900
-flops and chain 8 holds 82 (estimates until stitching). At 100 MHz one load
-takes about 19 us.
+A hop launched by a lockup latch has half a cycle, and in this order every
+such hop is short. The pins of chains 0 to 7 stand on the south edge below
+``u_group0``, which ends them. No chain mixes the two clocks and no chain ends
+on the first stage of a synchronizer. ``scan_en`` is also the test enable of
+every clock gate, so the gated select registers shift with the rest. A
+``clk`` chain holds 1,909 to 1,914 flops and five lockup latches, and chain 8
+holds 82 flops. At 100 MHz one load takes about 19 us.
 
 
 Power
 =====
 
 The partitions put their supply pins on M6. The top's grid runs on M7, M8 and
-M9, and the slice's supply pins are on M9. The top routes signals on M1 to M7.
+M9, and the slice's supply pins are on M9. The top routes signals on M2 to M7.
 
 The static IR drop limit is 3% per rail for the slice. It is shared out as
 1.0% inside a partition and 2.0% in the top, because the drops of the two
@@ -182,12 +193,12 @@ levels add.
      - 32 mW
    * - ``fakeram7_64x256``
      - 4 mW
-     - 7
-     - 28 mW
+     - 14
+     - 56 mW
    * - All macros
      -
      -
-     - 60 mW
+     - 88 mW
 
 Logic power has not been estimated yet. It will come from the activity of the
 sustained workload run on the routed netlist.
@@ -198,9 +209,25 @@ Only RVT and LVT cells are used. The netlists hold no SLVT instance.
 Status
 ======
 
-Nothing has been routed or signed off yet. None of the views above has been
-produced, and no timing, IR drop, DRC or LVS figure exists. Figures will be
-added per run, together with the routed outline and pin positions. Until
-then the outline of about 165 x 415 um, the insertion and skew figures and
-the power figures are estimates from the Specification, sections Floorplan,
-Clocking and Power.
+Both levels have been placed. No routing or sign-off result is recorded yet,
+the hand-off views above are not built yet, and no routed timing, IR drop,
+DRC or LVS figure is given. Figures will be added per run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Outline
+     - 192.96 x 482.76 um, from the floorplan and the placement of commit
+       ``44e7874``
+   * - Partition outline
+     - 141.12 x 58.32 um, four instances
+   * - Top cells placed
+     - 43,475 (commit ``44e7874``)
+   * - Partition cells placed
+     - 20,581 (first placement at depth 64, with an earlier partition
+       outline)
+   * - Insertion, skew and power
+     - Estimates from the Specification, sections Clocking and Power

@@ -130,8 +130,10 @@ Top Ports
      -
      - Chains 0 to 7 on ``clk``, chain 8 on ``regclk``
 
-Until the chains are stitched, ``scan_in[8]`` is unread and ``scan_out[8]`` is
-0. The chain order is given in the Integration Notes, section Scan.
+In the RTL chain k runs from ``scan_in[k]`` through ``u_group3``,
+``u_group2``, ``u_group1`` and ``u_group0`` to ``scan_out[k]``. Until the
+chains are stitched, ``scan_in[8]`` is unread and ``scan_out[8]`` is 0. The
+stitched chain order is given in the Integration Notes, section Scan.
 
 
 Partition Ports
@@ -279,8 +281,9 @@ leaves the instruction in force.
      - No output.
    * - 1 PERMUTE
      - Each valid vector is permuted with pattern ``instr_pattern`` and
-       leaves 7 cycles later. An index at or above ``PATTERN_DEPTH`` sets
-       ERROR.BAD_INDEX and acts as IDLE.
+       leaves 7 cycles later. At depth 64 an index of 64 or more sets
+       ERROR.BAD_INDEX and acts as IDLE. At depth 128 every index is in
+       range.
    * - 2 TRANSPOSE
      - Valid vectors form tiles of 16 rows. Row j of the transposed tile
        leaves 20 cycles after row 0 entered, plus j. ``instr_pattern`` is
@@ -468,7 +471,7 @@ read-only register is acknowledged and has no effect.
    * - 0x004
      - SELECT
      - RW
-     - undefined
+     - unknown at power-up
      - not reset
    * - 0x005
      - COMMAND
@@ -478,8 +481,8 @@ read-only register is acknowledged and has no effect.
    * - 0x008 to 0x00F
      - BUFFER0 to BUFFER7
      - RW
+     - unknown at power-up
      - not reset
-     -
 
 Fields
 ------
@@ -495,7 +498,7 @@ Fields
    * - INFO
      - [7:0]
      - PATTERN_DEPTH
-     - 64 (0x40) or 128 (0x80)
+     - 128 (0x80) at the default depth, 64 (0x40) at depth 64
    * - MODE
      - [7:0]
      - FILL
@@ -515,7 +518,9 @@ Fields
    * - ERROR
      - [2]
      - BAD_INDEX
-     - A PERMUTE had ``instr_pattern`` at or above ``PATTERN_DEPTH``
+     - A PERMUTE had ``instr_pattern`` at or above ``PATTERN_DEPTH``. This
+       can happen only at depth 64. At depth 128 the bit is never set and
+       reads 0.
    * - ERROR
      - [3]
      - ENTRY_BUSY
@@ -523,12 +528,12 @@ Fields
    * - ERROR
      - [4]
      - BAD_SELECT
-     - A COMMIT or LOAD had SELECT.ENTRY at or above ``PATTERN_DEPTH`` or
-       SELECT.MACRO above 6
+     - A COMMIT or LOAD had SELECT.MACRO = 7, or at depth 64 SELECT.ENTRY of
+       64 or more. At depth 128 only SELECT.MACRO = 7 sets it.
    * - SELECT
      - [6:0]
      - ENTRY
-     - Pattern entry
+     - Pattern entry, 0 to ``PATTERN_DEPTH`` - 1
    * - SELECT
      - [10:8]
      - MACRO
@@ -546,6 +551,10 @@ Fields
 The ERROR bits are sticky. Writing 1 to a bit clears it, and writing 0 leaves
 it. The layout of a macro word is given in the Specification, section Pattern
 Layout.
+
+SELECT and the buffer words have no reset. They are unknown at power-up and
+keep their values across both resets, so you must write SELECT before the
+first command.
 
 Commands
 --------
@@ -574,9 +583,10 @@ The handshake is four-phase on levels. You raise ``reg_req`` with
 1, drop ``reg_req`` and wait for ``reg_ack`` = 0. The inputs must stay stable
 while ``reg_req`` is 1.
 
-``reg_rdata`` is loaded at the ``regclk`` edge that raises ``reg_ack``. After
-a read it holds the register's value. After a write it is loaded with zero.
-It holds its value at every other edge and is not reset.
+``reg_rdata`` changes only at the ``regclk`` edge that raises ``reg_ack``.
+After a read it holds the register's value. After a write it is loaded with
+zero. It holds its value at every other edge, also while ``reg_rst_n`` is
+low, and is not reset.
 
 Inside the slice, the ``regclk`` side sets a forward flop ``fwd`` when it
 samples ``reg_req`` = 1, ``reg_ack`` = 0 and the synchronized acknowledge = 0,
@@ -677,7 +687,8 @@ first considered in cycle q+1.
 * A LOAD from macro k is performed at the end of the first such cycle in
   which macro k is not read. The buffer holds the word at the end of the next
   cycle, and PENDING reads 0 from the cycle after that.
-* At depth 128, macro k means the physical macro of the entry's set.
+* Macro k means the physical macro of the entry's set. At depth 128 bit 6 of
+  the entry picks the set.
 
 Commit Timing
 -------------
@@ -812,11 +823,12 @@ Where Requests Meet
    * - ``instr_op`` = 3
      - ERROR.BAD_OP is set at S0 and the instruction acts as IDLE. It ends
        the previous instruction and cuts a partial tile.
-   * - PERMUTE with ``instr_pattern`` at or above ``PATTERN_DEPTH``
+   * - PERMUTE with ``instr_pattern`` at or above ``PATTERN_DEPTH`` (depth
+       64 only)
      - ERROR.BAD_INDEX is set at S0 and the instruction acts as IDLE. No
        macro is read.
-   * - COMMIT or LOAD with SELECT.ENTRY at or above ``PATTERN_DEPTH`` or
-       SELECT.MACRO above 6
+   * - COMMIT or LOAD with SELECT.MACRO = 7, or at depth 64 with
+       SELECT.ENTRY of 64 or more
      - Acknowledged, nothing queued, ERROR.BAD_SELECT set.
    * - Access to SELECT, COMMAND or a buffer word while PENDING is 1
      - Held without an acknowledge until PENDING clears, then performed.
@@ -936,8 +948,8 @@ Each reset can be applied alone while the other domain runs.
        the same result. A repeated COMMIT is held until the first has reached
        its macro and then writes the same word again.
    * - ``reg_rst_n`` with ``reg_ack`` = 1
-     - ``reg_ack`` falls. A request still held is performed a second time
-       with the same result.
+     - ``reg_ack`` falls and ``reg_rdata`` keeps its value. A request still
+       held is performed a second time with the same result.
    * - ``reg_rst_n`` during a stream
      - The stream is not affected.
 

@@ -31,7 +31,8 @@ times. The top holds everything that is shared between lane groups.
      - top
      - Instruction port, register port, 32 middle switches, pattern table,
        select output registers, ``regclk`` logic and port buffers. Parameter
-       ``PATTERN_DEPTH`` is 64 or 128 and defaults to 64.
+       ``PATTERN_DEPTH`` is 64 or 128 and defaults to 128, which the layout
+       flow reads from the RTL.
    * - ``sxm_lane_group``
      - ``u_group0`` to ``u_group3``
      - Ingress crossbar, egress crossbar, output stage, corner turn register
@@ -199,7 +200,9 @@ Instructions and Select Registers
 An instruction on the port in cycle t applies to every vector from cycle t+3
 up to, but not including, cycle u+3, where u is the cycle of the next
 instruction. Instructions may come in consecutive cycles. IDLE, an undefined
-op and an out-of-range index give no output for the vectors they cover.
+op and an out-of-range index give no output for the vectors they cover. An
+index can be out of range only at depth 64, because at depth 128 every 7-bit
+index names an entry.
 
 A start token travels with the first vector under each instruction. A select
 register loads only when the token reaches its stage, so a stream keeps its
@@ -219,18 +222,19 @@ Pattern Table
 Storage
 -------
 
-``PATTERN_DEPTH`` entries of 1,664 bits are held in seven ``fakeram7_64x256``
-macros. At depth 128 a second set of seven macros is added and bit 6 of the
-entry number picks the set. The macros are not reset, so the table keeps its
-contents across either reset.
+At the default depth of 128, the 1,664-bit entries are held in fourteen
+``fakeram7_64x256`` macros, two sets of seven, and bit 6 of the entry number
+picks the set. At depth 64 only the first set is built. The macros are not
+reset, so the table keeps its contents across either reset.
 
 The register port writes the table through a 256-bit buffer, because the
 macros have no write mask. You select an entry and a macro, fill the eight
 buffer words and issue a COMMIT. A LOAD reads the selected macro word into the
 buffer first, so a partial update is a read-modify-write. There is no
 auto-increment, so a transfer repeated after a reset of the register port
-writes the same bits again. The register map does not depend on depth. It is
-given in the Interface, section Register Map.
+writes the same bits again. The addresses and fields of the register map do
+not depend on the depth. They are given in the Interface, section Register
+Map.
 
 Arbitration
 -----------
@@ -250,7 +254,7 @@ to 6.
 * A queued LOAD from macro k is performed at the end of the first cycle in
   which macro k is not read by the stream. The buffer holds the word one cycle
   later, and PENDING clears when the buffer is loaded.
-* At depth 128, macro k means the physical macro of the entry's set.
+* Macro k means the physical macro of the entry's set.
 
 An instruction therefore never sees a mix of old and new contents. An
 instruction in S0 while a COMMIT to its entry is pending sets ERROR.ENTRY_BUSY
@@ -403,7 +407,7 @@ Requests Meet.
      - The partial tile is dropped and its slot is freed.
    * - Undefined op (``instr_op`` = 3)
      - ERROR.BAD_OP is set at S0 and the instruction acts as IDLE.
-   * - PERMUTE index at or above ``PATTERN_DEPTH``
+   * - PERMUTE index at or above ``PATTERN_DEPTH`` (depth 64 only)
      - ERROR.BAD_INDEX is set at S0 and the instruction acts as IDLE.
    * - COMMIT or LOAD with an invalid selection
      - Nothing is queued and ERROR.BAD_SELECT is set.
@@ -440,7 +444,8 @@ Clocks
 The functional mode is ``func``. In the scan shift mode ``shift`` both clocks
 run at 10 ns and ``scan_en`` is 1.
 
-The ``regclk`` logic is small and sits in the top near the south edge. Two
+The ``regclk`` logic is small and sits at the south-west corner of the band,
+beside the instruction port registers. Two
 signals cross between the domains, each through ``sxm_sync``. The forward
 request ``fwd`` crosses into ``clk``, and the core acknowledge crosses into
 ``regclk``. The hold registers (write flag, address and write data) are read
@@ -456,7 +461,9 @@ Both resets are synchronous and active low. The top registers ``rst_n`` once
 full cycle. ``reg_rst_n`` is registered once on ``regclk`` (``reg_rst_q``).
 Only control state is reset. This covers the valids, tokens, the op in force,
 tile counters, the tile slot, PENDING, the handshake flops, MODE and ERROR.
-Data registers, SELECT, the buffer and all macros are not reset.
+Data registers, SELECT, the buffer and all macros are not reset. SELECT is
+unknown at power-up and keeps its value across ``rst_n``, so you must write it
+before the first command.
 
 First accepted cycle. Let edge n be the first ``clk`` edge that samples
 ``rst_n`` = 1. The instruction port accepts an instruction sampled at edge n+1
@@ -552,20 +559,49 @@ Scan
 ----
 
 Full scan uses ``SDFH`` flops. They are swapped in after the floorplan and
-stitched by location after the first global placement. Each partition has
-eight chains on ``clk``. The slice has nine.
+stitched by location after the first global placement. No chain mixes the two
+clocks and no chain ends on the first stage of a synchronizer.
 
-* Slice chain k (k = 0 to 7) runs from ``scan_in[k]`` through the top's share
-  of ``clk`` registers, then chain k of ``u_group0``, ``u_group1``,
-  ``u_group2`` and ``u_group3``, to ``scan_out[k]``.
-* Chain 8 holds the ``regclk`` registers alone and shifts on ``regclk``.
-* A lockup latch ends each partition chain.
-* No chain mixes the two clocks and no chain ends on the first stage of a
-  synchronizer.
+Each partition has eight chains on ``clk`` of 341 or 342 flops. Chain k takes
+the k-th of eight stripes of equal flop count across the partition. It runs
+from its ``scan_in`` pin on the band-facing edge away from the band through
+the west half of the stripe and back through the east half, and ends in a
+``DLLx1_ASAP7_75t_R`` lockup latch that drives ``scan_out``.
+
+The slice has nine chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Chain
+     - Clock
+     - Order from ``scan_in`` to ``scan_out``
+   * - k = 0 to 7
+     - ``clk``
+     - ``scan_in[k]``, chain k of ``u_group3``, chain k of ``u_group2``,
+       stripe k of the top's ``clk`` flops from the north end of the band to
+       its south end, a lockup latch, chain k of ``u_group1``, chain k of
+       ``u_group0``, ``scan_out[k]``
+   * - 8
+     - ``regclk``
+     - ``scan_in[8]``, the 82 ``regclk`` flops, ``scan_out[8]``
+
+A lockup latch launches on the falling edge, so the hop that starts at it has
+half a cycle. This order keeps every such hop short. The latches of
+``u_group3`` and ``u_group1`` feed the partition below, the latch of
+``u_group2`` feeds the north end of the band, the top's latch at the south end
+of the band feeds ``u_group1`` across the band's edge, and the latch of
+``u_group0`` feeds ``scan_out``, whose pins stand on the south edge straight
+below ``u_group0``'s own. None of these hops spans more than one partition and
+a channel or the south strip. The band is crossed from flop to flop with a
+whole cycle (the Design Review, finding R14).
 
 In the RTL the partition's ``scan_in`` is unread and its ``scan_out`` is 0.
-The top wires chain k through the partitions, leaves ``scan_in[8]`` unread and
-ties ``scan_out[8]`` to 0 until stitching.
+The top wires chain k from ``scan_in[k]`` through ``u_group3``, ``u_group2``,
+``u_group1`` and ``u_group0`` to ``scan_out[k]``, leaves ``scan_in[8]`` unread
+and ties ``scan_out[8]`` to 0. Stitching puts the top's flops and their lockup
+latch between ``u_group2`` and ``u_group1`` and builds chain 8.
 
 
 Floorplan
@@ -574,70 +610,124 @@ Floorplan
 Outline and Regions
 -------------------
 
-The outline is a tall rectangle of about 165 x 415 um. From south to north it
-holds the south strip, ``u_group0``, ``u_group1``, the centre band,
+The outline is 192.96 x 482.76 um, 2.5 times as tall as wide. From south to
+north it holds the south strip, ``u_group0``, ``u_group1``, the centre band,
 ``u_group2`` and ``u_group3``. The two upper partitions are mirrored about the
-x axis (MX), so every partition faces the band with the same edge. The
-channels between partitions are 8 um.
+x axis (MX), so every partition faces the band with the same edge. The west
+and east strips flank the partitions, and the band spans the full width. The
+floorplan scripts derive every size from the synthesized netlists and the
+macros' LEF (section Sizes and Margins).
 
 .. list-table::
    :header-rows: 1
    :widths: 22 28 50
 
    * - Region
-     - Size (estimate)
+     - Size
      - Contents
    * - Partition
-     - about 145 x 66 um at 48% utilization
+     - 141.12 x 58.32 um
      - Two crossbars, corner turn, output stage, four staging banks
    * - Centre band
-     - about 165 x 120 um
-     - 32 middle switches, pattern table, instruction, select and control
-       registers
+     - 192.96 x 222.4 um
+     - Pattern macros, switch strip with the 32 middle switches, select
+       output registers, instruction and register logic
    * - West and east strips
-     - 10 um wide
-     - Stream port buffers and the lane re-ordering beside the mirrored
+     - 25.92 um wide
+     - Stream port wires and the lane re-ordering beside the mirrored
        partitions
    * - South strip
-     - 10 um high
-     - Instruction, register and scan port buffers, ``regclk`` logic
+     - 10.03 um high
+     - Pins of the instruction, register and scan ports, ``regclk`` and both
+       resets
+   * - Channels
+     - about 8 um (7.97 and 8.02 um)
+     - Between ``u_group0`` and ``u_group1``, and between ``u_group2`` and
+       ``u_group3``
 
-The regions add up to 410 um of height (10 + 66 + 8 + 66 + 120 + 66 + 8 +
-66), which leaves about 5 um of the outline as slack. The width is 145 um of
-partition plus two 10 um strips. The ratio of height to width is 2.5.
+The heights add up to the outline, 10 + 58.32 + 8 + 58.32 + 222.4 + 58.32 + 8
++ 58.32 + 1.08 = 482.76 um, where 1.08 um is the core margin above
+``u_group3``. The width is 141.12 um of partition plus two strips of 25.92 um.
 
-Macros
-------
+Partition
+---------
 
-The staging banks (``fakeregfile_64x64``, 8.36 x 28 um) stand in two stacks
-of two, one on each side of the corner turn. Their pins are on one 28 um edge,
-and each stack is oriented so that this edge faces the corner turn. A column
-of about 5 um at each pin edge is kept for hold delay cells. The stacks are
-56 um high in a 66 um partition.
+The staging banks (``fakeregfile_64x64``, 8.36 x 28 um) stand in two stacks of
+two, one at the partition's west end and one at its east end. A bank has its
+pins on one 28 um edge. The west stack is mirrored (MY) and the east stack is
+not (R0), so both pin edges face the corner turn in the middle of the
+partition, each across a 5 um column kept for hold delay cells. The stacks
+fill the core height of 57.24 um.
 
-The pattern macros (``fakeram7_64x256``, 33.25 x 46.8 um) stand in the band
-in one row of four and one row of three. They are placed as back-to-back R0
-and MY pairs, so every pin edge faces a logic column. The row of four is
-133 um wide and the two rows are 93.6 um high, which leaves 32 um of width and
-26.4 um of height in the band for logic.
+A bank blocks M1 to M4 over its whole area, and M5 runs north and south, so a
+wire can cross a stack from west to east only on M6. With the stacks at the
+ends only the stream port wires cross them, and the partition's stream pins
+are on M6 for that reason. With the stacks beside the corner turn every
+west-east net of the crossbars had to cross one (the Design Review, finding
+R12).
+
+The corner turn is held in a region about 22 um wide in the middle of the
+partition, between the stacks. Its registers feed all four banks, and
+unguided they settle beside the input register at the west end.
+
+Centre Band
+-----------
+
+From south to north the band holds a 2.03 um gap at the edge of ``u_group1``,
+about 30 um of logic rows, two rows of five pattern macros, the 17.82 um
+switch strip, one row of four pattern macros, about 30 um of logic rows and a
+2.03 um gap at the edge of ``u_group2``. The switch strip, the select output
+registers and the pattern macros fill the band.
+
+The 14 pattern macros (``fakeram7_64x256``, 33.25 x 46.8 um) have their pins
+on the west edge when unmirrored. In every row the first and second macros
+stand back to back as an R0 and MY pair, and so do the third and fourth. The
+fifth macro of a row of five stands R0 at the east end. Every pin edge then
+faces one of three logic columns, one at the west end of the row and one east
+of each pair. A column holds the read-data registers of the macros it faces
+and is about 8.5 um wide.
+
+The switch strip is sized to hold the 32 middle switches in one row. Middle
+switch m sits at the x of crossing column m of the partitions, so its wires
+to every partition run straight north or south.
+
+The instruction port registers and the reset register (``instr_valid``,
+``instr_op``, ``instr_pattern`` and ``rst_q``, 11 flops) are held in a small
+region of about 25 x 2.7 um at the band's south-west corner, straight above
+their pins on the south edge. Their input wires climb straight up the west
+strip, and the hop on into the band has a whole cycle. The ``regclk`` logic of
+the register port sits beside them.
 
 Pins
 ----
 
 A partition's band-facing edge carries its 864 crossing pins, its clock pin
-and its 31 other control, reset and scan pins. Byte m of ``xbar_data`` and of
-``mid_data``, with the selects of output byte or lane m, stands at the same x
-in every partition, and middle switch m sits at that x in the band. The
-crossings are then straight M7 wires. Those of ``u_group0`` and ``u_group3``
-pass over the near partition.
+and its 31 other control, reset and scan pins. The crossing pins stand in 32
+columns of 4.41 um, one for each middle switch. Column m holds byte m of
+``xbar_data`` and of ``mid_data`` and the selects of output byte or lane m,
+27 pins on M5, at the same x in every partition, and middle switch m sits at
+that x in the band. The crossings are then straight M7 wires. Those of
+``u_group0`` and ``u_group3`` pass over the near partition. The clock pin is
+on M5 at the middle of the edge, with the reset, scan enable, token, op, fill
+and collision pins beside it on M3. The scan pins of chain k stand on M3 at
+the chain's stripe.
 
-Stream inputs enter on the west edge and outputs leave on the east edge, in
-lane order with lane 0 at the south. The mirrored partitions reverse their
+A partition's stream pins are on its west (input) and east (output) edges, on
+M6 in lane order, so that their wires cross the bank stacks on M6.
+
+Stream inputs enter the slice on the west edge and outputs leave on the east
+edge, on M4 in lane order with lane 0 at the south. Each lane group stands
+level with its partition's stream pins. The mirrored partitions reverse their
 lane order, so the strips beside ``u_group2`` and ``u_group3`` re-order those
-wires. ``clk`` enters on the west edge at the band's centre line. The
-instruction, register and scan ports, ``regclk`` and both resets are on the
-south edge. A partition's stream pins are on its west (input) and east
-(output) edges, in lane order.
+wires. ``clk`` and ``stream_in_valid`` enter on the west edge at the band's
+centre line, and ``stream_out_valid`` leaves on the east edge just below lane
+0.
+
+The other ports are on the south edge. The instruction port, ``rst_n`` and
+``scan_en`` enter under the west strip, straight below their registers. The
+register port with ``regclk`` and ``reg_rst_n`` follows east of them under
+``u_group0``, with chain 8 beside it. The scan pins of chains 0 to 7 stand
+straight below the ``scan_out`` pins of ``u_group0``, which end those chains.
 
 Layers
 ------
@@ -650,11 +740,12 @@ Layers
      - Routing
      - Supply
    * - Partition
-     - M1 to M6
-     - Supply pins on M6
+     - M2 to M6, clock M4 to M6
+     - Rails on M1 and M2, straps on M5 and M6, supply pins on M6
    * - Top
-     - M1 to M7
-     - Grid on M7, M8 and M9
+     - M2 to M7, clock M4 to M7
+     - Rails on M1 and M2, straps on M5 and M6, mesh on M7, M8 and M9,
+       supply pins on M9
 
 
 Clocking
@@ -663,7 +754,8 @@ Clocking
 One clock spine runs from the ``clk`` pin along the band and feeds the four
 partition clock pins, so that most of the tree is shared. The spine to
 ``u_group0`` and ``u_group3`` passes over the near partition. The ``regclk``
-tree is local to the south strip.
+tree is local to the band's south-west corner, where the register port logic
+sits.
 
 .. list-table::
    :header-rows: 1
@@ -716,14 +808,14 @@ the limit is shared out as 1.0% for the partition and 2.0% for the top.
      - 32 mW
    * - Pattern macro
      - 4 mW
-     - 7
-     - 28 mW
+     - 14
+     - 56 mW
    * - All macros
      -
      -
-     - 60 mW
+     - 88 mW
 
-At depth 128 the pattern macros take 56 mW and all macros 88 mW. Logic power
+At depth 64 the pattern macros take 28 mW and all macros 60 mW. Logic power
 comes from the activity of the sustained workload run.
 
 
@@ -770,106 +862,172 @@ is recorded per level. The clock gate cell ``ICGx1_ASAP7_75t_L`` is LVT.
 Sizes and Margins
 =================
 
-The sizes below are derived from the plan's estimates, the macros' LEF and
-the register list of the pipeline. Figures marked as estimates will be
-replaced by measured figures per run. The macros' Liberty holds one typical
-view, which every corner uses, so every figure that rests on macro timing is
-an estimate.
+The floorplan scripts derive the sizes below from the synthesized netlists,
+the macros' LEF and the kit's rows and tracks. Synthesis and placement
+figures come from the first synthesis (run 01), the first placement at depth
+64 (run 02) and the placement of the top at depth 128 in commit ``44e7874``.
+Figures marked as estimates come from the plan. The macros' Liberty holds one typical view,
+which every corner uses, so every figure that rests on macro timing is an
+estimate.
+
+Every size is rounded up to the kit's grid. Widths are whole steps of
+0.576 um, a whole number of M3, M5 and M7 tracks. Heights are whole pairs of
+rows (0.54 um). A core keeps a margin of two rows (0.54 um) on each side.
+
+Partition
+---------
+
+The core is as tall as a stack of two banks. Two banks of 28 um, the 0.5 um
+gap between them and the 0.5 um keep-out make 57 um, rounded up to 57.24 um,
+and the margins make the partition 58.32 um tall.
+
+The width follows from the area at 48% utilization. The netlist holds
+2,897 um² of cells, with each of its 2,735 flops counted at the area of its
+scan flop (0.3645 um²), and 936 um² of banks. The core then needs (2,897 +
+936) / 0.48 = 7,986 um². Divided by 57.24 um and with the margins added this
+gives 140.6 um, rounded up to 141.12 um. Nothing of the band enters, so the
+partition outline does not depend on the depth.
+
+Band and Outline
+----------------
+
+The band's derivation starts from four quantities.
+
+* Switch strip. The 32 middle switches hold 2,304 registers (1,024 input,
+  1,024 output and 256 select bits), 840 um² as scan flops. The selector
+  cells between the input and output registers are added, the sum is spread
+  over the partition's width of 141.12 um at 48%, and the height is rounded
+  up to a pair of rows. This gives 17.82 um.
+* Logic column. A column faces the pin edges of two macros and holds their
+  read-data registers, 2 x 256 scan flops or 187 um². Along the macro's
+  height of 46.8 um at 48% this is 8.31 um, rounded up to two sites,
+  8.316 um.
+* Edge gap. A partition has 31 pins on M3. Where one comes under a macro it
+  jogs on M4 to a free column, one 0.048 um track each. The gap at each
+  partition edge of the band is the 0.5 um keep-out plus 31 x 0.048 um,
+  1.99 um, rounded up to half a row, 2.03 um.
+* Fixed height. The south strip, the four partitions, the two channels and
+  the core margins take 10 + 4 x 58.32 + 2 x 8 + 1.08 = 260.36 um.
+
+The number of macros a row is the fewest that let a die 2.5 times as tall as
+wide hold the band above the fixed height. With four a row, 14 macros need
+four rows and a band of 4 x 46.8 + 17.82 + 2 x 2.03 = 209.1 um. The die is
+then 161.12 um wide, set by the partition and two 10 um strips, and 402.8 um
+tall, less than the 469.4 um needed. With five a row, three rows need a band
+of 3 x 46.8 + 17.82 + 2 x 2.03 = 162.3 um. A row of five macros and its three
+logic columns need 5 x 33.25 + 3 x 8.316 = 191.2 um, or 192.33 um with the
+core margins and one site. The side strips widen to (192.33 - 141.12) / 2 =
+25.61 um, rounded up to 25.92 um, and the die is 141.12 + 2 x 25.92 =
+192.96 um wide. It is 2.5 x 192.96 = 482.4 um tall, rounded up to 482.76 um,
+which holds 260.36 + 162.3 = 422.7 um.
+
+The band takes what the rest leaves, 482.76 - 1.08 - 134.64 - 116.64 - 8 =
+222.4 um, where 134.64 um is the south strip, two partitions and a channel.
+That is 60.1 um more than the macros, the strip and the gaps need, and the
+floorplan script splits it evenly between the band's south and north ends.
 
 Area
 ----
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 40 20
+   :widths: 34 46 20
 
    * - Quantity
-     - Derivation
+     - Value
      - Basis
    * - Outline
-     - 165 x 415 um = 68,475 um²
-     - estimate
+     - 192.96 x 482.76 um = 93,153 um²
+     - floorplan script
    * - Partition
-     - 145 x 66 um = 9,570 um²
-     - estimate
+     - 141.12 x 58.32 um = 8,230 um², core 140.02 x 57.24 um
+     - floorplan script
    * - Staging banks per partition
      - 4 x 8.36 x 28 um = 936 um²
      - LEF
    * - Hold cell columns per partition
      - 4 x 5 x 28 um = 560 um², part of the row area
      - plan
-   * - Cell area per partition at 48%
-     - 0.48 x (9,570 - 936) um² = 4,144 um²
-     - estimate
-   * - Average cell in the partition
-     - 4,144 um² / 28,000 cells = 0.148 um²
-     - estimate
+   * - Partition cells
+     - 18,982 synthesized, 2,698 um²
+     - run 01
+   * - Partition cells placed
+     - 20,581 at 51% utilization (outline 138.24 x 59.40 um)
+     - run 02
    * - Band
-     - 165 x 120 um = 19,800 um²
-     - estimate
+     - 192.96 x 222.4 um = 42,914 um²
+     - floorplan script
    * - Pattern macros
-     - 7 x 33.25 x 46.8 um = 10,893 um², 55% of the band
+     - 14 x 33.25 x 46.8 um = 21,785 um², 51% of the band
      - LEF
    * - Top cells
-     - 14,000 cells, about 2,800 um², about a third of the 8,907 um² beside
-       the macros
-     - estimate
+     - 15,279 synthesized, 2,314 um²
+     - run 01
+   * - Top cells placed
+     - 43,475
+     - commit ``44e7874``
+   * - Slice cells placed
+     - about 43,475 + 4 x 20,581 = 125,800, against 126,000 planned
+     - sum of the two
 
-The partition holds about 2,700 register bits (the registers of the pipeline
-table and 1,024 bits of corner turn). As ``SDFHx1`` flops of 0.365 um² they
-take about 986 um², about a quarter of the cell area. The remaining 25,300
-cells must then average about 0.125 um², which is the size of an ``AO22x1``.
-This is the tightest area margin in the plan. The top holds about 4,300
-``clk`` register bits and 82 ``regclk`` bits, which take about 1,570 um² as
-scan flops. Its other 9,700 cells at 0.125 um² take about 1,210 um².
+The partition holds 2,735 flops. As scan flops they take 997 um², about a
+third of its cell area. The top holds 4,446 flops at depth 128, 4,364 on
+``clk`` and 82 on ``regclk``, which take 1,621 um² as scan flops.
 
 Pins and Tracks
 ---------------
 
 The crossing count per partition is 864 = 256 (``xbar_data``) + 256
 (``mid_data``) + 160 (``ing_sel``) + 160 (``egr_sel``) + 32 (``egr_mask``), or
-27 per middle switch column of 4.53 um. The pitches below are against the
-layer pitches M4 0.048 um, M5 0.048 um, M6 0.064 um and M7 0.064 um.
+27 per middle switch column of 141.12 / 32 = 4.41 um. Pin pitches are whole
+tracks of the pin's layer. The layer pitches are M3 0.036 um, M4 0.048 um,
+M5 0.048 um, M6 0.064 um and M7 0.064 um.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 12 12 14 30
+   :widths: 30 10 24 16 20
 
    * - Edge
      - Pins
-     - Length
+     - Span
      - Pitch
      - Tracks per pin
    * - Partition, band-facing
-     - 896
-     - 145 um
-     - 0.162 um
-     - 3.4 on M5
+     - 864
+     - 27 in each 4.41 um column
+     - 0.096 um
+     - 2 on M5
    * - Partition, west or east
      - 257
-     - 66 um
-     - 0.257 um
-     - 5.3 on M4, 4.0 on M6
+     - 57.24 um core height
+     - 0.192 um
+     - 3 on M6
    * - Slice, west
      - 1,026
-     - 415 um
-     - 0.404 um
-     - 8.4 on M4, 6.3 on M6
+     - 4 x 57.24 um, level with the partitions
+     - 0.192 um
+     - 4 on M4
    * - Slice, east
      - 1,025
-     - 415 um
-     - 0.405 um
-     - 8.4 on M4, 6.3 on M6
+     - 4 x 57.24 um, level with the partitions
+     - 0.192 um
+     - 4 on M4
    * - Slice, south
-     - 111
-     - 165 um
-     - 1.49 um
-     - 31 on M5, 23 on M7
+     - 93
+     - 44.6 um
+     - 0.48 um
+     - 10 on M5
+   * - Slice, south (scan)
+     - 18
+     - below ``u_group0``
+     - 0.288 um
+     - 8 on M3
 
-If the stream pins are kept beside the partitions (264 um of each side edge),
-their pitch is 0.26 um, still 4 M6 tracks. Over the near partition the 896
-wires of the far partition use 896 of about 2,265 M7 tracks (40%), before the
-grid's M7 straps.
+The other 32 pins of a partition's band-facing edge are the clock on M5 and
+31 control, reset and scan pins on M3. The stream pins of a partition take
+the core height, 57.24 / 257 = 0.223 um, rounded down to whole tracks. Over
+the near partition the 896 wires of the far partition use 896 of the 2,205 M7
+tracks across 141.12 um (41%), before the grid's M7 straps.
 
 Macro Timing and Hold
 ---------------------
@@ -897,54 +1055,67 @@ Macro Timing and Hold
      - at least 312 inputs (4 banks)
    * - Hold delay cells, top
      - 256 write data trunks shared by the macros, plus 8 address and control
-       inputs per macro (56)
+       inputs per macro (112 for 14 macros)
 
 The hold delay cells are counted in the cell and utilization estimates.
 
 Scan Chain Length
 -----------------
 
-Slice chain k holds about 540 top flops and 4 x 340 partition flops, about
-1,900 in all (estimate). One load takes about 19 us at 100 MHz. Chain 8 holds
-the 82 ``regclk`` flops (``reg_rst_q``, ``fwd``, 45 hold register bits,
+Slice chain k holds four partition chains of 341 or 342 flops and a stripe of
+545 or 546 top flops, 1,909 to 1,914 flops in all, and five lockup latches.
+One load takes 1,914 shift cycles, about 19 us at 100 MHz. Chain 8 holds the
+82 ``regclk`` flops (``reg_rst_q``, ``fwd``, 45 hold register bits,
 ``reg_ack``, the two synchronizer flops and 32 bits of ``reg_rdata``).
 
-Depth 128
----------
+Depth 64
+--------
 
-Fourteen pattern macros need 14 x 1,556 um² = 21,785 um², more than the
-19,800 um² band. Rows of four would make the outline about 3:1. The floorplan
-script therefore derives the band and the outline from ``PATTERN_DEPTH``
-(the Design Review, finding R6).
+Depth 64 is the parameter's other legal value. The table then has one set of
+seven pattern macros, INFO reads 64, an ``instr_pattern`` of 64 or more sets
+ERROR.BAD_INDEX, and a COMMIT or LOAD with SELECT.ENTRY of 64 or more sets
+ERROR.BAD_SELECT. The floorplan scripts derive the band and the outline from
+the depth in the same way (the Design Review, findings R6 and R13). The
+partition and the switch strip do not change, and four macros a row suffice.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 33 33
 
-   * - Quantity (estimate)
+   * - Quantity
+     - Depth 128 (default)
      - Depth 64
-     - Depth 128
    * - Pattern macros
+     - 14 in rows of 5, 5 and 4
      - 7 in rows of 4 and 3
-     - 14 in 3 rows of 5
-   * - Macro rows
-     - 133 x 93.6 um
-     - 166.25 x 140.4 um
-   * - Die width
-     - 165 um
-     - 190 um
-   * - Partition
-     - 145 x 66 um
-     - 170 x 56 um
-   * - Band height at a 415 um outline
-     - 120 um
-     - 165 um
-   * - Ratio of height to width
-     - 2.5
-     - 2.2
-   * - Partition band-facing pitch
-     - 0.162 um
-     - 0.190 um (4.0 M5 tracks)
-   * - Partition side pitch
-     - 0.257 um
-     - 0.218 um (3.4 M6 tracks)
+   * - Macros in the slice
+     - 30
+     - 23
+   * - Die
+     - 192.96 x 482.76 um
+     - 161.86 x 405.00 um
+   * - Side strips
+     - 25.92 um
+     - 10.37 um
+   * - Band height
+     - 222.4 um
+     - 144.64 um
+   * - INFO
+     - 128
+     - 64
+   * - ERROR.BAD_INDEX
+     - never set, reads 0
+     - set by ``instr_pattern`` 64 to 127
+   * - ERROR.BAD_SELECT
+     - set by SELECT.MACRO = 7
+     - set by SELECT.MACRO = 7 or SELECT.ENTRY 64 to 127
+   * - Top cells synthesized (run 01)
+     - 15,279
+     - 12,966
+   * - Pattern macro power (estimate)
+     - 56 mW
+     - 28 mW
+
+The depth-64 outline comes from the floorplan script and has not been placed
+with this partition. Run 02 placed the top at depth 64 (25,627 cells) in an
+earlier floorplan of 158.24 x 395.82 um.
