@@ -7,7 +7,9 @@ package sxm_model_pkg;
   localparam int GROUP_LANES       = 32;
   localparam int MIDDLES           = 32;
   localparam int MACROS            = 7;
-  localparam int DEPTH             = 64;
+  // Table depth of the default design; every run checks it against INFO
+  localparam int DEPTH             = 128;
+  localparam int SET_ENTRIES       = 64;
   localparam int TILE_ROWS         = 16;
   localparam int PERMUTE_LATENCY   = 7;
   localparam int TRANSPOSE_LATENCY = 20;
@@ -361,20 +363,22 @@ package sxm_model_pkg;
   // Scoreboard records
 
   class sxm_commit;
-    int    entry;
-    int    macro;
-    bit    load;
-    word_t value;
-    bit    value_known;
-    int    request_cycle;
-    int    ack_cycle;
-    int    write_bound = NEVER;
-    int    fixed_write = -1;
-    bit    uncertain;
-    int    free_from_request = -1;
-    int    free_from_ack = -1;
-    int    scanned_request = -1;
-    int    scanned_ack = -1;
+    int         entry;
+    int         macro;
+    bit         load;
+    word_t      value;
+    bit         value_known;
+    word_t      previous_buffer[$];
+    logic [7:0] previous_known;
+    int         request_cycle;
+    int         ack_cycle;
+    int         write_bound = NEVER;
+    int         fixed_write = -1;
+    bit         uncertain;
+    int         free_from_request = -1;
+    int         free_from_ack = -1;
+    int         scanned_request = -1;
+    int         scanned_ack = -1;
   endclass
 
   class sxm_instruction;
@@ -449,7 +453,6 @@ package sxm_model_pkg;
     int               select_entry;
     int               select_macro;
     bit               select_known;
-    int               select_before_reset;
     word_t            buffer_candidates[$];
     logic [7:0]       buffer_known;
     int               buffer_entry;
@@ -477,7 +480,7 @@ package sxm_model_pkg;
       buffer_known = '0;
       buffer_entry = -1;
       mode_known = 1;
-      select_known = 1;
+      select_known = 0;
       for (int b = 0; b < ERROR_BITS; b++) begin
         clear_first[b] = 0;
         clear_last[b] = 0;
@@ -487,11 +490,12 @@ package sxm_model_pkg;
     // Table arbitration
 
     // A queued command to macro k can be written at the end of cycle x unless the stream reads
-    // macro k at that edge, or (for a COMMIT) an instruction naming its entry is in S0..S4
-    function bit table_free(int macro, int entry, int x);
+    // macro k of the entry's set at that edge, or (for a COMMIT) an instruction naming its entry
+    // is in S0..S4
+    function bit table_free(int macro, int entry, bit commit, int x);
       int t = (macro <= 2) ? x - 1 : (macro == 3) ? x - 3 : x - 5;
-      if (read_index.exists(t)) return 0;
-      if (entry >= 0)
+      if (read_index.exists(t) && read_index[t] / SET_ENTRIES == entry / SET_ENTRIES) return 0;
+      if (commit)
         for (int s = x - 5; s <= x - 1; s++)
           if (read_index.exists(s) && read_index[s] == entry) return 0;
       return 1;
@@ -500,7 +504,7 @@ package sxm_model_pkg;
     function int first_free(sxm_commit c, int from, inout int found, inout int scanned);
       if (found >= 0) return found;
       for (int x = (scanned > from ? scanned : from); x <= now; x++) begin
-        if (table_free(c.macro, c.load ? -1 : c.entry, x)) begin
+        if (table_free(c.macro, c.entry, !c.load, x)) begin
           found = x;
           return x;
         end
@@ -603,10 +607,11 @@ package sxm_model_pkg;
         if (c.load || c.entry != e || c.macro != k) continue;
         if (c.uncertain && c.fixed_write < 0) begin
           words.push_back(c.value);
+          known &= c.value_known;
         end else begin
           words = {c.value};
+          known = c.value_known;
         end
-        known &= c.value_known;
       end
     endfunction
 
@@ -643,25 +648,36 @@ package sxm_model_pkg;
       foreach (permuted_due[x]) if (x > c) keys.push_back(x);
       foreach (keys[i]) permuted_due.delete(keys[i]);
 
-      // A command not yet at its macro is discarded
+      // Drop a command that cannot reach its macro by edge c
+      // The registered reset blocks the table from edge c + 1, so the bounds are exact here.
       if (last_command != null) begin
         sxm_commit c0 = last_command;
         int high = latest_write(c0);
-        if (earliest_write(c0) - MARGIN > c) begin
-          if (!c0.load) commits.delete(commits.size() - 1);
-          else buffer_known = '0;
-        end else if (high == NEVER || high + MARGIN >= c) begin
-          if (!c0.load) c0.uncertain = 1;
-          else buffer_known = '0;
+        if (earliest_write(c0) > c) begin
+          if (!c0.load) begin
+            foreach (commits[i])
+              if (commits[i] == c0) begin
+                commits.delete(i);
+                break;
+              end
+          end else begin
+            buffer_candidates = c0.previous_buffer;
+            buffer_known = c0.previous_known;
+            buffer_entry = -1;
+          end
+        end else if (high == NEVER || high > c) begin
+          if (!c0.load) begin
+            c0.uncertain = 1;
+          end else begin
+            foreach (c0.previous_buffer[i]) buffer_candidates.push_back(c0.previous_buffer[i]);
+            buffer_known &= c0.previous_known;
+            buffer_entry = -1;
+          end
         end
       end
       last_command = null;
-      select_before_reset = select_entry | (select_macro << 8);
       mode = 0;
       mode_known = 1;
-      select_entry = 0;
-      select_macro = 0;
-      select_known = 1;
       fill_base = 0;
       fill_changes.delete();
       error_events.delete();
@@ -927,13 +943,16 @@ package sxm_model_pkg;
           end
         end
       endcase
-      if (reset_between(first, last)) care = '0;
+      if (reset_between(first, last) && addr != ADDR_SELECT) care = '0;
     endfunction
 
     // Check a read that was acknowledged; returns an empty string or the mismatch
     function string read_check(int addr, int first, int last, logic [31:0] got);
       logic [31:0] value, care;
       read_expect(addr, first, last, value, care);
+      if ($isunknown(got & care))
+        return $sformatf("register 0x%03h read between cycles %0d and %0d: unknown bits in %08h (mask %08h)",
+                         addr, first, last, got, care);
       if (((got ^ value) & care) != 0)
         return $sformatf("register 0x%03h read between cycles %0d and %0d: expected %08h (mask %08h) got %08h",
                          addr, first, last, value, care, got);
@@ -985,6 +1004,8 @@ package sxm_model_pkg;
         open_fill.ack_cycle = NEVER;
         fill_changes.push_back(open_fill);
       end
+      if (addr == ADDR_COMMAND && (data[1:0] == CMD_COMMIT || data[1:0] == CMD_LOAD) && !select_known)
+        $error("command written with SELECT unknown since power-up");
       if (addr == ADDR_COMMAND && (data[1:0] == CMD_COMMIT || data[1:0] == CMD_LOAD) &&
           select_entry < DEPTH && select_macro < MACROS) begin
         issue_command(int'(data[1:0]), select_entry, select_macro, first, NEVER, 0);
@@ -1013,7 +1034,7 @@ package sxm_model_pkg;
         ADDR_SELECT: begin
           select_entry = int'(data[6:0]);
           select_macro = int'(data[10:8]);
-          select_known = !crossed;
+          select_known = 1;
         end
         ADDR_ERROR: begin
           for (int b = 0; b < ERROR_BITS; b++)
@@ -1065,6 +1086,8 @@ package sxm_model_pkg;
       last_command = c;
       if (c.load) begin
         bit known;
+        c.previous_buffer = buffer_candidates;
+        c.previous_known = buffer_known;
         table_candidates(e, k, buffer_candidates, known);
         buffer_known = known ? 8'hff : 8'h00;
         buffer_entry = e;
@@ -1076,16 +1099,22 @@ package sxm_model_pkg;
       end
     endfunction
 
-    // A command in flight over rst_n may have acted before the reset, after it with SELECT
-    // reset to entry 0 macro 0, or both
+    // A command in flight over rst_n may have acted before the reset, again after it, both, or
+    // not at all (queued, discarded, and seen as done). SELECT keeps its value, so every copy
+    // acts on the same entry and macro.
     function void command_across_reset(int command, sxm_commit earlier, int first, int last);
       if (command == CMD_LOAD) begin
-        buffer_known = '0;
+        word_t words[$];
+        bit known;
+        table_candidates(earlier.entry, earlier.macro, words, known);
+        buffer_candidates = earlier.previous_buffer;
+        foreach (words[i]) buffer_candidates.push_back(words[i]);
+        buffer_known = earlier.previous_known & (known ? 8'hff : 8'h00);
         buffer_entry = -1;
         return;
       end
       earlier.uncertain = 1;
-      issue_command(command, 0, 0, first, last, 1);
+      issue_command(command, earlier.entry, earlier.macro, first, last, 1);
     endfunction
   endclass
 

@@ -112,7 +112,7 @@ class sxm_driver;
   task expect_read(int addr, logic [31:0] value, logic [31:0] care = '1);
     logic [31:0] data;
     reg_access(0, addr, '0, data);
-    if (((data ^ value) & care) != 0)
+    if (((data ^ value) & care) !== 0)
       fail($sformatf("register 0x%03h: expected %08h (mask %08h) got %08h", addr, value, care, data));
   endtask
 
@@ -443,18 +443,18 @@ module sxm_slice_tb;
     drv.expect_read(ADDR_MODE, 0);
     drv.expect_read(ADDR_STATUS, 0);
     drv.expect_read(ADDR_ERROR, 0);
-    drv.expect_read(ADDR_SELECT, 0);
+    drv.expect_read(ADDR_SELECT, 0, ~32'h0000_077f);
     drv.expect_read(ADDR_COMMAND, 0);
 
-    step("load a shift and a rotate");
+    step("load a shift in entry 1 and a rotate in entry 65");
     drv.reg_write_word(ADDR_MODE, 32'h5a);
     drv.write_entry(1, route(shift_map(3)));
-    drv.write_entry(2, route(rotate_map(1)));
+    drv.write_entry(65, route(rotate_map(1)));
 
     step("permute and transpose");
     drv.issue(OP_PERMUTE, 1);
     drv.vectors(15);
-    drv.issue(OP_PERMUTE, 2);
+    drv.issue(OP_PERMUTE, 65);
     drv.vectors(15);
     drv.issue(OP_TRANSPOSE, 0);
     drv.vectors(35);
@@ -462,8 +462,9 @@ module sxm_slice_tb;
     drv.vectors(4);
     settle();
 
-    step("read entry 1 back");
+    step("read entries 1 and 65 back");
     drv.read_entry(1);
+    drv.read_entry(65);
     drv.expect_read(ADDR_ERROR, 0);
   endtask
 
@@ -473,6 +474,7 @@ module sxm_slice_tb;
     lane_map_t reverse;
     int pairs[$];
     int spacings[4] = '{1, 2, 3, 5};
+    int names[8] = '{3, 4, 69, 6, 71, 8, 100, 127};
 
     step("route permutations, shifts, rotates and broadcasts in the model and undo them");
     failures = self_test(seed, 24);
@@ -481,31 +483,31 @@ module sxm_slice_tb;
     step("load shift, rotate, arbitrary, inverse, broadcast and random patterns");
     forward = rng.permutation();
     for (int lane = 0; lane < LANES; lane++) reverse[8*lane +: 8] = 8'(LANES - 1 - lane);
-    drv.write_entry(3, route(shift_map(5)));
-    drv.write_entry(4, route(shift_map(-9)));
-    drv.write_entry(5, route(rotate_map(37)));
-    drv.write_entry(6, route(forward));
-    drv.write_entry(7, route(inverse_map(forward)));
-    drv.write_entry(8, route(broadcast_map(77)));
-    drv.write_entry(9, rng.pattern());
-    drv.write_entry(10, route(reverse));
+    drv.write_entry(names[0], route(shift_map(5)));
+    drv.write_entry(names[1], route(shift_map(-9)));
+    drv.write_entry(names[2], route(rotate_map(37)));
+    drv.write_entry(names[3], route(forward));
+    drv.write_entry(names[4], route(inverse_map(forward)));
+    drv.write_entry(names[5], route(broadcast_map(77)));
+    drv.write_entry(names[6], rng.pattern());
+    drv.write_entry(names[7], route(reverse));
 
     step("stream each pattern");
     drv.reg_write_word(ADDR_MODE, 32'h00);
-    for (int e = 3; e <= 10; e++) begin
-      drv.issue(OP_PERMUTE, e);
+    foreach (names[i]) begin
+      drv.issue(OP_PERMUTE, names[i]);
       drv.vectors(20);
     end
     settle();
 
     step("change between masked and unmasked patterns every 1, 2, 3 and 5 cycles");
     drv.reg_write_word(ADDR_MODE, 32'ha5);
-    pairs = '{3, 5, 4, 9, 8, 3};
+    pairs = '{names[0], names[2], names[1], names[6], names[5], names[0]};
     foreach (spacings[i]) drv.permute_stream(pairs, 24, spacings[i]);
     settle();
 
     step("change MODE.FILL while a shift streams");
-    drv.issue(OP_PERMUTE, 4);
+    drv.issue(OP_PERMUTE, names[1]);
     drv.vectors(300);
     repeat (20) @(negedge clk);
     drv.reg_write_word(ADDR_MODE, 32'h3c);
@@ -579,7 +581,7 @@ module sxm_slice_tb;
   task automatic test_mixed();
     step("load a rotate and a shift with fill");
     drv.write_entry(11, route(rotate_map(11)));
-    drv.write_entry(12, route(shift_map(-3)));
+    drv.write_entry(76, route(shift_map(-3)));
     drv.reg_write_word(ADDR_MODE, 32'h11);
 
     step("permute, transpose, permute back to back: transposed rows win");
@@ -587,7 +589,7 @@ module sxm_slice_tb;
     drv.vectors(30);
     drv.issue(OP_TRANSPOSE, 0);
     drv.vectors(3 + 3 * TILE_ROWS);
-    drv.issue(OP_PERMUTE, 12);
+    drv.issue(OP_PERMUTE, 76);
     drv.vectors(40);
     settle();
     if (model.collisions == 0) fail("no collision was scheduled");
@@ -609,7 +611,7 @@ module sxm_slice_tb;
     for (int i = 0; i < 80; i++) begin
       int choice = rng.below(10);
       drv.issue(choice < 3 ? OP_PERMUTE : choice < 6 ? OP_TRANSPOSE : choice < 8 ? OP_IDLE : OP_UNDEFINED,
-            choice < 2 ? 11 : 12);
+            choice < 2 ? 11 : 76);
       drv.push(rng.below(8) != 0, rng.vector());
     end
     drv.vectors(20);
@@ -618,7 +620,7 @@ module sxm_slice_tb;
     drv.read_error_and_clear();
 
     step("change MODE.FILL under a shift, then transpose after permute");
-    drv.issue(OP_PERMUTE, 12);
+    drv.issue(OP_PERMUTE, 76);
     drv.vectors(200);
     drv.issue(OP_TRANSPOSE, 0);
     drv.vectors(3 + 4 * TILE_ROWS);
@@ -630,7 +632,8 @@ module sxm_slice_tb;
 
   task automatic test_table();
     logic [31:0] data;
-    pattern_t p0, p63;
+    pattern_t p0, p63, p64, p127;
+    int rmw_entries[2] = '{63, 127};
     int unmapped[5] = '{'h006, 'h007, 'h010, 'h0ff, 'hfff};
 
     step("unmapped addresses read 0 and ignore writes");
@@ -659,37 +662,61 @@ module sxm_slice_tb;
     for (int i = 0; i < 8; i++) drv.reg_write_word(ADDR_BUFFER + i, 32'h0101_0101 * (i + 1) ^ 32'h8000_0000);
     for (int i = 0; i < 8; i++) drv.expect_read(ADDR_BUFFER + i, 32'h0101_0101 * (i + 1) ^ 32'h8000_0000);
 
-    step("write entries 0 and 63 in full, spare bits included, and read them back");
+    step("write entries 0, 63, 64 and 127 in full, spare bits included, and read them back");
     p0 = rng.pattern();
     p63 = route(rng.permutation());
     p63[767:512+128] = rng.word();
+    p64 = route(rotate_map(-7));
+    p127 = route(rng.permutation());
+    p127[767:512+128] = rng.word();
     drv.write_entry(0, p0);
     drv.write_entry(63, p63);
+    drv.write_entry(64, p64);
+    drv.write_entry(127, p127);
     drv.read_entry(0);
     drv.read_entry(63);
+    drv.read_entry(64);
+    drv.read_entry(127);
 
-    step("stream entries 0 and 63");
+    step("stream entries 0, 63, 64 and 127");
     drv.issue(OP_PERMUTE, 0);
     drv.vectors(20);
     drv.issue(OP_PERMUTE, 63);
     drv.vectors(20);
-    settle();
-
-    step("change the fill masks of groups 0 and 3 in entry 63 by LOAD, modify, COMMIT");
-    drv.select(63, 4);
-    drv.reg_write_word(ADDR_COMMAND, CMD_LOAD);
-    drv.reg_write_word(ADDR_BUFFER + 5, 32'hf0f0_000f);
-    drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
-    drv.select(63, 6);
-    drv.reg_write_word(ADDR_COMMAND, CMD_LOAD);
-    drv.reg_write_word(ADDR_BUFFER + 7, 32'h8000_0001);
-    drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
-
-    step("read the whole entry back and stream it");
-    drv.read_entry(63);
-    drv.issue(OP_PERMUTE, 63);
+    drv.issue(OP_PERMUTE, 64);
     drv.vectors(20);
+    drv.issue(OP_PERMUTE, 127);
+    drv.vectors(20);
+    drv.issue(OP_PERMUTE, 0);
+    drv.vectors(3);
+    drv.issue(OP_PERMUTE, 64);
+    drv.vectors(3);
     settle();
+
+    foreach (rmw_entries[i]) begin
+      int e = rmw_entries[i];
+      step($sformatf("change the fill masks of groups 0 and 3 in entry %0d by LOAD, modify, COMMIT", e));
+      drv.select(e, 4);
+      drv.reg_write_word(ADDR_COMMAND, CMD_LOAD);
+      drv.reg_write_word(ADDR_BUFFER + 5, 32'hf0f0_000f ^ e);
+      drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
+      drv.select(e, 6);
+      drv.reg_write_word(ADDR_COMMAND, CMD_LOAD);
+      drv.reg_write_word(ADDR_BUFFER + 7, 32'h8000_0001 ^ (e << 8));
+      drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
+
+      step($sformatf("read entry %0d back and stream it", e));
+      drv.read_entry(e);
+      drv.issue(OP_PERMUTE, e);
+      drv.vectors(20);
+      settle();
+    end
+
+    step("entries 0 and 64 share an address in different macros");
+    drv.read_macro(0, 4);
+    drv.read_macro(64, 4);
+    drv.read_macro(0, 6);
+    drv.read_macro(64, 6);
     drv.expect_read(ADDR_ERROR, 0);
     drv.expect_read(ADDR_STATUS, 0);
   endtask
@@ -738,16 +765,56 @@ module sxm_slice_tb;
     logic [31:0] status;
     int names[$];
 
-    step("load entries 20, 21 and 22");
+    step("load entries 20, 21, 22, 84 and 85");
     drv.write_entry(20, rng.pattern());
     drv.write_entry(21, rng.pattern());
     drv.write_entry(22, route(rng.permutation()));
+    drv.write_entry(84, route(rng.permutation()));
+    drv.write_entry(85, rng.pattern());
 
     commit_during_stream(1, 0, 20, 21);
-    commit_during_stream(2, 3, 20, 21);
+    commit_during_stream(2, 3, 84, 21);
     commit_during_stream(4, 4, 20, 21);
-    commit_during_stream(6, 6, 20, 21);
+    commit_during_stream(1, 5, 85, 84);
+    commit_during_stream(6, 6, 84, 21);
     commit_during_stream(6, 1, 21, 20);
+
+    // Entries 20 and 84 share an address and differ only in the set bit
+    step("commit to set 1 while instructions name set 0 in every cycle: it lands at once");
+    drv.fill_buffer(rng.word());
+    names = '{20, 21};
+    drv.permute_stream(names, 2000, 1);
+    repeat (20) @(negedge clk);
+    drv.select(84, 0);
+    drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
+    drv.expect_read(ADDR_STATUS, 0);
+    drv.read_macro(84, 0);
+    drv.read_macro(85, 6);
+    if (drv.program_q.size() == 0) fail("the set 0 stream ended before the set 1 accesses");
+    drain();
+    settle();
+
+    step("commit and load in set 0 while instructions name set 1 in every cycle");
+    drv.fill_buffer(rng.word());
+    names = '{84, 85};
+    drv.permute_stream(names, 2000, 1);
+    repeat (20) @(negedge clk);
+    drv.select(20, 3);
+    drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
+    drv.expect_read(ADDR_STATUS, 0);
+    drv.read_macro(21, 4);
+    drv.read_macro(20, 3);
+    if (drv.program_q.size() == 0) fail("the set 1 stream ended before the set 0 accesses");
+    drain();
+    settle();
+    drv.expect_read(ADDR_ERROR, 0);
+
+    step("entries 20 and 84 stream with their new words");
+    drv.issue(OP_PERMUTE, 20);
+    drv.vectors(12);
+    drv.issue(OP_PERMUTE, 84);
+    drv.vectors(12);
+    settle();
 
     step("commit to an entry the stream does not name: it lands between reads");
     drv.fill_buffer(rng.word());
@@ -762,9 +829,10 @@ module sxm_slice_tb;
     settle();
 
     step("LOAD while instructions come every cycle: held until the stream stops");
+    names = '{84, 85};
     drv.permute_stream(names, 300, 1);
     repeat (20) @(negedge clk);
-    drv.select(21, 3);
+    drv.select(85, 3);
     drv.reg_write_word(ADDR_COMMAND, CMD_LOAD);
     drv.expect_read(ADDR_STATUS, 1);
     drv.reg_read_word(ADDR_BUFFER + 2, status);
@@ -772,7 +840,29 @@ module sxm_slice_tb;
     for (int i = 0; i < 8; i++) drv.reg_read_word(ADDR_BUFFER + i, status);
     settle();
 
+    // The stream names another entry of the same set. Only the macro read can hold the LOAD off.
+    for (int set = 0; set < 2; set++) begin
+      int streamed = set ? 84 : 20;
+      int loaded = set ? 85 : 22;
+      step($sformatf("LOAD from each macro of entry %0d while instructions name entry %0d in every cycle",
+                     loaded, streamed));
+      for (int k = 0; k < MACROS; k++) begin
+        names = '{streamed};
+        drv.permute_stream(names, 300, 1);
+        repeat (20) @(negedge clk);
+        drv.select(loaded, k);
+        drv.reg_write_word(ADDR_COMMAND, CMD_LOAD);
+        drv.reg_read_word(ADDR_STATUS, status);
+        if (drv.program_q.size() > 0 && status[0] !== 1'b1)
+          fail($sformatf("LOAD from entry %0d macro %0d performed while the stream read the macro", loaded, k));
+        drv.reg_read_word(ADDR_BUFFER + k, status);
+        if (drv.program_q.size() > 0) fail("buffer read served while a LOAD was held off");
+      end
+      settle();
+    end
+
     step("LOAD while instructions come every 2 cycles");
+    names = '{20, 21};
     drv.permute_stream(names, 200, 2);
     repeat (20) @(negedge clk);
     drv.read_macro(21, 5);
@@ -791,8 +881,11 @@ module sxm_slice_tb;
     logic [31:0] status;
     int names[$];
 
-    step("load entry 40");
+    step("load entries 40, 64, 104 and 127");
     drv.write_entry(40, rng.pattern());
+    drv.write_entry(64, route(shift_map(-1)));
+    drv.write_entry(104, rng.pattern());
+    drv.write_entry(127, route(rng.permutation()));
 
     step("undefined op");
     drv.issue(OP_UNDEFINED, 5);
@@ -804,16 +897,19 @@ module sxm_slice_tb;
     drv.reg_write_word(ADDR_ERROR, 1 << ERR_BAD_OP);
     drv.expect_read(ADDR_ERROR, 0);
 
-    step("pattern index 64 and 127");
+    step("pattern indexes 64 and 127 are in range: BAD_INDEX stays 0");
     drv.issue(OP_PERMUTE, 64);
     drv.vectors(8);
     drv.issue(OP_PERMUTE, 40);
     drv.vectors(4);
     drv.issue(OP_PERMUTE, 127);
     drv.vectors(8);
+    drv.issue(OP_PERMUTE, 104);
+    drv.vectors(1);
+    drv.issue(OP_PERMUTE, 64);
+    drv.vectors(6);
     settle();
-    drv.expect_read(ADDR_ERROR, 1 << ERR_BAD_INDEX);
-    drv.reg_write_word(ADDR_ERROR, 1 << ERR_BAD_INDEX);
+    drv.expect_read(ADDR_ERROR, 0);
 
     step("undefined op naming 100, transpose and IDLE naming high indexes");
     drv.issue(OP_UNDEFINED, 100);
@@ -825,8 +921,8 @@ module sxm_slice_tb;
     settle();
     drv.expect_read(ADDR_ERROR, 1 << ERR_BAD_OP);
 
-    step("bad selects");
-    drv.reg_write_word(ADDR_SELECT, 64);
+    step("bad selects: SELECT.MACRO = 7 in either set");
+    drv.reg_write_word(ADDR_SELECT, 100 | (7 << 8));
     drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
     drv.expect_read(ADDR_STATUS, 0);
     drv.expect_read(ADDR_ERROR, (1 << ERR_BAD_OP) | (1 << ERR_BAD_SELECT));
@@ -838,19 +934,25 @@ module sxm_slice_tb;
     drv.expect_read(ADDR_ERROR, 1 << ERR_BAD_OP);
     drv.reg_write_word(ADDR_SELECT, 5 | (7 << 8));
     drv.reg_write_word(ADDR_COMMAND, CMD_LOAD);
-    drv.reg_write_word(ADDR_SELECT, 127 | (6 << 8));
-    drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
     drv.expect_read(ADDR_STATUS, 0);
     drv.expect_read(ADDR_ERROR, (1 << ERR_BAD_OP) | (1 << ERR_BAD_SELECT));
     drv.reg_write_word(ADDR_ERROR, 32'h1f);
     drv.expect_read(ADDR_ERROR, 0);
 
+    step("entries 64 to 127 with macros 0 to 6 are in range: BAD_SELECT stays 0");
+    drv.read_macro(127, 6);
+    drv.read_macro(64, 0);
+    drv.write_macro(127, 6, rng.word());
+    drv.read_macro(127, 6);
+    drv.expect_read(ADDR_STATUS, 0);
+    drv.expect_read(ADDR_ERROR, 0);
+
     step("instruction naming an entry with a commit pending");
     drv.fill_buffer(rng.word());
-    names = '{40};
+    names = '{104};
     drv.permute_stream(names, 400, 1);
     repeat (20) @(negedge clk);
-    drv.select(40, 2);
+    drv.select(104, 2);
     drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
     repeat (20) @(negedge clk);
     drv.expect_read(ADDR_ERROR, 1 << ERR_ENTRY_BUSY);
@@ -892,12 +994,14 @@ module sxm_slice_tb;
     pattern_t p31 = route(rotate_map(3));
     real delays[6] = '{2.0, 5.0, 9.0, 14.0, 22.0, 31.0};
 
-    step("load entries 0, 30 and 31");
+    step("load entries 0, 30, 31 and 94");
     drv.write_macro(0, 0, rng.word());
     drv.write_entry(30, rng.pattern());
     drv.write_entry(31, p31);
+    drv.write_entry(94, rng.pattern());
     drv.reg_write_word(ADDR_MODE, 32'h77);
     drv.reg_write_word(ADDR_BUFFER + 4, 32'hcafe_f00d);
+    drv.reg_write_word(ADDR_SELECT, 94 | (3 << 8));
 
     step("rst_n alone in mid-traffic, instruction and vector in the first accepted cycles");
     drv.issue(OP_PERMUTE, 30);
@@ -919,7 +1023,7 @@ module sxm_slice_tb;
     settle();
     if (probe_armed || probe_latency != PERMUTE_LATENCY)
       fail($sformatf("first vector after rst_n: latency %0d", probe_latency));
-    drv.expect_read(ADDR_SELECT, 0);
+    drv.expect_read(ADDR_SELECT, 94 | (3 << 8));
     drv.expect_read(ADDR_ERROR, 0);
     drv.expect_read(ADDR_STATUS, 0);
     drv.expect_read(ADDR_BUFFER + 4, 32'hcafe_f00d);
@@ -947,17 +1051,26 @@ module sxm_slice_tb;
       drv.expect_read(ADDR_BUFFER + 3, 32'h1234_0000 + i);
     end
 
-    step("rst_n inside the acknowledge window of commits, then the entry read back");
+    step("rst_n inside the acknowledge window of commits, then the entry and its neighbours read back");
     foreach (delays[i]) begin
       new_word = rng.word();
       drv.fill_buffer(new_word);
-      drv.select(30, 5);
+      drv.select(94, 5);
       write_across_core_reset(ADDR_COMMAND, CMD_COMMIT, delays[i]);
+      drv.expect_read(ADDR_SELECT, 94 | (5 << 8));
+      drv.read_macro(94, 5);
       drv.read_macro(30, 5);
       drv.read_macro(0, 0);
-      drv.write_macro(30, 5, new_word);
-      drv.read_macro(30, 5);
-      drv.read_macro(0, 0);
+      drv.write_macro(94, 5, new_word);
+      drv.read_macro(94, 5);
+    end
+
+    step("rst_n inside the acknowledge window of loads: the buffer holds the old or the loaded word");
+    foreach (delays[i]) begin
+      drv.fill_buffer(rng.word());
+      drv.select(94, 2);
+      write_across_core_reset(ADDR_COMMAND, CMD_LOAD, delays[i]);
+      for (int w = 0; w < 8; w++) drv.reg_read_word(ADDR_BUFFER + w, data);
     end
 
     step("rst_n discards a commit that the stream holds off");
@@ -976,6 +1089,37 @@ module sxm_slice_tb;
     drv.issue(OP_PERMUTE, 30);
     drv.vectors(10);
     settle();
+    drv.expect_read(ADDR_ERROR, 0);
+
+    // The stream stops 1, 3 or 5 cycles before rst_n, as the macro's stage needs. The macro is
+    // then free at the edge after the one that first samples rst_n low, and only the registered
+    // reset blocks the commit there.
+    for (int set = 0; set < 2; set++) begin
+      int streamed = set ? 95 : 30;
+      int committed = set ? 94 : 31;
+      step($sformatf("rst_n right after a stream of entry %0d discards a commit to each macro of entry %0d",
+                     streamed, committed));
+      for (int k = 0; k < MACROS; k++) begin
+        drv.fill_buffer(rng.word());
+        names = '{streamed};
+        drv.permute_stream(names, 300, 1);
+        drv.gap(k <= 2 ? 0 : k == 3 ? 2 : 4);
+        drv.push_reset(4);
+        repeat (20) @(negedge clk);
+        drv.select(committed, k);
+        drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
+        drv.expect_read(ADDR_STATUS, 1);
+        if (drv.program_q.size() < 10) fail("the stream ended before the commit was queued");
+        drain();
+        settle();
+        drv.reg_write_word(ADDR_COMMAND, CMD_LOAD);
+        drv.reg_read_word(ADDR_BUFFER + k, data);
+      end
+      drv.issue(OP_PERMUTE, committed);
+      drv.vectors(10);
+      settle();
+    end
+    drv.expect_read(ADDR_STATUS, 0);
     drv.expect_read(ADDR_ERROR, 0);
   endtask
 
@@ -1067,7 +1211,7 @@ module sxm_slice_tb;
   endtask
 
   task automatic test_workload();
-    int entries[4] = '{1, 2, 3, 4};
+    int entries[4] = '{1, 66, 3, 127};
     vector_t tile[TILE_ROWS];
     vector_t first_vector;
     pattern_t patterns[4];
@@ -1143,9 +1287,9 @@ module sxm_slice_tb;
     int segments = 8;
     int spans[11] = '{1, 1, 2, 3, 4, 6, 8, 16, 17, 32, 48};
 
-    step($sformatf("load four entries (seed %0d)", seed));
+    step($sformatf("load four entries, two in each set (seed %0d)", seed));
     while (entries.size() < 4) begin
-      int e = rng.below(DEPTH);
+      int e = rng.below(SET_ENTRIES) + (entries.size() % 2) * SET_ENTRIES;
       bit taken = 0;
       foreach (entries[i]) if (entries[i] == e) taken = 1;
       if (!taken) entries.push_back(e);
@@ -1165,7 +1309,7 @@ module sxm_slice_tb;
         int op = choice < 55 ? OP_PERMUTE : choice < 80 ? OP_TRANSPOSE : choice < 90 ? OP_IDLE :
                  choice < 95 ? OP_UNDEFINED : -1;
         int index = entries[rng.below(entries.size())];
-        if (op == OP_PERMUTE && rng.below(25) == 0) index = DEPTH + rng.below(DEPTH);
+        if (op == OP_PERMUTE && rng.below(25) == 0) index = rng.below(128);
         if (op != OP_PERMUTE) index = rng.below(128);
         if (op >= 0) drv.issue(op, index);
         repeat (span) drv.push(rng.below(12) != 0, rng.vector());
@@ -1197,8 +1341,8 @@ module sxm_slice_tb;
             drv.reg_read_word(ADDR_BUFFER + rng.below(8), data);
           end
           7: begin
-            drv.reg_write_word(ADDR_SELECT, DEPTH + rng.below(DEPTH));
-            drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
+            drv.reg_write_word(ADDR_SELECT, rng.below(128) | (7 << 8));
+            drv.reg_write_word(ADDR_COMMAND, rng.below(2) ? CMD_COMMIT : CMD_LOAD);
           end
           8: drv.reg_read_word(ADDR_MODE, data);
           default: begin
@@ -1224,15 +1368,28 @@ module sxm_slice_tb;
     model = new();
     rng = new(seed);
     drv = new(test_name, model, rng);
-    drv.push_reset(8);
-
-    // Reset both domains, then start
+    // Reset both domains together at power-up
+    // Each reset is held for three regclk cycles, so that the other domain has
+    // cleared its side of the handshake before this one leaves reset.
+    begin
+      real period;
+      if (!$value$plusargs("period_ns=%f", period)) period = 1.176;
+      drv.push_reset(int'($ceil(6.0 * REGCLK_HALF_NS / period)) + 4);
+    end
     repeat (3) @(negedge regclk);
     reg_rst_n = 1'b1;
     drain();
     repeat (4) @(negedge regclk);
     $display("test=%s seed %0d clk %0.3f ns regclk %0.1f ns", test_name, seed, clk_period_ns,
              2.0 * REGCLK_HALF_NS);
+
+    // Check the table depth against the one the model is built for
+    begin
+      logic [31:0] info;
+      drv.reg_access(0, ADDR_INFO, '0, info);
+      if (info !== DEPTH)
+        fail($sformatf("INFO reads %0d, the model is built for PATTERN_DEPTH %0d", info, DEPTH));
+    end
 
     case (test_name)
       "smoke":       test_smoke();

@@ -1,0 +1,47 @@
+#!/bin/sh
+# Bad RTL against the slice testbench
+# Usage: tests/cases/run_bench_cases.sh [PATCH...]   (default: every tests/cases/bench_*.patch)
+set -u
+cd "$(dirname "$0")/../.."
+
+work=build/bench/cases
+status=0
+if [ $# -eq 0 ]; then
+  set -- tests/cases/bench_*.patch
+fi
+
+for patch in "$@"; do
+  name=$(basename "$patch" .patch)
+  run=$(sed -n 's/^Expected: \(test=[^ ]*\) .*/\1/p' "$patch")
+  dir=$work/$name
+
+  # Copy the sources and damage them
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  cp -r rtl models tb "$dir"/
+  if ! patch -s -p1 -d "$dir" < "$patch"; then
+    echo "$name: patch does not apply"
+    status=1
+    continue
+  fi
+
+  # Build and run the test that must catch it
+  echo "$name: building"
+  if ! (cd "$dir" && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -O2 \
+        --top-module sxm_slice_tb -Irtl -j 2 --Mdir obj -f tb/sxm_slice_tb.f -o sxm_slice_tb) \
+        > "$dir/build.log" 2>&1; then
+    echo "$name: build failed, see $dir/build.log"
+    status=1
+    continue
+  fi
+  args=$(echo "+$run" | sed 's/,/ +/g')
+  (cd "$dir" && timeout 120 obj/sxm_slice_tb $args +period_ns=1.176) > "$dir/run.log" 2>&1
+  if grep -q '^BENCH FAIL' "$dir/run.log"; then
+    echo "$name: caught by $run: $(grep -m1 'FAIL at' "$dir/run.log" | cut -c1-160)"
+  else
+    echo "$name: NOT caught by $run"
+    status=1
+  fi
+done
+
+exit $status
