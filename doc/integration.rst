@@ -92,9 +92,13 @@ Clocks and Resets
 In the ``shift`` mode both clocks run at 10 ns and ``scan_en`` is 1.
 
 Each reset is registered at the slice's pin and is timed as an ordinary input
-of its clock. The resets need no order between them. Either can be applied
-alone while the other domain runs, and the outcome is given in the Interface,
-section Resets. After ``rst_n`` you must rewrite MODE, which returns to 0.
+of its clock. At power-up you must assert both resets together and hold each
+for at least three ``regclk`` cycles (30 ns). Until both domains have been
+reset once, the handshake flops of one domain are unknown to the other, and a
+power-up value of the forwarded request could otherwise perform an access
+from the unreset hold registers. After that, either reset can be applied
+alone while the other domain runs, and the outcome is given in the
+Interface, section Resets. After ``rst_n`` you must rewrite MODE, which returns to 0.
 The pattern table, the write buffer and SELECT keep their contents. SELECT
 has no reset and is unknown at power-up, so you must write it before the
 first command. A command repeated after a core reset then acts on the same

@@ -465,6 +465,13 @@ Data registers, SELECT, the buffer and all macros are not reset. SELECT is
 unknown at power-up and keeps its value across ``rst_n``, so you must write it
 before the first command.
 
+Power-up. Both resets must be asserted together and held for at least three
+``regclk`` cycles (30 ns), so that each domain clears its side of the
+register-port handshake before the other leaves reset. Otherwise a power-up
+value of the forwarded request can reach the core once it leaves reset and
+perform an access from the unreset hold registers. The rules for a reset of
+one domain alone hold once both domains have been reset.
+
 First accepted cycle. Let edge n be the first ``clk`` edge that samples
 ``rst_n`` = 1. The instruction port accepts an instruction sampled at edge n+1
 or later, and the first vector under such an instruction is the one sampled at
