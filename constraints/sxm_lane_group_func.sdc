@@ -64,9 +64,10 @@ set to_top [get_ports {xbar_data[*] collision}]
 set_output_delay {*}$clk_outside -max 700 $to_top
 set_output_delay {*}$clk_outside -min 0 $to_top
 
-# Scan ports carry nothing in this mode. They get the whole cycle, so the lockup latch that ends
-# each chain meets it without an exception.
-set_input_delay {*}$clk_outside -max 0 [get_ports {scan_in[*]}]
+# Scan ports carry nothing in this mode, where scan_en disables every scan input arc. They get a
+# token 100 ps outside, so that each port is still constrained and the lockup latch that ends each
+# chain meets its half cycle without an exception.
+set_input_delay {*}$clk_outside -max 100 [get_ports {scan_in[*]}]
 set_input_delay {*}$clk_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$clk_outside -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$clk_outside -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[*]}]

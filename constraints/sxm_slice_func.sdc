@@ -60,17 +60,18 @@ set_input_delay {*}$regclk_outside -min 0 [get_ports {reg_rst_n reg_req reg_writ
 set_output_delay {*}$regclk_outside -max 4000 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$regclk_outside -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
-# Scan ports carry nothing in this mode. They get the whole cycle, so the lockup latch that ends
-# each partition's chain meets it without an exception. Chains 0 to 7 shift on clk, chain 8 on regclk.
+# Scan ports carry nothing in this mode, where scan_en disables every scan input arc. They get a
+# token 100 ps outside, so that each port is still constrained and the lockup latch that ends each
+# partition's chain meets its half cycle without an exception. Chains 0 to 7 shift on clk, chain 8 on regclk.
 set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$clk_outside -max 0 $clk_scan_in
+set_input_delay {*}$clk_outside -max 100 $clk_scan_in
 set_input_delay {*}$clk_outside -min 0 $clk_scan_in
-set_output_delay {*}$clk_outside -max 0 $clk_scan_out
+set_output_delay {*}$clk_outside -max 100 $clk_scan_out
 set_output_delay {*}$clk_outside -min 0 $clk_scan_out
-set_input_delay {*}$regclk_outside -max 0 [get_ports {scan_in[8]}]
+set_input_delay {*}$regclk_outside -max 100 [get_ports {scan_in[8]}]
 set_input_delay {*}$regclk_outside -min 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$regclk_outside -max 0 [get_ports {scan_out[8]}]
+set_output_delay {*}$regclk_outside -max 100 [get_ports {scan_out[8]}]
 set_output_delay {*}$regclk_outside -min 0 [get_ports {scan_out[8]}]
 
 # Crossings between clk and regclk
