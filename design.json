@@ -76,8 +76,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/sxm_slice_func.sdc",
-      "constraints/sxm_slice_shift.sdc"
+      "constraints/sxm_slice_func.sdc"
     ]
   },
   "goal": {

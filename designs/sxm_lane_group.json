@@ -52,8 +52,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/sxm_lane_group_func.sdc",
-      "constraints/sxm_lane_group_shift.sdc"
+      "constraints/sxm_lane_group_func.sdc"
     ]
   },
   "goal": {
