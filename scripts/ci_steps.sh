@@ -31,7 +31,7 @@ threads=${THREADS:-4}
 
 # Sign-off of sources, bench and mutants on both levels
 step tools make tools-check
-step slice_function signoff run signoff/sxm_slice.toml -j 8 --only lock,design,bench,mutants --out build/ci/slice_function
+step slice_function signoff run signoff/sxm_slice.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/slice_function
 step partition_function signoff run signoff/sxm_lane_group.toml -j 8 --only lock,design,bench --out build/ci/partition_function
 
 # Synthesis of both levels and the partition through global placement
@@ -41,11 +41,16 @@ step slice_synthesis make synth LEVEL=sxm_slice THREADS=$threads
 step partition_place make place LEVEL=sxm_lane_group THREADS=$threads
 step partition_floorplan_check make check-floorplan LEVEL=sxm_lane_group THREADS=$threads
 step partition_equivalence make equiv LEVEL=sxm_lane_group NETLIST=build/sxm_lane_group/place/place.v THREADS=$threads
+
+# The slice placed on the partition's placed views, at the depth of the RTL
+step partition_views make views LEVEL=sxm_lane_group THREADS=$threads
+step slice_place make place LEVEL=sxm_slice THREADS=$threads
+step slice_floorplan_check make check-floorplan LEVEL=sxm_slice THREADS=$threads
 step vt_count make slvt
 
 # Constraints and taps of every level before routing
 step partition_early signoff run signoff/sxm_lane_group.toml -j 8 --early build/sxm_lane_group/place/place.def --out build/ci/partition_early
-step slice_early signoff run signoff/sxm_slice.toml -j 8 --early build/sxm_slice/synth/netlist.v --out build/ci/slice_early
+step slice_early signoff run signoff/sxm_slice.toml -j 8 --early build/sxm_slice/place/place.def --out build/ci/slice_early
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
