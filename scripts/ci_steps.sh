@@ -28,11 +28,12 @@ step() {
 }
 
 threads=${THREADS:-4}
+jobs=${SIGNOFF_JOBS:-8}
 
 # Sign-off of sources, bench and mutants on both levels
 step tools make tools-check
-step slice_function signoff run signoff/sxm_slice.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/slice_function
-step partition_function signoff run signoff/sxm_lane_group.toml -j 8 --only lock,design,bench --out build/ci/partition_function
+step slice_function signoff run signoff/sxm_slice.toml -j $jobs --only lock,design,bench,coverage,mutants --out build/ci/slice_function
+step partition_function signoff run signoff/sxm_lane_group.toml -j $jobs --only lock,design,bench --out build/ci/partition_function
 
 # Synthesis of both levels and the partition through global placement
 step kit make kit
@@ -49,8 +50,8 @@ step slice_floorplan_check make check-floorplan LEVEL=sxm_slice THREADS=$threads
 step vt_count make slvt
 
 # Constraints and taps of every level before routing
-step partition_early signoff run signoff/sxm_lane_group.toml -j 8 --early build/sxm_lane_group/place/place.def --out build/ci/partition_early
-step slice_early signoff run signoff/sxm_slice.toml -j 8 --early build/sxm_slice/place/place.def --out build/ci/slice_early
+step partition_early signoff run signoff/sxm_lane_group.toml -j $jobs --early build/sxm_lane_group/place/place.def --out build/ci/partition_early
+step slice_early signoff run signoff/sxm_slice.toml -j $jobs --early build/sxm_slice/place/place.def --out build/ci/slice_early
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
