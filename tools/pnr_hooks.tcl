@@ -1,6 +1,10 @@
 # Place and route tool settings
 
 switch $::flow_stage {
+  read_constraints {
+    # The timer's warnings for a name that matches nothing and an exception left empty
+    set ::unmatched_constraint {^\[WARNING STA-(0349|0351|0361|0363|0366|0471|3399)\]}
+  }
   place {
     set_effort normal
     set_extraction_rules_file $::platform_dir/rcx_patterns.rules
