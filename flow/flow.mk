@@ -143,31 +143,37 @@ CELL_GDS_$(TOP) = $(KIT_GDS) $(BUILD)/$(PARTITION)/final/final.gds
 GDS_LEFS_$(TOP) = $(PARTITION_LEF)
 STAGE_SCRIPTS = flow/setup.tcl $(wildcard tools/pnr_hooks.tcl)
 
+# The slice builds its own clock spine and routes to M7
+CTS_SCRIPT_$(PARTITION) = flow/cts.tcl
+CTS_SCRIPT_$(TOP) = flow/top_cts.tcl
+ROUTE_SCRIPT_$(PARTITION) = flow/route.tcl
+ROUTE_SCRIPT_$(TOP) = flow/top_route.tcl
+
 export HOLD_MARGIN LAYER_ADJUSTMENT ROUTE_TIME_LIMIT
 
 define level_closing
-$(BUILD)/$(1)/cts/cts.odb: $(BUILD)/$(1)/place/place.odb $$(SDC_$(1)) flow/cts.tcl $(STAGE_SCRIPTS)
+$(BUILD)/$(1)/cts/cts.odb: $(BUILD)/$(1)/place/place.odb $$(SDC_$(1)) $$(CTS_SCRIPT_$(1)) $(STAGE_SCRIPTS)
 	mkdir -p $$(@D)
 	@start=$$$$(date +%s); \
 	LEVEL=$(1) PLACE_DB=$$< SDC_FILE=$$(SDC_$(1)) OUT_DIR=$$(@D) \
-	  $$(PNR) flow/cts.tcl > $$(@D)/cts.log 2>&1 || { tail -20 $$(@D)/cts.log; exit 1; }; \
+	  $$(PNR) $$(CTS_SCRIPT_$(1)) > $$(@D)/cts.log 2>&1 || { tail -20 $$(@D)/cts.log; exit 1; }; \
 	echo "run_time_s $$$$(( $$$$(date +%s) - start ))" >> $$(@D)/cts.log
 	@grep -E '^(Gated clock|Design area|worst slack|tns|run_time_s)|CTS-0901' $$(@D)/cts.log
 
-$(BUILD)/$(1)/route/route.odb: $(BUILD)/$(1)/cts/cts.odb $$(SDC_$(1)) flow/route.tcl $(STAGE_SCRIPTS)
+$(BUILD)/$(1)/route/route.odb: $(BUILD)/$(1)/cts/cts.odb $$(SDC_$(1)) $$(ROUTE_SCRIPT_$(1)) $(STAGE_SCRIPTS)
 	mkdir -p $$(@D)
 	@start=$$$$(date +%s); \
 	LEVEL=$(1) ROUTE_STAGE=route DESIGN_DB=$$< SDC_FILE=$$(SDC_$(1)) OUT_DIR=$$(@D) \
-	  $$(PNR) flow/route.tcl > $$(@D)/route.log 2>&1 || { grep -E 'GRT-9038|GRT-0116' $$(@D)/route.log | tail -3; tail -20 $$(@D)/route.log; exit 1; }; \
+	  $$(PNR) $$(ROUTE_SCRIPT_$(1)) > $$(@D)/route.log 2>&1 || { grep -E 'GRT-9038|GRT-0116' $$(@D)/route.log | tail -3; tail -20 $$(@D)/route.log; exit 1; }; \
 	echo "run_time_s $$$$(( $$$$(date +%s) - start ))" >> $$(@D)/route.log
-	@grep -E '^(Total  |run_time_s)|GRT-9038|DRT-9999|violations' $$(@D)/route.log | tail -8
+	@grep -E '^(Router violations|run_time_s)|GRT-0018|GRT-9038' $$(@D)/route.log | tail -5
 
 $(BUILD)/$(1)/final/final.def $(BUILD)/$(1)/final/final.odb $(BUILD)/$(1)/final/final.v &: \
-    $(BUILD)/$(1)/route/route.odb $$(SDC_$(1)) flow/route.tcl $(STAGE_SCRIPTS)
+    $(BUILD)/$(1)/route/route.odb $$(SDC_$(1)) $$(ROUTE_SCRIPT_$(1)) $(STAGE_SCRIPTS)
 	mkdir -p $$(@D)
 	@start=$$$$(date +%s); \
 	LEVEL=$(1) ROUTE_STAGE=final DESIGN_DB=$$< SDC_FILE=$$(SDC_$(1)) OUT_DIR=$$(@D) \
-	  $$(PNR) flow/route.tcl > $$(@D)/final.log 2>&1 || { tail -20 $$(@D)/final.log; exit 1; }; \
+	  $$(PNR) $$(ROUTE_SCRIPT_$(1)) > $$(@D)/final.log 2>&1 || { tail -20 $$(@D)/final.log; exit 1; }; \
 	echo "run_time_s $$$$(( $$$$(date +%s) - start ))" >> $$(@D)/final.log
 	@grep -E '^(Design area|worst slack|tns|run_time_s)' $$(@D)/final.log
 
@@ -188,3 +194,8 @@ gds: $(LEVEL_DIR)/final/final.gds
 # Sign-off of the routed partition, one whole run on the machine at a time
 signoff-partition: $(BUILD)/$(PARTITION)/final/final.gds
 	signoff run signoff/$(PARTITION).toml -j 4 --out $(BUILD)/signoff/$(PARTITION)
+
+# Show that placement stops on each broken input
+.PHONY: check-flow-bad
+check-flow-bad: $(BUILD)/$(PARTITION)/floorplan/floorplan.odb
+	PNR="$(PNR)" tests/cases/flow_bad_cases.sh

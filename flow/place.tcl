@@ -3,10 +3,64 @@
 source $::env(FLOW_DIR)/setup.tcl
 
 read_db $::env(FLOORPLAN_DB)
-read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
+
+# Stop on a constraint that matches nothing
+run_hooks read_constraints
+with_output_to_variable constraint_messages {read_sdc $::env(SDC_FILE)}
+puts -nonewline $constraint_messages
+foreach line [split $constraint_messages \n] {
+  if {[regexp $::unmatched_constraint $line]} {
+    flow_fail "a constraint matches nothing: $line"
+  }
+}
+source $platform_dir/setRC.tcl
 run_hooks place
+
+# Stop on an illegal macro
+# Every macro must be fixed inside the core, on the manufacturing grid, and clear of
+# every other macro.
+set core [$block getCoreArea]
+set grid [ord::microns_to_dbu 0.001]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach macro $macros {
+  set name [$macro getName]
+  set box [$macro getBBox]
+  if {[$macro getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    flow_fail "macro $name is not fixed ([$macro getPlacementStatus])"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    flow_fail "macro $name lies outside the core"
+  }
+  lassign [$macro getLocation] x y
+  if {$x % $grid != 0 || $y % $grid != 0} {
+    flow_fail "macro $name is off the manufacturing grid"
+  }
+  foreach other $macros {
+    if {$other eq $macro} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      flow_fail "macro $name overlaps [$other getName]"
+    }
+  }
+}
+
+# Stop on an unconnected supply pin
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      flow_fail "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+    }
+  }
+}
 
 # Close the reserved columns until the cells are legal
 # Placement and legalization spread cells over soft blockages, so each gets a hard
