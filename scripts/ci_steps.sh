@@ -49,6 +49,11 @@ step slice_place make place LEVEL=sxm_slice THREADS=$threads
 step slice_floorplan_check make check-floorplan LEVEL=sxm_slice THREADS=$threads
 step vt_count make slvt
 
+# Own checks seen to fail on their bad inputs
+step flow_bad_cases make check-flow-bad THREADS=$threads
+step floorplan_bad_case make check-floorplan-bad THREADS=$threads
+step vt_count_bad_case bash -c '! tclsh scripts/count_slvt.tcl tests/cases/slvt_instance.v'
+
 # Constraints and taps of every level before routing
 step partition_early signoff run signoff/sxm_lane_group.toml -j $jobs --early build/sxm_lane_group/place/place.def --out build/ci/partition_early
 step slice_early signoff run signoff/sxm_slice.toml -j $jobs --early build/sxm_slice/place/place.def --out build/ci/slice_early
