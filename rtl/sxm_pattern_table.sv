@@ -40,6 +40,7 @@ module sxm_pattern_table #(
   logic              entry_in_use;
   logic              commit_pending;
   logic [255:0]      load_word;
+  logic [255:0]      load_chain [SETS][8];
   logic [639:0]      ingress_word;
   logic [255:0]      middle_word;
   logic [767:0]      egress_word;
@@ -63,6 +64,8 @@ module sxm_pattern_table #(
   // Nothing is served while the registered reset is low, so a queued command
   // is discarded and cannot land at the reset edge.
   for (genvar s = 0; s < SETS; s++) begin : g_set
+    assign load_chain[s][0] = '0;
+
     for (genvar k = 0; k < 7; k++) begin : g_macro
       localparam int INDEX = 7 * s + k;
       localparam int STAGE = (k < 3) ? 0 : ((k == 3) ? 2 : 4);
@@ -85,12 +88,15 @@ module sxm_pattern_table #(
       assign address = macro_read[INDEX] ? stage_index[STAGE][5:0] : select_entry[5:0];
 
       sxm_pattern_ram u_ram (
-        .clk        (clk),
-        .enable     (macro_read[INDEX] || go[INDEX]),
-        .write      (go[INDEX] && !queued_load),
-        .address    (address),
-        .write_data (buffer),
-        .read_data  (read_data[INDEX])
+        .clk          (clk),
+        .enable       (macro_read[INDEX] || go[INDEX]),
+        .write        (go[INDEX] && !queued_load),
+        .address      (address),
+        .write_data   (buffer),
+        .read_data    (read_data[INDEX]),
+        .load_capture (load_capture[INDEX]),
+        .load_in      (load_chain[s][k]),
+        .load_out     (load_chain[s][k+1])
       );
     end
   end
@@ -112,11 +118,11 @@ module sxm_pattern_table #(
     end
   end
 
-  // Pick the loaded word
+  // Pick the loaded word at the ends of the load chains
   always_comb begin
     load_word = '0;
-    for (int i = 0; i < MACROS; i++) begin
-      load_word = load_word | (read_data[i] & {256{load_capture[i]}});
+    for (int s = 0; s < SETS; s++) begin
+      load_word = load_word | load_chain[s][7];
     end
   end
 
