@@ -80,9 +80,18 @@ if {[llength $patterns] != $pattern_count} {
 # Columns share the core width less the grid step that the macro origins snap to.
 set column_width [expr {($core_width - $site_width - $pattern_per_row * $pattern_width) / $band_columns}]
 set rows_below [expr {($pattern_rows + 1) / 2}]
+set rows_above [expr {$pattern_rows - $rows_below}]
+
+# Share the band's spare height out as channels
+# Each band edge and each joint of two stacked rows gets an equal channel. Stacked
+# rows with no channel left the macro pins at their joint only the column and M6 to
+# escape by, and global routing overflowed seven times over there.
+set channels [expr {2 + max(0, $rows_below - 1) + max(0, $rows_above - 1)}]
+set row_channel [expr {($band_height - $band_min_height) / $channels}]
 set strip_bottom [expr {$band_bottom + $band_edge_gap + $rows_below * $pattern_height \
-  + ($band_height - $band_min_height) / 2}]
+  + $rows_below * $row_channel}]
 set strip_top [expr {$strip_bottom + $switch_strip}]
+puts [format "Band: channels of %.2f um at the band edges and between stacked rows" $row_channel]
 
 set index 0
 foreach name $patterns {
@@ -96,9 +105,9 @@ foreach name $patterns {
     set orient MY
   }
   if {$row < $rows_below} {
-    set y [expr {$strip_bottom - ($row + 1) * $pattern_height}]
+    set y [expr {$strip_bottom - ($row + 1) * $pattern_height - $row * $row_channel}]
   } else {
-    set y [expr {$strip_top + ($row - $rows_below) * $pattern_height}]
+    set y [expr {$strip_top + ($row - $rows_below) * ($pattern_height + $row_channel)}]
   }
   place_macro -macro_name $name -location [list $x [snap_up $y 0.048]] -orientation $orient -exact
   [$block findInst $name] setPlacementStatus FIRM

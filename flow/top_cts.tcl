@@ -1,0 +1,419 @@
+# Slice clock tree and timing repair
+
+source $::env(FLOW_DIR)/setup.tcl
+
+# Load the fast corner beside the slow one
+# The partition's own view of each corner goes into that corner's scene.
+set partition_lib [file join $::env(PARTITION_VIEWS) sxm_lane_group]
+foreach lib [concat $::env(LIBS_FAST) ${partition_lib}_fast.lib] {
+  if {$lib ni $::env(LIBS_SLOW)} {
+    read_liberty $lib
+  }
+}
+define_scene slow -liberty [concat $::env(LIBS_SLOW) ${partition_lib}_slow.lib]
+define_scene fast -liberty [concat $::env(LIBS_FAST) ${partition_lib}_fast.lib]
+set dont_use_list [open $::env(KIT_DONT_USE)]
+while {[gets $dont_use_list line] >= 0} {
+  set pattern [lindex [split [string trim $line]] 0]
+  if {$pattern eq "" || [string match #* $pattern] || [string match SDF* $pattern] || [string match DLL* $pattern]} {
+    continue
+  }
+  set_dont_use [get_lib_cells -quiet $pattern]
+}
+close $dont_use_list
+
+read_db $::env(PLACE_DB)
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+run_hooks cts
+set_wire_rc -clock -layer M5
+
+proc inst_xy {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc pin_arrival {pin} {
+  return [get_property [get_pins [string map {[ \\[ ] \\]} $pin]] arrival_max_rise]
+}
+
+# Take the macros off the core clock
+# The tree builder would put the pattern macros and the partitions on one macro tree
+# of their own, clocked apart from the registers. The pattern macros join the register
+# tree after it is built, and the partitions get a spine of their own.
+set clock_net [[$block findBTerm clk] getNet]
+set pattern_clocks {}
+set partition_clocks {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    fakeram7_64x256 {lappend pattern_clocks [$inst findITerm clk]}
+    sxm_lane_group {lappend partition_clocks [$inst findITerm clk]}
+    default {continue}
+  }
+  [$inst findITerm clk] disconnect
+}
+if {[llength $pattern_clocks] == 0 || [llength $partition_clocks] != 4} {
+  flow_fail "found [llength $pattern_clocks] pattern macros and [llength $partition_clocks] partitions on clk"
+}
+
+# Build the register trees
+clock_tree_synthesis \
+  -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -max_skew 20
+
+# Buffer gated clocks that got no tree
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set sinks 0
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      incr sinks
+    }
+  }
+  if {$sinks > 0} {
+    set name [string map {. _ \\ {} [ _ ] _} [$inst getName]]
+    insert_buffer -net [$gated getName] -buffer_cell BUFx4f_ASAP7_75t_L \
+      -buffer_name ${name}_tree -net_name ${name}_tree
+    puts "Gated clock [$gated getName]: buffered, $sinks registers without a tree"
+  }
+}
+
+# Find the free-running leaves of the core tree
+# A leaf qualifies when buffers alone lie between it and the clk port.
+proc free_leaf {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {$net eq $::clock_net} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+set leaves {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  set iterm [$block findITerm [get_full_name $pin]]
+  if {$iterm eq "NULL"} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [dict exists $leaves [$net getName]]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] && [free_leaf $net]} {
+    dict set leaves [$net getName] [inst_xy [$driver getInst]]
+  }
+}
+puts "Core tree: [dict size $leaves] free-running leaf nets"
+
+# Give each pattern macro a leaf of its own
+# The macro's clock pin loads a leaf buffer like 40 register pins, so it gets a
+# sibling of the nearest free leaf buffer, on the same parent net, at its pin.
+set pattern_leaves {}
+foreach iterm $pattern_clocks {
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 1e30
+  dict for {name xy} $leaves {
+    set distance [expr {abs([lindex $xy 0] - $pin_x) + abs([lindex $xy 1] - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  set leaf_driver [[[$block findNet $best] getFirstOutput] getInst]
+  set parent [[$leaf_driver findITerm A] getNet]
+  set index [llength $pattern_leaves]
+  set net [odb::dbNet_create $block clk_pattern_$index]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] clk_pattern_${index}_driver]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  lappend pattern_leaves [$buffer getName]
+  puts [format "Pattern macro %s: leaf beside %s, %.1f um away" [[$iterm getInst] getName] [$leaf_driver getName] \
+    [ord::dbu_to_microns [expr {int($best_distance)}]]]
+}
+detailed_placement
+
+# Read the partition's own insertion from its slow view
+# The mean of its shortest and longest clock path at a sharp edge stands for its
+# registers' mean arrival. A view of the placed partition has none, and its
+# registers then count from the pin.
+set view [open ${partition_lib}_slow.lib]
+set view_text [read $view]
+close $view
+set partition_insertion 0.0
+set bounds {}
+set arc_pattern {timing_type : KIND_clock_tree_path;\s*cell_rise\(\w*\) \{\s*(?:index_1\([^)]*\);\s*)?values\("([-0-9.e]+)}
+foreach kind {min max} {
+  if {[regexp [string map [list KIND $kind] $arc_pattern] $view_text -> value]} {
+    lappend bounds $value
+  }
+}
+if {[llength $bounds] == 2} {
+  set partition_insertion [expr {([lindex $bounds 0] + [lindex $bounds 1]) / 2.0}]
+}
+
+proc register_mean {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+# Build the partition spine
+# One trunk runs from the clk pin to the middle of the band and splits north and south.
+# Each half ends in one driver for the near partition, at the band edge, and one for the
+# far partition, in the channel beside its pin on the far side of the near partition.
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set spine_cells {}
+
+proc spine_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc spine_buffer {name master x y input output} {
+  set inst [odb::dbInst_create $::block $master $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  lappend ::spine_cells $name
+  return $inst
+}
+
+set pin_x {}
+set pin_y {}
+foreach iterm $partition_clocks {
+  set box [$iterm getBBox]
+  dict set pin_x [[$iterm getInst] getName] [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  dict set pin_y [[$iterm getInst] getName] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set spine_x [expr {[dict get $pin_x u_group0] - 0.5}]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_y [ord::dbu_to_microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+
+set west [spine_net clk_spine_west]
+set middle [spine_net clk_spine]
+set south [spine_net clk_spine_south]
+set north [spine_net clk_spine_north]
+spine_buffer clk_spine_root $buffer_master 1.0 $port_y $clock_net $west
+spine_buffer clk_spine_center $buffer_master $spine_x $port_y $west $middle
+spine_buffer clk_spine_south_split $buffer_master $spine_x [expr {[dict get $pin_y u_group1] + 1.5}] $middle $south
+spine_buffer clk_spine_north_split $buffer_master $spine_x [expr {[dict get $pin_y u_group2] - 2.5}] $middle $north
+foreach name {u_group0 u_group1 u_group2 u_group3} trunk [list $south $south $north $north] side {1 1 -1 -1} {
+  set net [spine_net clk_${name}]
+  [$block findITerm $name/clk] connect $net
+  spine_buffer clk_${name}_driver $buffer_master $spine_x \
+    [expr {[dict get $pin_y $name] + $side * 1.0 - ($side < 0 ? 1.0 : 0.0)}] $trunk $net
+}
+detailed_placement
+estimate_parasitics -placement
+
+proc spine_arrivals {} {
+  set arrivals {}
+  foreach name {u_group0 u_group1 u_group2 u_group3} {
+    lappend arrivals [pin_arrival $name/clk]
+  }
+  return $arrivals
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Pick the size of a spine cell that a measure finds best
+proc spread {} {
+  set arrivals [spine_arrivals]
+  return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+}
+
+proc shortfall {} {
+  return [expr {abs([register_mean] - $::partition_insertion - [mean [spine_arrivals]])}]
+}
+
+proc best_size {name measure masters} {
+  set inst [$::block findInst $name]
+  set best [[$inst getMaster] getName]
+  set best_value [$measure]
+  foreach master $masters {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    set value [$measure]
+    if {$value < $best_value - 0.1} {
+      set best $master
+      set best_value $value
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best]
+  estimate_parasitics -placement
+}
+
+# Balance the spine against the register tree
+# Each step adds one buffer, ahead of the centre buffer where the partitions come too
+# early and ahead of the register tree where they come too late, and sizes it. It stops within 5 ps,
+# or where the last step overshot, and takes that step back if it made things worse.
+set register_root {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clk_spine_root"} {
+    lappend register_root "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+}
+set delay_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set spine_masters {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set steps 0
+set shortfall [expr {[register_mean] - $partition_insertion - [mean [spine_arrivals]]}]
+while {$steps < 40 && abs($shortfall) > 5.0} {
+  if {$shortfall > 0} {
+    set name clk_spine_delay_$steps
+    insert_buffer -net clk_spine_west -buffer_cell BUFx4f_ASAP7_75t_L \
+      -location [list [expr {$spine_x - 2.0 - 0.5 * $steps}] $port_y] -buffer_name $name -net_name $name
+  } else {
+    set name clk_register_delay_$steps
+    insert_buffer -load_pins [get_pins $register_root] -buffer_cell BUFx4f_ASAP7_75t_L \
+      -location [list [expr {2.0 + 0.5 * $steps}] [expr {$port_y + 1.0}]] -buffer_name $name -net_name $name
+    set register_root [list [get_full_name [get_pins -of_objects [get_cells ${name}*] -filter "direction == input"]]]
+  }
+  set added [get_full_name [get_cells ${name}*]]
+  detailed_placement
+  estimate_parasitics -placement
+  best_size $added shortfall $delay_masters
+  incr steps
+  set last $shortfall
+  set shortfall [expr {[register_mean] - $partition_insertion - [mean [spine_arrivals]]}]
+  if {$shortfall * $last < 0} {
+    if {abs($shortfall) > abs($last)} {
+      remove_buffers [get_cells $added]
+      estimate_parasitics -placement
+      set shortfall $last
+    } elseif {[string match clk_spine* $added]} {
+      lappend spine_cells $added
+    }
+    break
+  }
+  if {[string match clk_spine* $added]} {
+    lappend spine_cells $added
+  }
+}
+
+# Even out the spine by cell size
+# The splits and the partition drivers take, one at a time, the size that spreads
+# the four pins least. The centre buffer then takes the size that brings their mean
+# nearest its target.
+foreach name {clk_spine_south_split clk_spine_north_split clk_u_group0_driver clk_u_group1_driver \
+    clk_u_group2_driver clk_u_group3_driver} {
+  best_size $name spread $spine_masters
+}
+best_size clk_spine_center shortfall $spine_masters
+detailed_placement
+estimate_parasitics -placement
+set shortfall [expr {[register_mean] - $partition_insertion - [mean [spine_arrivals]]}]
+
+set arrivals [spine_arrivals]
+set register_mean [register_mean]
+puts [format "Spine: %d steps, partition pins at %s ps, spread %.1f ps, core registers' mean %.1f ps, partition insertion %.1f ps, off by %.1f ps" \
+  $steps [join [lmap value $arrivals {format %.1f $value}] " "] \
+  [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] \
+  $register_mean $partition_insertion $shortfall]
+
+# Size each pattern macro's leaf to the partitions' mean arrival
+set partition_mean [expr {[mean [spine_arrivals]] + $partition_insertion}]
+foreach name $pattern_leaves iterm $pattern_clocks {
+  set inst [$block findInst $name]
+  set pin [[$iterm getInst] getName]/clk
+  set best ""
+  set best_error 1e30
+  foreach master {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    set error [expr {abs([pin_arrival $pin] - $partition_mean)}]
+    if {$error < $best_error} {
+      set best $master
+      set best_error $error
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best]
+}
+detailed_placement
+estimate_parasitics -placement
+set macro_arrivals [lmap iterm $pattern_clocks {pin_arrival [[$iterm getInst] getName]/clk}]
+puts [format "Pattern macro pins: %.1f to %.1f ps, partitions' mean %.1f ps" \
+  [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals] $partition_mean]
+
+# Keep the spine and the macro leaves as built
+# The repairs' own legalization would move them, so they are also fixed in place.
+foreach name [concat $spine_cells $pattern_leaves] {
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIRM
+  set_dont_touch [get_cells $name]
+  foreach pin {A Y} {
+    set_dont_touch [get_nets [[[$inst findITerm $pin] getNet] getName]]
+  }
+}
+
+estimate_parasitics -placement
+foreach scene {slow fast} {
+  puts "Clock tree at $scene:"
+  report_clock_latency -scenes $scene -include_internal_latency -digits 1
+  report_clock_skew -scenes $scene -digits 1
+}
+
+# Take the port budgets from the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# Repair setup, then hold
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+detailed_placement
+check_placement
+
+# Save the tree
+write_db $out_dir/cts.odb
+write_def $out_dir/cts.def
+
+# Report both corners
+estimate_parasitics -placement
+report_design_area
+foreach scene {slow fast} {
+  puts "Timing at $scene:"
+  report_clock_latency -scenes $scene -include_internal_latency -digits 1
+  report_clock_skew -scenes $scene -digits 1
+  report_checks -path_delay max -scenes $scene -format end -group_path_count 3 -digits 1
+  report_checks -path_delay min -scenes $scene -format end -group_path_count 3 -digits 1
+}
+set arrivals [spine_arrivals]
+puts [format "Partition pins: %s ps, internal %.1f ps" [join [lmap value $arrivals {format %.1f $value}] " "] \
+  $partition_insertion]
+set macro_arrivals [lmap iterm $pattern_clocks {pin_arrival [[$iterm getInst] getName]/clk}]
+puts [format "Pattern macro pins: %.1f to %.1f ps" [tcl::mathfunc::min {*}$macro_arrivals] \
+  [tcl::mathfunc::max {*}$macro_arrivals]]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+report_tns -min -digits 1
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out_dir/paths_setup.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out_dir/paths_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
+run_hooks cts_report
