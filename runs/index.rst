@@ -1,0 +1,81 @@
+Runs
+====
+
+Each run that decided something has a record of its own. Timing is at the
+slow corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold,
+with 5% OCV and the SDC's uncertainty. Placement figures use ideal clocks and
+estimated wires, later stages propagated clocks and extracted or global-route
+wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Commit
+   * - 01
+     - both
+     - synthesis
+     - +132.4 / +91.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 18,982 / 12,966
+     - ``08ab683``
+   * - 02
+     - partition, top (depth 64)
+     - placement
+     - +185.5 / +88.9
+     - 0 / 0
+     - not run
+     - not run
+     - not run
+     - 20,581 / 25,627
+     - ``c9a82d1``
+   * - 02b
+     - top (depth 128)
+     - placement
+     - +115.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 43,475
+     - ``44e7874``
+   * - 03
+     - partition
+     - sign-off (ir, electrical, record failed)
+     - +181.4
+     - 0
+     - +12.9
+     - 1,506, within free tracks
+     - 0
+     - 23,464
+     - ``5aa0bb5``
+   * - 04
+     - top (depth 128)
+     - global route (failed)
+     - -239.9
+     - -10,416
+     - -7.0
+     - 176,391 tracks over 115%
+     - not run
+     - 46,850
+     - ``4d0e47e``
+
+Records:
+
+.. toctree::
+
+   01_first_synthesis
+   02_first_placement
+   03_partition_back_end
+   04_slice_routing
