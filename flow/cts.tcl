@@ -22,11 +22,25 @@ while {[gets $dont_use_list line] >= 0} {
 }
 close $dont_use_list
 
+# Read the placement
 read_db $::env(PLACE_DB)
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 run_hooks cts
+
+# Rename nets that share a cell's name
+# The scan enable tree names each buffer and its output net alike, and a Verilog
+# netlist written from the layout can't declare a wire and an instance of one name.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "Renamed $renamed nets that shared a cell's name"
 
 # Estimate clock wires on M5
 # The platform's clock estimate is 51 ohm/um, nearly three times M5's, and the tree
@@ -57,11 +71,12 @@ foreach inst [$block getInsts] {
   if {$sinks > 0} {
     set name [string map {. _ \\ {} [ _ ] _} [$inst getName]]
     insert_buffer -net [$gated getName] -buffer_cell BUFx4f_ASAP7_75t_L \
-      -buffer_name ${name}_tree -net_name ${name}_tree
+      -buffer_name ${name}_tree -net_name ${name}_gated
     puts "Gated clock [$gated getName]: buffered, $sinks registers without a tree"
   }
 }
 
+# Report the tree at both corners
 estimate_parasitics -placement
 foreach scene {slow fast} {
   puts "Clock tree at $scene:"
@@ -79,6 +94,35 @@ read_sdc $::env(SDC_FILE)
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Buffer ports that meet logic
+# Sign-off wants nothing but buffers or inverters on a switching port's net. Hold
+# repair gives most inputs one, but the start tokens also reach a clock gate and a
+# register, and each scan output leaves its lockup latch. The buffers are kept from
+# later repairs.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in {clk scan_en}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set base [string map {[ _ ] {}} $name]
+    insert_buffer -net [$net getName] -buffer_cell BUFx4f_ASAP7_75t_R \
+      -buffer_name ${base}_port_buffer -net_name ${base}_port
+    set_dont_touch [get_cells ${base}_port_buffer*]
+    $net setDoNotTouch 1
+    incr port_buffers
+  }
+}
+puts "Port buffers: $port_buffers"
 
 detailed_placement
 check_placement

@@ -49,6 +49,7 @@ if {$::env(ROUTE_STAGE) eq "route"} {
   global_route -end_incremental
   check_placement
 
+  # Report both corners on the global routes
   estimate_parasitics -global_routing
   puts "Timing at global route:"
   foreach scene {slow fast} {
@@ -58,10 +59,24 @@ if {$::env(ROUTE_STAGE) eq "route"} {
   write_db $out_dir/global_route.odb
 
   # Route in detail
+  file delete -force $out_dir/drc.rpt
   detailed_route \
     -bottom_routing_layer M2 -top_routing_layer M6 \
     -output_drc $out_dir/drc.rpt \
     -droute_time_limit $::env(ROUTE_TIME_LIMIT)
+
+  # Count what the router left
+  set markers 0
+  if {[file exists $out_dir/drc.rpt]} {
+    set report [open $out_dir/drc.rpt]
+    while {[gets $report line] >= 0} {
+      if {[string match "violation type:*" $line]} {
+        incr markers
+      }
+    }
+    close $report
+  }
+  puts "Router violations: $markers"
 
   # Check antennas, and bridge what is left
   # The kit's LEF has no antenna rules, so this normally finds nothing.
@@ -80,15 +95,26 @@ if {$::env(ROUTE_STAGE) eq "route"} {
 
   # Fill every row
   # Filler cells carry only rails, unlike the decap cells whose M1 shapes could meet
-  # pin access wires that are already routed.
-  filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+  # pin access wires that are already routed. Each gap takes the implant of its
+  # neighbours, so both flavours are offered.
+  filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
   global_connect
   check_placement
 
   # Save the final partition
   write_db $out_dir/final.odb
   write_def $out_dir/final.def
-  write_verilog -remove_cells [get_lib_cells {*/FILLER* */TAPCELL*}] $out_dir/final.v
+
+  # Write the netlist without fill and taps
+  set physical_only {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+        lappend physical_only [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical_only $out_dir/final.v
 
   # Report both corners on extracted wires
   extract_parasitics -for_timing
