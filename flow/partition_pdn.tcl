@@ -16,10 +16,14 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Staging banks
-# Their supply pins run on M4 under the M5 straps.
+# Their supply pins run on M4. The core's M5 straps cross a bank only once or
+# twice, and the four banks draw most of the partition's current, so each bank
+# gets its own M5 straps every 1.08 um, joined to its M4 pins and to the M6 straps.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeregfile_64x64 \
   -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
 
 pdngen
 
