@@ -32,3 +32,10 @@ tools-check:
 	@poppy --version | head -1
 	@eqcheck --version | head -1
 	@signoff --version | head -1
+
+# Netlist simulation of the scan chains, from X, with zero delays: a file list follows
+SCAN_SIM = $(SIM) sim -nospecify --timescale 1ns/1ps --threads 1 --seed 1 --top scan_shift_tb -f
+
+# Four-state simulation of the slice testbench from X, run where rtl, models and tb stand:
+# further source files and the plusargs of a test follow
+FOUR_STATE_SIM = $(SIM) sim --threads 1 --seed 1 -Irtl --top sxm_slice_tb -f tb/sxm_slice_tb.f
