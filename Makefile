@@ -40,3 +40,173 @@ slvt:
 .PHONY: ci
 ci:
 	scripts/ci_steps.sh
+
+# Own checks of routed netlists and the RTL
+# Their outputs go to OWN_DIR. Each prints its progress and ends non-zero on a failure
+# or on anything that it could not run.
+
+OWN_DIR ?= $(BUILD)/own
+FINAL_NETLIST_$(PARTITION) ?= $(BUILD)/$(PARTITION)/final/final.v
+FINAL_NETLIST_$(TOP) ?= $(BUILD)/$(TOP)/final/final.v
+SCAN_NETLISTS_$(PARTITION) = $(FINAL_NETLIST_$(PARTITION))
+SCAN_NETLISTS_$(TOP) = $(FINAL_NETLIST_$(PARTITION)) $(FINAL_NETLIST_$(TOP))
+CELL_MODELS = $(OWN_DIR)/cells/asap7_cells.v
+MACRO_MODELS = models/fakeregfile_64x64.sv models/fakeram7_64x256.sv
+SCAN_DIR ?= $(OWN_DIR)/scan
+SCAN_PATTERN_BITS ?= 256
+SCAN_TIMEOUT ?= 3600
+
+.PHONY: cell-models scan-shift scan-shift-bad
+
+# Cell models from the slow-corner Liberty
+$(CELL_MODELS): scripts/scan_cell_models.tcl build/kit/kit.tcl
+	mkdir -p $(@D)
+	TMPDIR=/tmp KIT_LIB_DIR=$(KIT)/lib CELL_MODELS=$@ yosys -q -c scripts/scan_cell_models.tcl
+cell-models: $(CELL_MODELS)
+
+# Shift a pattern through every chain of a level's routed netlist
+scan-shift: $(CELL_MODELS)
+	@echo "scan-shift: $(LEVEL) from $(SCAN_NETLISTS_$(LEVEL))"
+	@mkdir -p $(SCAN_DIR)
+	@start=$$(date +%s); \
+	LEVEL=$(LEVEL) NETLISTS="$(SCAN_NETLISTS_$(LEVEL))" OUT_DIR=$(SCAN_DIR)/$(LEVEL) \
+	  CELL_MODELS="$(CELL_MODELS) tests/scan/icg_cells.v" MODEL_FILES="$(MACRO_MODELS)" \
+	  BENCH=tests/scan/scan_shift_tb.sv PATTERN_BITS=$(SCAN_PATTERN_BITS) \
+	  SCAN_SIM="$(SCAN_SIM)" SIM_TIMEOUT=$(SCAN_TIMEOUT) \
+	  $(PNR) scripts/scan_shift.tcl > $(SCAN_DIR)/$(LEVEL).log 2>&1; status=$$?; \
+	grep -E '^scan_shift|^SCAN' $(SCAN_DIR)/$(LEVEL).log; \
+	echo "scan-shift: $(LEVEL) run time $$(( $$(date +%s) - start )) s"; \
+	grep -q '^scan_shift: $(LEVEL) passed' $(SCAN_DIR)/$(LEVEL).log && exit $$status; \
+	tail -5 $(SCAN_DIR)/$(LEVEL).log; exit 1
+
+# Show that the check fails on a cut chain and on a flop that does not shift
+SCAN_BAD_DIR = $(OWN_DIR)/scan_bad
+scan-shift-bad: $(CELL_MODELS)
+	@for mode in cut stuck; do \
+	  mkdir -p $(SCAN_BAD_DIR)/$$mode; \
+	  tclsh tests/cases/scan_cut_chain.tcl $$mode $(FINAL_NETLIST_$(PARTITION)) $(SCAN_BAD_DIR)/$$mode/final.v || exit 1; \
+	  if $(MAKE) --no-print-directory scan-shift LEVEL=$(PARTITION) SCAN_DIR=$(SCAN_BAD_DIR)/$$mode \
+	       FINAL_NETLIST_$(PARTITION)=$(SCAN_BAD_DIR)/$$mode/final.v > $(SCAN_BAD_DIR)/$$mode.log 2>&1; then \
+	    echo "scan-shift-bad: the check passed the $$mode netlist"; exit 1; \
+	  fi; \
+	  grep -E 'FAIL' $(SCAN_BAD_DIR)/$$mode.log | awk '!seen[$$0]++'; \
+	done
+	@grep -q '^scan_shift: FAIL: chain [0-9]* breaks after' $(SCAN_BAD_DIR)/cut.log && \
+	  grep -q '^scan_shift: FAIL: [0-9]* scan flops lie on no chain' $(SCAN_BAD_DIR)/cut.log && \
+	  grep -q '^SCAN FAIL: 1 of 8 chains' $(SCAN_BAD_DIR)/stuck.log && \
+	  echo "scan-shift fails on the cut chain and on the stuck flop, as it must"
+
+# Four-state simulation of the RTL: no control output unknown after reset
+FOUR_STATE_DIR = $(OWN_DIR)/four_state
+.PHONY: four-state four-state-bad
+four-state:
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/four_state.sh $(FOUR_STATE_DIR)/rtl
+
+# Show that it fails on RTL with a reset removed
+four-state-bad:
+	@mkdir -p $(FOUR_STATE_DIR)
+	@FOUR_STATE_SIM="$(FOUR_STATE_SIM)" FOUR_STATE_TESTS=smoke \
+	  scripts/four_state.sh $(FOUR_STATE_DIR)/bad tests/cases/four_state_transposer_reset.patch \
+	  > $(FOUR_STATE_DIR)/bad.log 2>&1; status=$$?; cat $(FOUR_STATE_DIR)/bad.log; \
+	test $$status -ne 0 && \
+	  grep -q '^four_state: FAIL at time [0-9]*: {stream_out_valid, scan_out} is x' $(FOUR_STATE_DIR)/bad.log && \
+	  echo "four-state fails on the RTL without the transposer's read-out reset, as it must"
+
+# Parasitics of a routed level, when the sign-off run has written none
+# The routed database is not a prerequisite, so that no check starts the layout flow:
+# the recipe runs every time and extracts only where the files are missing or older.
+SPEF_ROOT ?= $(BUILD)
+.PHONY: spef-status
+$(SPEF_ROOT)/%/final/slow.spef $(SPEF_ROOT)/%/final/fast.spef &: spef-status
+	@database=$(BUILD)/$*/final/final.odb; \
+	if [ ! -f $$database ]; then echo "extract_spef: no routed database $$database"; exit 1; fi; \
+	if [ -f $(@D)/slow.spef ] && [ -f $(@D)/fast.spef ] && [ $(@D)/slow.spef -nt $$database ] && \
+	   [ $(@D)/slow.spef -nt scripts/extract_spef.tcl ]; then exit 0; fi; \
+	echo "extract_spef: $$database"; mkdir -p $(@D); \
+	DESIGN_DB=$$database OUT_DIR=$(@D) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules THREADS=$(THREADS) \
+	  $(PNR) scripts/extract_spef.tcl > $(@D)/extract_spef.log 2>&1 || { tail -10 $(@D)/extract_spef.log; exit 1; }; \
+	grep '^extract_spef' $(@D)/extract_spef.log
+spef-status:
+
+# Parasitics of each level and corner: the sign-off run's where they are newer than the
+# routed database, else an extraction of our own
+signoff_spef = $(shell spef=$(BUILD)/signoff/$(1)/parasitics/$(2).spef; \
+  test -f $$spef && test $$spef -nt $(BUILD)/$(1)/final/final.odb && echo $$spef)
+PARTITION_SPEF_slow ?= $(or $(call signoff_spef,$(PARTITION),SS),$(SPEF_ROOT)/$(PARTITION)/final/slow.spef)
+PARTITION_SPEF_fast ?= $(or $(call signoff_spef,$(PARTITION),FF),$(SPEF_ROOT)/$(PARTITION)/final/fast.spef)
+TOP_SPEF_slow ?= $(or $(call signoff_spef,$(TOP),SS),$(SPEF_ROOT)/$(TOP)/final/slow.spef)
+TOP_SPEF_fast ?= $(or $(call signoff_spef,$(TOP),FF),$(SPEF_ROOT)/$(TOP)/final/fast.spef)
+
+# Flat sessions of the slice, one corner and mode a session
+FLAT_DIR ?= $(OWN_DIR)/flat
+FLAT_EXTRA ?=
+FLAT_SPEFS = $(PARTITION_SPEF_slow) $(PARTITION_SPEF_fast) $(TOP_SPEF_slow) $(TOP_SPEF_fast)
+
+# Run one flat check at every corner and mode that it names, and keep going past a failure
+# Arguments: check name, modes
+define flat_sessions
+	@mkdir -p $(FLAT_DIR)
+	@failed=0; \
+	for corner in slow fast; do \
+	  for mode in $(2); do \
+	    log=$(FLAT_DIR)/$(1)_$${corner}_$${mode}.log; \
+	    start=$$(date +%s); \
+	    echo "$(1): $$corner corner, $$mode mode"; \
+	    if [ $$corner = slow ]; then partition_spef=$(PARTITION_SPEF_slow); top_spef=$(TOP_SPEF_slow); \
+	    else partition_spef=$(PARTITION_SPEF_fast); top_spef=$(TOP_SPEF_fast); fi; \
+	    CORNER=$$corner MODE=$$mode SDC_FILE=constraints/$(TOP)_$$mode.sdc \
+	      PARTITION_NETLIST=$(FINAL_NETLIST_$(PARTITION)) TOP_NETLIST=$(FINAL_NETLIST_$(TOP)) \
+	      PARTITION_SPEF=$$partition_spef TOP_SPEF=$$top_spef OUT_DIR=$(FLAT_DIR) FLAT_EXTRA=$(FLAT_EXTRA) \
+	      $(PNR) scripts/$(1).tcl > $$log 2>&1; status=$$?; \
+	    grep -E '^$(1)' $$log | grep -v -E 'netlists|parasitics'; \
+	    if [ $$status -ne 0 ] || ! grep -q "^$(1): $$corner corner.* passed" $$log; then \
+	      failed=$$((failed + 1)); echo "$(1): $$corner $$mode FAILED, see $$log"; grep -E '^Error|ERROR' $$log | tail -3; \
+	    fi; \
+	    echo "$(1): $$corner $$mode run time $$(( $$(date +%s) - start )) s"; \
+	  done; \
+	done; \
+	test $$failed -eq 0
+endef
+
+.PHONY: clock-check flat-timing
+clock-check: $(FLAT_SPEFS)
+	$(call flat_sessions,clock_check,func)
+
+flat-timing: $(FLAT_SPEFS)
+	$(call flat_sessions,flat_timing,func shift)
+
+# Show that both flat checks fail on a late clock root in one partition copy
+FLAT_BAD_DIR = $(OWN_DIR)/flat_bad
+.PHONY: flat-checks-bad
+flat-checks-bad: $(FLAT_SPEFS)
+	@mkdir -p $(FLAT_BAD_DIR)
+	@for check in clock-check flat-timing; do \
+	  if $(MAKE) --no-print-directory $$check FLAT_DIR=$(FLAT_BAD_DIR) \
+	       FLAT_EXTRA=tests/cases/flat_late_partition_clock.tcl > $(FLAT_BAD_DIR)/$$check.log 2>&1; then \
+	    echo "flat-checks-bad: $$check passed the late clock root"; exit 1; \
+	  fi; \
+	  grep -E 'Damage|FAIL' $(FLAT_BAD_DIR)/$$check.log | awk '!seen[$$0]++'; \
+	done
+	@grep -q '^clock_check: FAIL: slow corner: skew, latest late less earliest early' $(FLAT_BAD_DIR)/clock-check.log && \
+	  grep -q '^flat_timing: FAIL: fast corner, func mode: hold WNS -' $(FLAT_BAD_DIR)/flat-timing.log && \
+	  echo "clock-check and flat-timing fail on the late clock root, as they must"
+
+# Every own check, on past a failure, with a count at the end
+OWN_CHECKS = scan-shift/$(PARTITION) scan-shift/$(TOP) clock-check flat-timing four-state
+.PHONY: own-checks
+own-checks:
+	@passed=0; failed=0; failures=""; \
+	for check in $(OWN_CHECKS); do \
+	  target=$${check%%/*}; level=$${check#*/}; \
+	  if [ "$$level" = "$$check" ]; then level=$(LEVEL); fi; \
+	  echo "own-checks: $$check"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$target LEVEL=$$level; then \
+	    passed=$$((passed + 1)); echo "own-checks: $$check passed in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$check"; \
+	    echo "own-checks: $$check FAILED in $$(( $$(date +%s) - start )) s"; \
+	  fi; \
+	done; \
+	echo "own-checks: failed:$${failures:- none}"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
