@@ -54,6 +54,10 @@ step flow_bad_cases make check-flow-bad THREADS=$threads
 step floorplan_bad_case make check-floorplan-bad THREADS=$threads
 step vt_count_bad_case bash -c '! tclsh scripts/count_slvt.tcl tests/cases/slvt_instance.v'
 
+# Four-state simulation of the RTL, and its bad input
+step four_state make four-state
+step four_state_bad_case make four-state-bad
+
 # Constraints and taps of every level before routing
 step partition_early signoff run signoff/sxm_lane_group.toml -j $jobs --early build/sxm_lane_group/place/place.def --out build/ci/partition_early
 step slice_early signoff run signoff/sxm_slice.toml -j $jobs --early build/sxm_slice/place/place.def --out build/ci/slice_early
