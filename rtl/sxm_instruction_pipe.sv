@@ -1,7 +1,7 @@
 // Instruction port and start tokens
 
 module sxm_instruction_pipe #(
-  parameter int PATTERN_DEPTH = 128
+  parameter int PATTERN_DEPTH = 64
 ) (
   input  logic            clk,
   input  logic            rst_n,

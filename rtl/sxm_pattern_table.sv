@@ -1,7 +1,7 @@
 // Pattern table, write buffer and select output registers
 
 module sxm_pattern_table #(
-  parameter int PATTERN_DEPTH = 128
+  parameter int PATTERN_DEPTH = 64
 ) (
   input  logic            clk,
   input  logic            rst_n,

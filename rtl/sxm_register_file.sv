@@ -1,7 +1,7 @@
 // Register file on the core clock
 
 module sxm_register_file #(
-  parameter int PATTERN_DEPTH = 128
+  parameter int PATTERN_DEPTH = 64
 ) (
   input  logic         clk,
   input  logic         rst_n,

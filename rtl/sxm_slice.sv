@@ -1,7 +1,7 @@
 // Vector switch slice
 
 module sxm_slice #(
-  parameter int PATTERN_DEPTH = 128
+  parameter int PATTERN_DEPTH = 64
 ) (
   input  logic          clk,
   input  logic          rst_n,
