@@ -101,7 +101,9 @@ reads "not yet recorded", or "planned" where the check does not exist yet.
      - Floorplan check ``scripts/check_floorplan.tcl`` in CI, at the depth
        that the first synthesis sets.
      - Passed at depth 128 on the placement of commit ``44e7874`` (die
-       192.96 x 482.76 um, macro rows of 5, 5 and 4). See also R13.
+       192.96 x 482.76 um, macro rows of 5, 5 and 4). At depth 64 the
+       script gives 161.856 x 405.0 um with rows of 4 and 3 (commit
+       ``8e025a1``). See also R13 and R15.
    * - R7
      - serious
      - Partition flops at 460 to 530 ps nominal insertion read 437 to 557 ps
@@ -175,15 +177,14 @@ reads "not yet recorded", or "planned" where the check does not exist yet.
        depth 64 the slice falls well short of its planned size. The first
        placement placed 20,581 partition cells and 25,627 top cells, about
        107,900 for the slice against the planned 126,000.
-     - ``PATTERN_DEPTH`` is 128, the RTL default, and the flow reads it from
-       the RTL. The band holds 14 macros in rows of five, five and four, and
-       the slice 30 macros. INFO reads 128. Every 7-bit index is in range,
-       so ERROR.BAD_INDEX stays in the map and reads 0, and ERROR.BAD_SELECT
-       is set only by SELECT.MACRO = 7. Depth 64 stays a legal value.
-     - Placement of the top at depth 128. Testbench run ``test=errors`` at
-       depth 128 (INFO, indexes 64 and 127, SELECT.MACRO = 7).
+     - ``PATTERN_DEPTH`` was set to 128 (commit ``f4019d1``), with 14 macros
+       in rows of five, five and four. The choice rested on cell counts
+       from before the clock tree and hold repair. It is withdrawn, and the
+       depth is 64 again (R15). The flow reads the depth from the RTL, and
+       128 stays a legal value.
+     - Placement of the top at depth 128.
      - Top placed at depth 128 in commit ``44e7874`` (43,475 cells, about
-       125,800 for the slice). Testbench not yet recorded.
+       125,800 for the slice). Superseded by R15.
    * - R14
      - minor
      - With chain k running from the top's flops through ``u_group0`` to
@@ -202,6 +203,25 @@ reads "not yet recorded", or "planned" where the check does not exist yet.
      - Chain order passed the floorplan check on the placement of commit
        ``44e7874``, top setup WNS +115.2 ps at the slow corner in the
        functional mode. Shift mode not yet recorded.
+
+   * - R15
+     - serious
+     - Depth 128 does not route in the band. The slice's global route
+       overflowed by 176,391 tracks over 115% in the band's logic columns,
+       where the 3,584 read bits of 14 macros meet their set select, the
+       select output registers and the write buffer, and by at least
+       116,008 in every variant tried. Counted after the clock tree and hold
+       repair, the slice also holds 139,646 cells at depth 128 (4 x 23,199
+       partition cells + 46,850 top cells) against 121,781 at depth 64
+       (top 28,985), so 64 comes nearer the planned 126,000.
+     - ``PATTERN_DEPTH`` is 64 (commit ``8e025a1``), with seven macros in
+       rows of four and three and 23 macros in the slice. A LOAD gathers its
+       word along a chain through the macro wrappers, one chain per set
+       (commit ``9ff1656``). The same flow at depth 64 overflowed by 14,484
+       tracks over 115%.
+     - Run 04, and the slice's routing run at depth 64, with no
+       global-routing overflow and no detailed-routing violation.
+     - Run 04 recorded. Slice routing at depth 64 not yet complete.
 
 The review found these parts sound: the Clos bit count (1,664 = 4 x 352 +
 256) and a non-blocking setting for every permutation and for broadcast, the

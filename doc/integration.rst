@@ -5,9 +5,9 @@ Vector Switch Slice Integration Notes
 The slice is delivered as one hard block, ``sxm_slice``, with four placed
 instances of the hardened partition ``sxm_lane_group`` inside it. You place it
 in the functional-slice column, where it exchanges streams with its neighbours
-in one cycle. The pattern table has the default depth of 128 entries. These
-notes record no routing or sign-off result yet, and figures will be added per
-run.
+in one cycle. The pattern table has the default depth of 64 entries, and the
+slice contains 23 macros. These notes record no routing or sign-off result
+of the slice yet, and figures will be added per run.
 
 
 Hand-off Views
@@ -54,7 +54,7 @@ The block contains these macros from the ASAP7 kit.
      - Count
      - Use
    * - ``fakeram7_64x256``
-     - 14 (7 at depth 64)
+     - 7 (14 at depth 128)
      - Pattern table in the top
    * - ``fakeregfile_64x64``
      - 16
@@ -169,7 +169,7 @@ such hop is short. The pins of chains 0 to 7 stand on the south edge below
 ``u_group0``, which ends them. No chain mixes the two clocks and no chain ends
 on the first stage of a synchronizer. ``scan_en`` is also the test enable of
 every clock gate, so the gated select registers shift with the rest. A
-``clk`` chain holds 1,909 to 1,914 flops and five lockup latches, and chain 8
+``clk`` chain holds 1,907 to 1,912 flops and five lockup latches, and chain 8
 holds 82 flops. At 100 MHz one load takes about 19 us.
 
 
@@ -197,12 +197,12 @@ levels add.
      - 32 mW
    * - ``fakeram7_64x256``
      - 4 mW
-     - 14
-     - 56 mW
+     - 7
+     - 28 mW
    * - All macros
      -
      -
-     - 88 mW
+     - 60 mW
 
 Logic power has not been estimated yet. It will come from the activity of the
 sustained workload run on the routed netlist.
@@ -213,9 +213,11 @@ Only RVT and LVT cells are used. The netlists hold no SLVT instance.
 Status
 ======
 
-Both levels have been placed. No routing or sign-off result is recorded yet,
-the hand-off views above are not built yet, and no routed timing, IR drop,
-DRC or LVS figure is given. Figures will be added per run.
+Both levels have been placed and the partition has been routed. Slice
+routing at depth 64 is not yet complete, the hand-off views above are not
+built yet, and no routed timing, IR drop, DRC or LVS figure of the slice is
+given. Figures will be added per run. The slice floorplan may still change
+while its routing is closed.
 
 .. list-table::
    :header-rows: 1
@@ -224,14 +226,14 @@ DRC or LVS figure is given. Figures will be added per run.
    * - Item
      - Value
    * - Outline
-     - 192.96 x 482.76 um, from the floorplan and the placement of commit
-       ``44e7874``
+     - 161.856 x 405.0 um, from the floorplan at commit ``8e025a1``
    * - Partition outline
      - 141.12 x 58.32 um, four instances
-   * - Top cells placed
-     - 43,475 (commit ``44e7874``)
-   * - Partition cells placed
-     - 20,581 (first placement at depth 64, with an earlier partition
-       outline)
+   * - Top cells after the clock tree
+     - 28,985 (run 04b, commit ``9ff1656``)
+   * - Partition cells after the clock tree
+     - 23,199
+   * - Slice cells after the clock tree
+     - 4 x 23,199 + 28,985 = 121,781
    * - Insertion, skew and power
      - Estimates from the Specification, sections Clocking and Power

@@ -281,9 +281,9 @@ leaves the instruction in force.
      - No output.
    * - 1 PERMUTE
      - Each valid vector is permuted with pattern ``instr_pattern`` and
-       leaves 7 cycles later. At depth 64 an index of 64 or more sets
-       ERROR.BAD_INDEX and acts as IDLE. At depth 128 every index is in
-       range.
+       leaves 7 cycles later. An index of 64 or more sets
+       ERROR.BAD_INDEX and acts as IDLE, with no table read. At depth 128
+       every index is in range.
    * - 2 TRANSPOSE
      - Valid vectors form tiles of 16 rows. Row j of the transposed tile
        leaves 20 cycles after row 0 entered, plus j. ``instr_pattern`` is
@@ -498,7 +498,7 @@ Fields
    * - INFO
      - [7:0]
      - PATTERN_DEPTH
-     - 128 (0x80) at the default depth, 64 (0x40) at depth 64
+     - 64 (0x40) at the default depth, 128 (0x80) at depth 128
    * - MODE
      - [7:0]
      - FILL
@@ -518,8 +518,8 @@ Fields
    * - ERROR
      - [2]
      - BAD_INDEX
-     - A PERMUTE had ``instr_pattern`` at or above ``PATTERN_DEPTH``. This
-       can happen only at depth 64. At depth 128 the bit is never set and
+     - A PERMUTE had ``instr_pattern`` at or above ``PATTERN_DEPTH``, 64 or
+       more at the default depth. At depth 128 the bit is never set and
        reads 0.
    * - ERROR
      - [3]
@@ -528,8 +528,8 @@ Fields
    * - ERROR
      - [4]
      - BAD_SELECT
-     - A COMMIT or LOAD had SELECT.MACRO = 7, or at depth 64 SELECT.ENTRY of
-       64 or more. At depth 128 only SELECT.MACRO = 7 sets it.
+     - A COMMIT or LOAD had SELECT.ENTRY of 64 or more or SELECT.MACRO = 7.
+       At depth 128 only SELECT.MACRO = 7 sets it.
    * - SELECT
      - [6:0]
      - ENTRY
@@ -687,8 +687,8 @@ first considered in cycle q+1.
 * A LOAD from macro k is performed at the end of the first such cycle in
   which macro k is not read. The buffer holds the word at the end of the next
   cycle, and PENDING reads 0 from the cycle after that.
-* Macro k means the physical macro of the entry's set. At depth 128 bit 6 of
-  the entry picks the set.
+* Macro k is one physical macro at the default depth. At depth 128 it is
+  the macro of the entry's set, and bit 6 of the entry picks the set.
 
 Commit Timing
 -------------
@@ -823,12 +823,12 @@ Where Requests Meet
    * - ``instr_op`` = 3
      - ERROR.BAD_OP is set at S0 and the instruction acts as IDLE. It ends
        the previous instruction and cuts a partial tile.
-   * - PERMUTE with ``instr_pattern`` at or above ``PATTERN_DEPTH`` (depth
-       64 only)
+   * - PERMUTE with ``instr_pattern`` at or above ``PATTERN_DEPTH`` (64 or
+       more at the default depth)
      - ERROR.BAD_INDEX is set at S0 and the instruction acts as IDLE. No
        macro is read.
-   * - COMMIT or LOAD with SELECT.MACRO = 7, or at depth 64 with
-       SELECT.ENTRY of 64 or more
+   * - COMMIT or LOAD with SELECT.ENTRY of 64 or more or SELECT.MACRO = 7
+       (at depth 128, SELECT.MACRO = 7 only)
      - Acknowledged, nothing queued, ERROR.BAD_SELECT set.
    * - Access to SELECT, COMMAND or a buffer word while PENDING is 1
      - Held without an acknowledge until PENDING clears, then performed.

@@ -31,7 +31,7 @@ times. The top holds everything that is shared between lane groups.
      - top
      - Instruction port, register port, 32 middle switches, pattern table,
        select output registers, ``regclk`` logic and port buffers. Parameter
-       ``PATTERN_DEPTH`` is 64 or 128 and defaults to 128, which the layout
+       ``PATTERN_DEPTH`` is 64 or 128 and defaults to 64, which the layout
        flow reads from the RTL.
    * - ``sxm_lane_group``
      - ``u_group0`` to ``u_group3``
@@ -39,7 +39,9 @@ times. The top holds everything that is shared between lane groups.
        and four staging banks. Instance p serves lanes 32p to 32p+31. The
        partition has no parameters.
 
-SRAMs, clock gates and synchronizers sit behind wrappers.
+SRAMs, clock gates and synchronizers sit behind wrappers. The slice contains
+23 macros, the 16 staging banks of the four partitions and the seven pattern
+macros of the top.
 
 .. list-table::
    :header-rows: 1
@@ -200,9 +202,9 @@ Instructions and Select Registers
 An instruction on the port in cycle t applies to every vector from cycle t+3
 up to, but not including, cycle u+3, where u is the cycle of the next
 instruction. Instructions may come in consecutive cycles. IDLE, an undefined
-op and an out-of-range index give no output for the vectors they cover. An
-index can be out of range only at depth 64, because at depth 128 every 7-bit
-index names an entry.
+op and an out-of-range index give no output for the vectors they cover. At
+the default depth an index of 64 or more is out of range. At depth 128 every
+7-bit index names an entry.
 
 A start token travels with the first vector under each instruction. A select
 register loads only when the token reaches its stage, so a stream keeps its
@@ -222,19 +224,27 @@ Pattern Table
 Storage
 -------
 
-At the default depth of 128, the 1,664-bit entries are held in fourteen
-``fakeram7_64x256`` macros, two sets of seven, and bit 6 of the entry number
-picks the set. At depth 64 only the first set is built. The macros are not
-reset, so the table keeps its contents across either reset.
+The 1,664-bit entries are held in seven ``fakeram7_64x256`` macros, one set,
+with entry e at word e of every macro. At depth 128 a second set of seven is
+built and bit 6 of the entry number picks the set. The macros are not reset,
+so the table keeps its contents across either reset.
 
 The register port writes the table through a 256-bit buffer, because the
 macros have no write mask. You select an entry and a macro, fill the eight
 buffer words and issue a COMMIT. A LOAD reads the selected macro word into the
 buffer first, so a partial update is a read-modify-write. There is no
 auto-increment, so a transfer repeated after a reset of the register port
-writes the same bits again. The addresses and fields of the register map do
-not depend on the depth. They are given in the Interface, section Register
-Map.
+writes the same bits again.
+
+A LOAD gathers the word along a chain through the macro wrappers, one chain
+per set. Each wrapper ORs its read word into the chain in the cycle after the
+edge that performs its LOAD, and the buffer takes the end of the chain (the
+ends of both chains at depth 128). The chain keeps the buffer from collecting
+the read data of every macro in one place, which crowded the band's logic
+columns (the Design Review, finding R15).
+
+The addresses and fields of the register map do not depend on the depth.
+They are given in the Interface, section Register Map.
 
 Arbitration
 -----------
@@ -407,7 +417,7 @@ Requests Meet.
      - The partial tile is dropped and its slot is freed.
    * - Undefined op (``instr_op`` = 3)
      - ERROR.BAD_OP is set at S0 and the instruction acts as IDLE.
-   * - PERMUTE index at or above ``PATTERN_DEPTH`` (depth 64 only)
+   * - PERMUTE index at or above ``PATTERN_DEPTH``
      - ERROR.BAD_INDEX is set at S0 and the instruction acts as IDLE.
    * - COMMIT or LOAD with an invalid selection
      - Nothing is queued and ERROR.BAD_SELECT is set.
@@ -617,13 +627,18 @@ Floorplan
 Outline and Regions
 -------------------
 
-The outline is 192.96 x 482.76 um, 2.5 times as tall as wide. From south to
+The outline is 161.856 x 405.0 um, 2.5 times as tall as wide. From south to
 north it holds the south strip, ``u_group0``, ``u_group1``, the centre band,
 ``u_group2`` and ``u_group3``. The two upper partitions are mirrored about the
 x axis (MX), so every partition faces the band with the same edge. The west
 and east strips flank the partitions, and the band spans the full width. The
 floorplan scripts derive every size from the synthesized netlists and the
 macros' LEF (section Sizes and Margins).
+
+The slice figures in this section and in section Sizes and Margins come from
+the floorplan at commit ``8e025a1``, at the default depth of 64. The slice
+floorplan may still change while its routing is closed. The partition's
+figures do not depend on the depth.
 
 .. list-table::
    :header-rows: 1
@@ -636,25 +651,27 @@ macros' LEF (section Sizes and Margins).
      - 141.12 x 58.32 um
      - Two crossbars, corner turn, output stage, four staging banks
    * - Centre band
-     - 192.96 x 222.4 um
+     - 161.856 x 144.64 um
      - Pattern macros, switch strip with the 32 middle switches, select
        output registers, instruction and register logic
    * - West and east strips
-     - 25.92 um wide
+     - 10.368 um wide
      - Stream port wires and the lane re-ordering beside the mirrored
        partitions
    * - South strip
-     - 10.03 um high
+     - 10.05 um high
      - Pins of the instruction, register and scan ports, ``regclk`` and both
        resets
    * - Channels
-     - about 8 um (7.97 and 8.02 um)
+     - about 8 um (7.98 um)
      - Between ``u_group0`` and ``u_group1``, and between ``u_group2`` and
        ``u_group3``
 
-The heights add up to the outline, 10 + 58.32 + 8 + 58.32 + 222.4 + 58.32 + 8
-+ 58.32 + 1.08 = 482.76 um, where 1.08 um is the core margin above
-``u_group3``. The width is 141.12 um of partition plus two strips of 25.92 um.
+The heights add up to the outline, 10 + 58.32 + 8 + 58.32 + 144.64 + 58.32 + 8
++ 58.32 + 1.08 = 405.0 um, where 1.08 um is the core margin above
+``u_group3``. The partitions' origins snap to the placement grid, so the
+south strip and the channels differ from 10 and 8 um by a few hundredths. The
+width is 141.12 um of partition plus two strips of 10.368 um.
 
 Partition
 ---------
@@ -680,19 +697,26 @@ unguided they settle beside the input register at the west end.
 Centre Band
 -----------
 
-From south to north the band holds a 2.03 um gap at the edge of ``u_group1``,
-about 30 um of logic rows, two rows of five pattern macros, the 17.82 um
-switch strip, one row of four pattern macros, about 30 um of logic rows and a
-2.03 um gap at the edge of ``u_group2``. The switch strip, the select output
-registers and the pattern macros fill the band.
+From south to north the band holds a 2.025 um gap at the edge of
+``u_group1``, a channel of 14.59 um of logic rows, a row of four pattern
+macros (0 to 3), the 17.82 um switch strip, a row of three pattern macros (4
+to 6), a second channel of 14.59 um and a 2.025 um gap at the edge of
+``u_group2``. The switch strip, the select output registers and the pattern
+macros fill the band.
 
-The 14 pattern macros (``fakeram7_64x256``, 33.25 x 46.8 um) have their pins
-on the west edge when unmirrored. In every row the first and second macros
-stand back to back as an R0 and MY pair, and so do the third and fourth. The
-fifth macro of a row of five stands R0 at the east end. Every pin edge then
-faces one of three logic columns, one at the west end of the row and one east
-of each pair. A column holds the read-data registers of the macros it faces
-and is about 8.5 um wide.
+The seven pattern macros (``fakeram7_64x256``, 33.25 x 46.8 um) have their
+pins on the west edge when unmirrored. In each row the first and second
+macros stand back to back as an R0 and MY pair, and so do the third and
+fourth. Every pin edge then faces one of three logic columns, one at the west
+end of the row, one between the pairs and one at the east end. In the row of
+three, the third macro stands R0 and faces the middle column, and the east
+column faces no pin edge. A column holds the read-data registers of the
+macros it faces and takes the core width that the macros leave, about 9.2 um.
+
+At depth 128 the fourteen macros stand in rows of five, five and four. The
+fifth macro of a row of five stands R0 at the east end, facing the column
+east of the second pair, and the joint of the two stacked rows gets a channel
+as well.
 
 The switch strip is sized to hold the 32 middle switches in one row. Middle
 switch m sits at the x of crossing column m of the partitions, so its wires
@@ -700,7 +724,7 @@ to every partition run straight north or south.
 
 The instruction port registers and the reset register (``instr_valid``,
 ``instr_op``, ``instr_pattern`` and ``rst_q``, 11 flops) are held in a small
-region of about 25 x 2.7 um at the band's south-west corner, straight above
+region of about 9.8 x 2.7 um at the band's south-west corner, straight above
 their pins on the south edge. Their input wires climb straight up the west
 strip, and the hop on into the band has a whole cycle. The ``regclk`` logic of
 the register port sits beside them.
@@ -815,14 +839,14 @@ the limit is shared out as 1.0% for the partition and 2.0% for the top.
      - 32 mW
    * - Pattern macro
      - 4 mW
-     - 14
-     - 56 mW
+     - 7
+     - 28 mW
    * - All macros
      -
      -
-     - 88 mW
+     - 60 mW
 
-At depth 64 the pattern macros take 28 mW and all macros 60 mW. Logic power
+At depth 128 the pattern macros take 56 mW and all macros 88 mW. Logic power
 comes from the activity of the sustained workload run.
 
 
@@ -871,8 +895,9 @@ Sizes and Margins
 
 The floorplan scripts derive the sizes below from the synthesized netlists,
 the macros' LEF and the kit's rows and tracks. Synthesis and placement
-figures come from the first synthesis (run 01), the first placement at depth
-64 (run 02) and the placement of the top at depth 128 in commit ``44e7874``.
+figures come from the first synthesis (run 01) and the first placement (run
+02). Cell counts after the clock tree come from the routed partition and from
+the slice's clock tree at depth 64 (run 04b).
 Figures marked as estimates come from the plan. The macros' Liberty holds one typical view,
 which every corner uses, so every figure that rests on macro timing is an
 estimate.
@@ -912,26 +937,35 @@ The band's derivation starts from four quantities.
 * Edge gap. A partition has 31 pins on M3. Where one comes under a macro it
   jogs on M4 to a free column, one 0.048 um track each. The gap at each
   partition edge of the band is the 0.5 um keep-out plus 31 x 0.048 um,
-  1.99 um, rounded up to half a row, 2.03 um.
+  1.99 um, rounded up to half a row, 2.025 um.
 * Fixed height. The south strip, the four partitions, the two channels and
   the core margins take 10 + 4 x 58.32 + 2 x 8 + 1.08 = 260.36 um.
 
 The number of macros a row is the fewest that let a die 2.5 times as tall as
-wide hold the band above the fixed height. With four a row, 14 macros need
-four rows and a band of 4 x 46.8 + 17.82 + 2 x 2.03 = 209.1 um. The die is
-then 161.12 um wide, set by the partition and two 10 um strips, and 402.8 um
-tall, less than the 469.4 um needed. With five a row, three rows need a band
-of 3 x 46.8 + 17.82 + 2 x 2.03 = 162.3 um. A row of five macros and its three
-logic columns need 5 x 33.25 + 3 x 8.316 = 191.2 um, or 192.33 um with the
-core margins and one site. The side strips widen to (192.33 - 141.12) / 2 =
-25.61 um, rounded up to 25.92 um, and the die is 141.12 + 2 x 25.92 =
-192.96 um wide. It is 2.5 x 192.96 = 482.4 um tall, rounded up to 482.76 um,
-which holds 260.36 + 162.3 = 422.7 um.
+wide hold the band above the fixed height. The partition and two 10 um strips
+make the die at least 161.12 um wide, and so at least 402.8 um tall. With
+three a row, seven macros need three rows and a band of 3 x 46.8 + 17.82 + 2
+x 2.025 = 162.27 um, and 260.36 + 162.27 = 422.63 um exceeds 402.8 um. With
+four a row, two rows need a band of 2 x 46.8 + 17.82 + 2 x 2.025 = 115.47
+um, and 260.36 + 115.47 = 375.83 um fits.
 
-The band takes what the rest leaves, 482.76 - 1.08 - 134.64 - 116.64 - 8 =
-222.4 um, where 134.64 um is the south strip, two partitions and a channel.
-That is 60.1 um more than the macros, the strip and the gaps need, and the
-floorplan script splits it evenly between the band's south and north ends.
+A row of four macros and its three logic columns need 4 x 33.25 + 3 x 8.316
+= 157.95 um, or 159.08 um with the core margins and one site. This is less
+than 161.12 um, so the partition sets the width. The side strips of 10 um are
+rounded up to the 0.576 um grid, 10.368 um, and the die is 141.12 + 2 x
+10.368 = 161.856 um wide. It is 2.5 x 161.856 = 404.64 um tall, rounded up
+to 405.0 um.
+
+The band takes what the rest leaves, 405.0 - 1.08 - 134.64 - 116.64 - 8 =
+144.64 um, where 134.64 um is the south strip, two partitions and a channel.
+That is 29.17 um more than the macros, the strip and the gaps need, and the
+floorplan script gives it to two channels of 14.59 um at the band's south and
+north ends.
+
+At depth 128 the fourteen macros need five a row, in three rows. A row of
+five and its three columns then set the width (192.33 um with the core
+margins, side strips of 25.92 um), and the die is 192.96 x 482.76 um with a
+band of 222.4 um.
 
 Area
 ----
@@ -944,7 +978,7 @@ Area
      - Value
      - Basis
    * - Outline
-     - 192.96 x 482.76 um = 93,153 um²
+     - 161.856 x 405.0 um = 65,552 um²
      - floorplan script
    * - Partition
      - 141.12 x 58.32 um = 8,230 um², core 140.02 x 57.24 um
@@ -961,25 +995,31 @@ Area
    * - Partition cells placed
      - 20,581 at 51% utilization (outline 138.24 x 59.40 um)
      - run 02
+   * - Partition cells after the clock tree
+     - 23,199, hold repair included
+     - routed partition
    * - Band
-     - 192.96 x 222.4 um = 42,914 um²
+     - 161.856 x 144.64 um = 23,411 um²
      - floorplan script
    * - Pattern macros
-     - 14 x 33.25 x 46.8 um = 21,785 um², 51% of the band
+     - 7 x 33.25 x 46.8 um = 10,893 um², 47% of the band
      - LEF
    * - Top cells
-     - 15,279 synthesized, 2,314 um²
+     - 12,966 synthesized, 1,999 um²
      - run 01
    * - Top cells placed
-     - 43,475
-     - commit ``44e7874``
-   * - Slice cells placed
-     - about 43,475 + 4 x 20,581 = 125,800, against 126,000 planned
+     - 25,627 (in an earlier floorplan of 158.24 x 395.82 um)
+     - run 02
+   * - Top cells after the clock tree
+     - 28,985, hold repair included
+     - run 04b
+   * - Slice cells after the clock tree
+     - 4 x 23,199 + 28,985 = 121,781, against 126,000 planned
      - sum of the two
 
 The partition holds 2,735 flops. As scan flops they take 997 um², about a
-third of its cell area. The top holds 4,446 flops at depth 128, 4,364 on
-``clk`` and 82 on ``regclk``, which take 1,621 um² as scan flops.
+third of its cell area. The top holds 4,427 flops, 4,345 on ``clk`` and 82 on
+``regclk``, which take 1,614 um² as scan flops.
 
 Pins and Tracks
 ---------------
@@ -1062,7 +1102,7 @@ Macro Timing and Hold
      - at least 312 inputs (4 banks)
    * - Hold delay cells, top
      - 256 write data trunks shared by the macros, plus 8 address and control
-       inputs per macro (112 for 14 macros)
+       inputs per macro (56 for 7 macros)
 
 The hold delay cells are counted in the cell and utilization estimates.
 
@@ -1070,59 +1110,57 @@ Scan Chain Length
 -----------------
 
 Slice chain k holds four partition chains of 341 or 342 flops and a stripe of
-545 or 546 top flops, 1,909 to 1,914 flops in all, and five lockup latches.
-One load takes 1,914 shift cycles, about 19 us at 100 MHz. Chain 8 holds the
+543 or 544 top flops, 1,907 to 1,912 flops in all, and five lockup latches.
+One load takes 1,912 shift cycles, about 19 us at 100 MHz. Chain 8 holds the
 82 ``regclk`` flops (``reg_rst_q``, ``fwd``, 45 hold register bits,
 ``reg_ack``, the two synchronizer flops and 32 bits of ``reg_rdata``).
 
-Depth 64
---------
+Depth 128
+---------
 
-Depth 64 is the parameter's other legal value. The table then has one set of
-seven pattern macros, INFO reads 64, an ``instr_pattern`` of 64 or more sets
-ERROR.BAD_INDEX, and a COMMIT or LOAD with SELECT.ENTRY of 64 or more sets
+Depth 128 is the parameter's other legal value. The table then has two sets
+of seven pattern macros, and bit 6 of the entry number picks the set. INFO
+reads 128, every ``instr_pattern`` is in range, and only SELECT.MACRO = 7 sets
 ERROR.BAD_SELECT. The floorplan scripts derive the band and the outline from
-the depth in the same way (the Design Review, findings R6 and R13). The
-partition and the switch strip do not change, and four macros a row suffice.
+the depth in the same way, and the partition and the switch strip do not
+change. The default is 64 because, counted after the clock tree, it comes
+nearer the planned cell count, and because the slice does not route at 128
+(the Design Review, findings R13 and R15).
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
    * - Quantity
-     - Depth 128 (default)
-     - Depth 64
+     - Depth 64 (default)
+     - Depth 128
    * - Pattern macros
-     - 14 in rows of 5, 5 and 4
      - 7 in rows of 4 and 3
+     - 14 in rows of 5, 5 and 4
    * - Macros in the slice
-     - 30
      - 23
+     - 30
    * - Die
+     - 161.856 x 405.0 um
      - 192.96 x 482.76 um
-     - 161.86 x 405.00 um
    * - Side strips
+     - 10.368 um
      - 25.92 um
-     - 10.37 um
    * - Band height
-     - 222.4 um
      - 144.64 um
+     - 222.4 um
    * - INFO
-     - 128
      - 64
+     - 128
    * - ERROR.BAD_INDEX
-     - never set, reads 0
      - set by ``instr_pattern`` 64 to 127
+     - never set, reads 0
    * - ERROR.BAD_SELECT
+     - set by SELECT.ENTRY 64 to 127 or SELECT.MACRO = 7
      - set by SELECT.MACRO = 7
-     - set by SELECT.MACRO = 7 or SELECT.ENTRY 64 to 127
    * - Top cells synthesized (run 01)
-     - 15,279
      - 12,966
+     - 15,279
    * - Pattern macro power (estimate)
-     - 56 mW
      - 28 mW
-
-The depth-64 outline comes from the floorplan script and has not been placed
-with this partition. Run 02 placed the top at depth 64 (25,627 cells) in an
-earlier floorplan of 158.24 x 395.82 um.
+     - 56 mW

@@ -55,3 +55,7 @@ macros: sixteen staging banks and fourteen pattern macros.
 Both depths fall short of the plan's 126,000 cells because the partition
 synthesizes to about 19,000 cells against an estimate of 28,000. The
 partition's size does not depend on the depth.
+
+These counts come from before the clock tree and hold repair. The Design
+Review, finding R15, gives the recount after both, on which PATTERN_DEPTH went
+back to 64 (commit ``8e025a1``).

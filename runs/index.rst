@@ -70,6 +70,26 @@ wires.
      - not run
      - 46,850
      - ``4d0e47e``
+   * - 04b
+     - top (depth 64)
+     - global route (failed), scratch run
+     - +104.6
+     - 0
+     - 0.0
+     - 14,484 tracks over 115%
+     - not run
+     - 28,985
+     - ``9ff1656``
+   * - 05
+     - partition
+     - power and IR sign-off checks
+     - +164.7
+     - 0
+     - +12.7
+     - within free tracks
+     - 0
+     - 23,199
+     - ``ee35d96``
 
 Records:
 
@@ -79,3 +99,4 @@ Records:
    02_first_placement
    03_partition_back_end
    04_slice_routing
+   05_partition_ir
