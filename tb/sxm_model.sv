@@ -8,8 +8,11 @@ package sxm_model_pkg;
   localparam int MIDDLES           = 32;
   localparam int MACROS            = 7;
   // Table depth of the default design; every run checks it against INFO
-  localparam int DEPTH             = 128;
+  localparam int DEPTH             = 64;
   localparam int SET_ENTRIES       = 64;
+  localparam int SETS              = DEPTH / SET_ENTRIES;
+  // Indexes that the 7-bit pattern and SELECT.ENTRY fields can name
+  localparam int INDEX_LIMIT       = 128;
   localparam int TILE_ROWS         = 16;
   localparam int PERMUTE_LATENCY   = 7;
   localparam int TRANSPOSE_LATENCY = 20;
@@ -953,6 +956,8 @@ package sxm_model_pkg;
       if ($isunknown(got & care))
         return $sformatf("register 0x%03h read between cycles %0d and %0d: unknown bits in %08h (mask %08h)",
                          addr, first, last, got, care);
+      if (addr == ADDR_INFO && got !== value)
+        return $sformatf("INFO reads %0d, the model is built for PATTERN_DEPTH %0d", got, DEPTH);
       if (((got ^ value) & care) != 0)
         return $sformatf("register 0x%03h read between cycles %0d and %0d: expected %08h (mask %08h) got %08h",
                          addr, first, last, value, care, got);

@@ -177,6 +177,9 @@ module sxm_slice_tb;
   localparam real WATCHDOG_NS = 400000.0;
   localparam int  FIRST_CHECKED_CYCLE = 4;
   localparam int  ACK_EDGES = 3;
+  // Entries are named relative to the depth, so the tests run at 64 and at 128; at 128 the
+  // upper half is set 1
+  localparam int  HALF_DEPTH = DEPTH / 2;
 
   // Clocks and ports
 
@@ -446,15 +449,15 @@ module sxm_slice_tb;
     drv.expect_read(ADDR_SELECT, 0, ~32'h0000_077f);
     drv.expect_read(ADDR_COMMAND, 0);
 
-    step("load a shift in entry 1 and a rotate in entry 65");
+    step($sformatf("load a shift in entry 1 and a rotate in entry %0d", HALF_DEPTH + 1));
     drv.reg_write_word(ADDR_MODE, 32'h5a);
     drv.write_entry(1, route(shift_map(3)));
-    drv.write_entry(65, route(rotate_map(1)));
+    drv.write_entry(HALF_DEPTH + 1, route(rotate_map(1)));
 
     step("permute and transpose");
     drv.issue(OP_PERMUTE, 1);
     drv.vectors(15);
-    drv.issue(OP_PERMUTE, 65);
+    drv.issue(OP_PERMUTE, HALF_DEPTH + 1);
     drv.vectors(15);
     drv.issue(OP_TRANSPOSE, 0);
     drv.vectors(35);
@@ -462,9 +465,9 @@ module sxm_slice_tb;
     drv.vectors(4);
     settle();
 
-    step("read entries 1 and 65 back");
+    step($sformatf("read entries 1 and %0d back", HALF_DEPTH + 1));
     drv.read_entry(1);
-    drv.read_entry(65);
+    drv.read_entry(HALF_DEPTH + 1);
     drv.expect_read(ADDR_ERROR, 0);
   endtask
 
@@ -474,7 +477,7 @@ module sxm_slice_tb;
     lane_map_t reverse;
     int pairs[$];
     int spacings[4] = '{1, 2, 3, 5};
-    int names[8] = '{3, 4, 69, 6, 71, 8, 100, 127};
+    int names[8] = '{3, 4, HALF_DEPTH + 5, 6, HALF_DEPTH + 7, 8, DEPTH - 28, DEPTH - 1};
 
     step("route permutations, shifts, rotates and broadcasts in the model and undo them");
     failures = self_test(seed, 24);
@@ -581,7 +584,7 @@ module sxm_slice_tb;
   task automatic test_mixed();
     step("load a rotate and a shift with fill");
     drv.write_entry(11, route(rotate_map(11)));
-    drv.write_entry(76, route(shift_map(-3)));
+    drv.write_entry(HALF_DEPTH + 12, route(shift_map(-3)));
     drv.reg_write_word(ADDR_MODE, 32'h11);
 
     step("permute, transpose, permute back to back: transposed rows win");
@@ -589,7 +592,7 @@ module sxm_slice_tb;
     drv.vectors(30);
     drv.issue(OP_TRANSPOSE, 0);
     drv.vectors(3 + 3 * TILE_ROWS);
-    drv.issue(OP_PERMUTE, 76);
+    drv.issue(OP_PERMUTE, HALF_DEPTH + 12);
     drv.vectors(40);
     settle();
     if (model.collisions == 0) fail("no collision was scheduled");
@@ -611,7 +614,7 @@ module sxm_slice_tb;
     for (int i = 0; i < 80; i++) begin
       int choice = rng.below(10);
       drv.issue(choice < 3 ? OP_PERMUTE : choice < 6 ? OP_TRANSPOSE : choice < 8 ? OP_IDLE : OP_UNDEFINED,
-            choice < 2 ? 11 : 76);
+            choice < 2 ? 11 : HALF_DEPTH + 12);
       drv.push(rng.below(8) != 0, rng.vector());
     end
     drv.vectors(20);
@@ -620,7 +623,7 @@ module sxm_slice_tb;
     drv.read_error_and_clear();
 
     step("change MODE.FILL under a shift, then transpose after permute");
-    drv.issue(OP_PERMUTE, 76);
+    drv.issue(OP_PERMUTE, HALF_DEPTH + 12);
     drv.vectors(200);
     drv.issue(OP_TRANSPOSE, 0);
     drv.vectors(3 + 4 * TILE_ROWS);
@@ -632,8 +635,8 @@ module sxm_slice_tb;
 
   task automatic test_table();
     logic [31:0] data;
-    pattern_t p0, p63, p64, p127;
-    int rmw_entries[2] = '{63, 127};
+    pattern_t p0, p_low, p_high, p_last;
+    int rmw_entries[2] = '{HALF_DEPTH - 1, DEPTH - 1};
     int unmapped[5] = '{'h006, 'h007, 'h010, 'h0ff, 'hfff};
 
     step("unmapped addresses read 0 and ignore writes");
@@ -662,34 +665,35 @@ module sxm_slice_tb;
     for (int i = 0; i < 8; i++) drv.reg_write_word(ADDR_BUFFER + i, 32'h0101_0101 * (i + 1) ^ 32'h8000_0000);
     for (int i = 0; i < 8; i++) drv.expect_read(ADDR_BUFFER + i, 32'h0101_0101 * (i + 1) ^ 32'h8000_0000);
 
-    step("write entries 0, 63, 64 and 127 in full, spare bits included, and read them back");
+    step($sformatf("write entries 0, %0d, %0d and %0d in full, spare bits included, and read them back",
+                   HALF_DEPTH - 1, HALF_DEPTH, DEPTH - 1));
     p0 = rng.pattern();
-    p63 = route(rng.permutation());
-    p63[767:512+128] = rng.word();
-    p64 = route(rotate_map(-7));
-    p127 = route(rng.permutation());
-    p127[767:512+128] = rng.word();
+    p_low = route(rng.permutation());
+    p_low[767:512+128] = rng.word();
+    p_high = route(rotate_map(-7));
+    p_last = route(rng.permutation());
+    p_last[767:512+128] = rng.word();
     drv.write_entry(0, p0);
-    drv.write_entry(63, p63);
-    drv.write_entry(64, p64);
-    drv.write_entry(127, p127);
+    drv.write_entry(HALF_DEPTH - 1, p_low);
+    drv.write_entry(HALF_DEPTH, p_high);
+    drv.write_entry(DEPTH - 1, p_last);
     drv.read_entry(0);
-    drv.read_entry(63);
-    drv.read_entry(64);
-    drv.read_entry(127);
+    drv.read_entry(HALF_DEPTH - 1);
+    drv.read_entry(HALF_DEPTH);
+    drv.read_entry(DEPTH - 1);
 
-    step("stream entries 0, 63, 64 and 127");
+    step("stream the four entries");
     drv.issue(OP_PERMUTE, 0);
     drv.vectors(20);
-    drv.issue(OP_PERMUTE, 63);
+    drv.issue(OP_PERMUTE, HALF_DEPTH - 1);
     drv.vectors(20);
-    drv.issue(OP_PERMUTE, 64);
+    drv.issue(OP_PERMUTE, HALF_DEPTH);
     drv.vectors(20);
-    drv.issue(OP_PERMUTE, 127);
+    drv.issue(OP_PERMUTE, DEPTH - 1);
     drv.vectors(20);
     drv.issue(OP_PERMUTE, 0);
     drv.vectors(3);
-    drv.issue(OP_PERMUTE, 64);
+    drv.issue(OP_PERMUTE, HALF_DEPTH);
     drv.vectors(3);
     settle();
 
@@ -712,11 +716,13 @@ module sxm_slice_tb;
       settle();
     end
 
-    step("entries 0 and 64 share an address in different macros");
-    drv.read_macro(0, 4);
-    drv.read_macro(64, 4);
-    drv.read_macro(0, 6);
-    drv.read_macro(64, 6);
+    if (SETS > 1) begin
+      step("entries 0 and 64 share an address in different macros");
+      drv.read_macro(0, 4);
+      drv.read_macro(SET_ENTRIES, 4);
+      drv.read_macro(0, 6);
+      drv.read_macro(SET_ENTRIES, 6);
+    end
     drv.expect_read(ADDR_ERROR, 0);
     drv.expect_read(ADDR_STATUS, 0);
   endtask
@@ -764,55 +770,75 @@ module sxm_slice_tb;
   task automatic test_arbitration();
     logic [31:0] status;
     int names[$];
+    int upper_first = HALF_DEPTH + 20;
+    int upper_second = HALF_DEPTH + 21;
 
-    step("load entries 20, 21, 22, 84 and 85");
+    step($sformatf("load entries 20, 21, 22, %0d and %0d", upper_first, upper_second));
     drv.write_entry(20, rng.pattern());
     drv.write_entry(21, rng.pattern());
     drv.write_entry(22, route(rng.permutation()));
-    drv.write_entry(84, route(rng.permutation()));
-    drv.write_entry(85, rng.pattern());
+    drv.write_entry(upper_first, route(rng.permutation()));
+    drv.write_entry(upper_second, rng.pattern());
 
     commit_during_stream(1, 0, 20, 21);
-    commit_during_stream(2, 3, 84, 21);
+    commit_during_stream(2, 3, upper_first, 21);
     commit_during_stream(4, 4, 20, 21);
-    commit_during_stream(1, 5, 85, 84);
-    commit_during_stream(6, 6, 84, 21);
+    commit_during_stream(1, 5, upper_second, upper_first);
+    commit_during_stream(6, 6, upper_first, 21);
     commit_during_stream(6, 1, 21, 20);
 
-    // Entries 20 and 84 share an address and differ only in the set bit
-    step("commit to set 1 while instructions name set 0 in every cycle: it lands at once");
-    drv.fill_buffer(rng.word());
-    names = '{20, 21};
-    drv.permute_stream(names, 2000, 1);
-    repeat (20) @(negedge clk);
-    drv.select(84, 0);
-    drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
-    drv.expect_read(ADDR_STATUS, 0);
-    drv.read_macro(84, 0);
-    drv.read_macro(85, 6);
-    if (drv.program_q.size() == 0) fail("the set 0 stream ended before the set 1 accesses");
-    drain();
-    settle();
+    if (SETS > 1) begin
+      // Entries 20 and 84 share an address and differ only in the set bit
+      step("commit to set 1 while instructions name set 0 in every cycle: it lands at once");
+      drv.fill_buffer(rng.word());
+      names = '{20, 21};
+      drv.permute_stream(names, 2000, 1);
+      repeat (20) @(negedge clk);
+      drv.select(upper_first, 0);
+      drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
+      drv.expect_read(ADDR_STATUS, 0);
+      drv.read_macro(upper_first, 0);
+      drv.read_macro(upper_second, 6);
+      if (drv.program_q.size() == 0) fail("the set 0 stream ended before the set 1 accesses");
+      drain();
+      settle();
 
-    step("commit and load in set 0 while instructions name set 1 in every cycle");
-    drv.fill_buffer(rng.word());
-    names = '{84, 85};
-    drv.permute_stream(names, 2000, 1);
-    repeat (20) @(negedge clk);
-    drv.select(20, 3);
-    drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
-    drv.expect_read(ADDR_STATUS, 0);
-    drv.read_macro(21, 4);
-    drv.read_macro(20, 3);
-    if (drv.program_q.size() == 0) fail("the set 1 stream ended before the set 0 accesses");
-    drain();
-    settle();
-    drv.expect_read(ADDR_ERROR, 0);
+      step("commit and load in set 0 while instructions name set 1 in every cycle");
+      drv.fill_buffer(rng.word());
+      names = '{upper_first, upper_second};
+      drv.permute_stream(names, 2000, 1);
+      repeat (20) @(negedge clk);
+      drv.select(20, 3);
+      drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
+      drv.expect_read(ADDR_STATUS, 0);
+      drv.read_macro(21, 4);
+      drv.read_macro(20, 3);
+      if (drv.program_q.size() == 0) fail("the set 1 stream ended before the set 0 accesses");
+      drain();
+      settle();
+      drv.expect_read(ADDR_ERROR, 0);
+    end else begin
+      step($sformatf("commit to entry %0d while instructions name entries 20 and 21 in every cycle: held until the stream stops",
+                     upper_first));
+      drv.fill_buffer(rng.word());
+      names = '{20, 21};
+      drv.permute_stream(names, 600, 1);
+      repeat (20) @(negedge clk);
+      drv.select(upper_first, 0);
+      drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
+      drv.expect_read(ADDR_STATUS, 1);
+      if (drv.program_q.size() == 0) fail("the stream ended before the commit was queued");
+      drain();
+      drv.wait_not_pending();
+      drv.read_macro(upper_first, 0);
+      settle();
+      drv.expect_read(ADDR_ERROR, 0);
+    end
 
-    step("entries 20 and 84 stream with their new words");
+    step($sformatf("entries 20 and %0d stream with their new words", upper_first));
     drv.issue(OP_PERMUTE, 20);
     drv.vectors(12);
-    drv.issue(OP_PERMUTE, 84);
+    drv.issue(OP_PERMUTE, upper_first);
     drv.vectors(12);
     settle();
 
@@ -829,10 +855,10 @@ module sxm_slice_tb;
     settle();
 
     step("LOAD while instructions come every cycle: held until the stream stops");
-    names = '{84, 85};
+    names = '{upper_first, upper_second};
     drv.permute_stream(names, 300, 1);
     repeat (20) @(negedge clk);
-    drv.select(85, 3);
+    drv.select(upper_second, 3);
     drv.reg_write_word(ADDR_COMMAND, CMD_LOAD);
     drv.expect_read(ADDR_STATUS, 1);
     drv.reg_read_word(ADDR_BUFFER + 2, status);
@@ -841,9 +867,9 @@ module sxm_slice_tb;
     settle();
 
     // The stream names another entry of the same set. Only the macro read can hold the LOAD off.
-    for (int set = 0; set < 2; set++) begin
-      int streamed = set ? 84 : 20;
-      int loaded = set ? 85 : 22;
+    for (int set = 0; set < SETS; set++) begin
+      int streamed = set ? upper_first : 20;
+      int loaded = set ? upper_second : 22;
       step($sformatf("LOAD from each macro of entry %0d while instructions name entry %0d in every cycle",
                      loaded, streamed));
       for (int k = 0; k < MACROS; k++) begin
@@ -880,36 +906,106 @@ module sxm_slice_tb;
   task automatic test_errors();
     logic [31:0] status;
     int names[$];
+    word_t old_word;
+    int quiet = HALF_DEPTH - 24;
+    int busy = DEPTH - 24;
 
-    step("load entries 40, 64, 104 and 127");
-    drv.write_entry(40, rng.pattern());
-    drv.write_entry(64, route(shift_map(-1)));
-    drv.write_entry(104, rng.pattern());
-    drv.write_entry(127, route(rng.permutation()));
+    step($sformatf("load entries %0d, %0d, %0d and %0d", quiet, HALF_DEPTH, busy, DEPTH - 1));
+    drv.write_entry(quiet, rng.pattern());
+    drv.write_entry(HALF_DEPTH, route(shift_map(-1)));
+    drv.write_entry(busy, rng.pattern());
+    drv.write_entry(DEPTH - 1, route(rng.permutation()));
 
     step("undefined op");
     drv.issue(OP_UNDEFINED, 5);
     drv.vectors(10);
-    drv.issue(OP_PERMUTE, 40);
+    drv.issue(OP_PERMUTE, quiet);
     drv.vectors(6);
     settle();
     drv.expect_read(ADDR_ERROR, 1 << ERR_BAD_OP);
     drv.reg_write_word(ADDR_ERROR, 1 << ERR_BAD_OP);
     drv.expect_read(ADDR_ERROR, 0);
 
-    step("pattern indexes 64 and 127 are in range: BAD_INDEX stays 0");
-    drv.issue(OP_PERMUTE, 64);
+    // The core performs a read three or four clk edges after the regclk edge that samples
+    // reg_req, so an undefined op that sets BAD_OP seven edges later must not show in it
+    step("ERROR read that ends after an undefined op: the read holds the value of its access");
+    fork
+      drv.reg_read_word(ADDR_ERROR, status);
+      begin
+        @(posedge reg_req);
+        @(posedge regclk);
+        repeat (5) @(negedge clk);
+        drv.issue(OP_UNDEFINED, 0);
+        drv.push(0, '0);
+      end
+    join
+    if (status[ERR_BAD_OP] !== 1'b0)
+      fail($sformatf("ERROR read %08h shows BAD_OP set after the access was performed", status));
+    drv.expect_read(ADDR_ERROR, 1 << ERR_BAD_OP);
+    drv.reg_write_word(ADDR_ERROR, 1 << ERR_BAD_OP);
+    drv.expect_read(ADDR_ERROR, 0);
+
+    step($sformatf("pattern indexes %0d and %0d are in range: BAD_INDEX stays 0", HALF_DEPTH, DEPTH - 1));
+    drv.issue(OP_PERMUTE, HALF_DEPTH);
     drv.vectors(8);
-    drv.issue(OP_PERMUTE, 40);
+    drv.issue(OP_PERMUTE, quiet);
     drv.vectors(4);
-    drv.issue(OP_PERMUTE, 127);
+    drv.issue(OP_PERMUTE, DEPTH - 1);
     drv.vectors(8);
-    drv.issue(OP_PERMUTE, 104);
+    drv.issue(OP_PERMUTE, busy);
     drv.vectors(1);
-    drv.issue(OP_PERMUTE, 64);
+    drv.issue(OP_PERMUTE, HALF_DEPTH);
     drv.vectors(6);
     settle();
     drv.expect_read(ADDR_ERROR, 0);
+
+    if (DEPTH < INDEX_LIMIT) begin
+      // The model schedules no output and no table read for these instructions
+      step($sformatf("pattern indexes %0d and %0d are beyond the table: BAD_INDEX, no output", DEPTH,
+                     INDEX_LIMIT - 1));
+      drv.issue(OP_PERMUTE, DEPTH);
+      drv.vectors(8);
+      drv.issue(OP_PERMUTE, quiet);
+      drv.vectors(4);
+      drv.issue(OP_PERMUTE, INDEX_LIMIT - 1);
+      drv.vectors(8);
+      drv.issue(OP_PERMUTE, DEPTH - 1);
+      drv.vectors(1);
+      drv.issue(OP_PERMUTE, DEPTH + HALF_DEPTH);
+      drv.vectors(1);
+      drv.issue(OP_PERMUTE, DEPTH);
+      drv.vectors(6);
+      settle();
+      drv.expect_read(ADDR_ERROR, 1 << ERR_BAD_INDEX);
+      drv.reg_write_word(ADDR_ERROR, 1 << ERR_BAD_INDEX);
+      drv.expect_read(ADDR_ERROR, 0);
+
+      // Entries 0 and DEPTH - 1 sit at the addresses that the bad indexes would read
+      step("commit and load at once while bad indexes come in every cycle: no macro is read");
+      drv.fill_buffer(rng.word());
+      names = '{DEPTH, INDEX_LIMIT - 1};
+      drv.permute_stream(names, 2000, 1);
+      repeat (20) @(negedge clk);
+      drv.select(0, 0);
+      drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
+      drv.expect_read(ADDR_STATUS, 0);
+      drv.read_macro(0, 0);
+      drv.read_macro(DEPTH - 1, 4);
+      drv.select(DEPTH - 1, 6);
+      drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
+      drv.expect_read(ADDR_STATUS, 0);
+      if (drv.program_q.size() == 0) fail("the stream of bad indexes ended before the table accesses");
+      drain();
+      settle();
+      drv.expect_read(ADDR_ERROR, 1 << ERR_BAD_INDEX);
+      drv.reg_write_word(ADDR_ERROR, 1 << ERR_BAD_INDEX);
+      drv.issue(OP_PERMUTE, 0);
+      drv.vectors(6);
+      drv.issue(OP_PERMUTE, DEPTH - 1);
+      drv.vectors(6);
+      settle();
+      drv.expect_read(ADDR_ERROR, 0);
+    end
 
     step("undefined op naming 100, transpose and IDLE naming high indexes");
     drv.issue(OP_UNDEFINED, 100);
@@ -921,8 +1017,8 @@ module sxm_slice_tb;
     settle();
     drv.expect_read(ADDR_ERROR, 1 << ERR_BAD_OP);
 
-    step("bad selects: SELECT.MACRO = 7 in either set");
-    drv.reg_write_word(ADDR_SELECT, 100 | (7 << 8));
+    step("bad selects: SELECT.MACRO = 7 in either half");
+    drv.reg_write_word(ADDR_SELECT, (DEPTH - 28) | (7 << 8));
     drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
     drv.expect_read(ADDR_STATUS, 0);
     drv.expect_read(ADDR_ERROR, (1 << ERR_BAD_OP) | (1 << ERR_BAD_SELECT));
@@ -939,20 +1035,48 @@ module sxm_slice_tb;
     drv.reg_write_word(ADDR_ERROR, 32'h1f);
     drv.expect_read(ADDR_ERROR, 0);
 
-    step("entries 64 to 127 with macros 0 to 6 are in range: BAD_SELECT stays 0");
-    drv.read_macro(127, 6);
-    drv.read_macro(64, 0);
-    drv.write_macro(127, 6, rng.word());
-    drv.read_macro(127, 6);
+    if (DEPTH < INDEX_LIMIT) begin
+      // A command beyond the table must not reach the entry that shares its address
+      step($sformatf("bad selects: SELECT.ENTRY %0d and %0d with macros 0 and 6", DEPTH, INDEX_LIMIT - 1));
+      old_word = rng.word();
+      drv.write_macro(0, 0, old_word);
+      drv.write_macro(5, 3, old_word);
+      drv.fill_buffer(~old_word);
+      drv.reg_write_word(ADDR_SELECT, DEPTH | (0 << 8));
+      drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
+      drv.expect_read(ADDR_STATUS, 0);
+      drv.expect_read(ADDR_ERROR, 1 << ERR_BAD_SELECT);
+      drv.reg_write_word(ADDR_ERROR, 1 << ERR_BAD_SELECT);
+      drv.reg_write_word(ADDR_SELECT, (INDEX_LIMIT - 1) | (6 << 8));
+      drv.reg_write_word(ADDR_COMMAND, CMD_LOAD);
+      drv.expect_read(ADDR_STATUS, 0);
+      drv.expect_read(ADDR_ERROR, 1 << ERR_BAD_SELECT);
+      for (int w = 0; w < 8; w++) drv.expect_read(ADDR_BUFFER + w, ~old_word[32*w +: 32]);
+      drv.reg_write_word(ADDR_SELECT, (DEPTH + 5) | (3 << 8));
+      drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
+      drv.reg_write_word(ADDR_ERROR, 1 << ERR_BAD_SELECT);
+      drv.expect_read(ADDR_ERROR, 0);
+      drv.read_macro(0, 0);
+      drv.read_macro(DEPTH - 1, 6);
+      drv.read_macro(5, 3);
+      drv.expect_read(ADDR_ERROR, 0);
+    end
+
+    step($sformatf("entries %0d to %0d with macros 0 to 6 are in range: BAD_SELECT stays 0", HALF_DEPTH,
+                   DEPTH - 1));
+    drv.read_macro(DEPTH - 1, 6);
+    drv.read_macro(HALF_DEPTH, 0);
+    drv.write_macro(DEPTH - 1, 6, rng.word());
+    drv.read_macro(DEPTH - 1, 6);
     drv.expect_read(ADDR_STATUS, 0);
     drv.expect_read(ADDR_ERROR, 0);
 
     step("instruction naming an entry with a commit pending");
     drv.fill_buffer(rng.word());
-    names = '{104};
+    names = '{busy};
     drv.permute_stream(names, 400, 1);
     repeat (20) @(negedge clk);
-    drv.select(104, 2);
+    drv.select(busy, 2);
     drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
     repeat (20) @(negedge clk);
     drv.expect_read(ADDR_ERROR, 1 << ERR_ENTRY_BUSY);
@@ -965,7 +1089,7 @@ module sxm_slice_tb;
     step("collision");
     drv.issue(OP_TRANSPOSE, 0);
     drv.vectors(3 + TILE_ROWS);
-    drv.issue(OP_PERMUTE, 40);
+    drv.issue(OP_PERMUTE, quiet);
     drv.vectors(20);
     settle();
     drv.expect_read(ADDR_ERROR, 1 << ERR_COLLISION);
@@ -993,15 +1117,16 @@ module sxm_slice_tb;
     vector_t first_vector;
     pattern_t p31 = route(rotate_map(3));
     real delays[6] = '{2.0, 5.0, 9.0, 14.0, 22.0, 31.0};
+    int upper_entry = HALF_DEPTH + 30;
 
-    step("load entries 0, 30, 31 and 94");
+    step($sformatf("load entries 0, 30, 31 and %0d", upper_entry));
     drv.write_macro(0, 0, rng.word());
     drv.write_entry(30, rng.pattern());
     drv.write_entry(31, p31);
-    drv.write_entry(94, rng.pattern());
+    drv.write_entry(upper_entry, rng.pattern());
     drv.reg_write_word(ADDR_MODE, 32'h77);
     drv.reg_write_word(ADDR_BUFFER + 4, 32'hcafe_f00d);
-    drv.reg_write_word(ADDR_SELECT, 94 | (3 << 8));
+    drv.reg_write_word(ADDR_SELECT, upper_entry | (3 << 8));
 
     step("rst_n alone in mid-traffic, instruction and vector in the first accepted cycles");
     drv.issue(OP_PERMUTE, 30);
@@ -1023,7 +1148,7 @@ module sxm_slice_tb;
     settle();
     if (probe_armed || probe_latency != PERMUTE_LATENCY)
       fail($sformatf("first vector after rst_n: latency %0d", probe_latency));
-    drv.expect_read(ADDR_SELECT, 94 | (3 << 8));
+    drv.expect_read(ADDR_SELECT, upper_entry | (3 << 8));
     drv.expect_read(ADDR_ERROR, 0);
     drv.expect_read(ADDR_STATUS, 0);
     drv.expect_read(ADDR_BUFFER + 4, 32'hcafe_f00d);
@@ -1055,20 +1180,20 @@ module sxm_slice_tb;
     foreach (delays[i]) begin
       new_word = rng.word();
       drv.fill_buffer(new_word);
-      drv.select(94, 5);
+      drv.select(upper_entry, 5);
       write_across_core_reset(ADDR_COMMAND, CMD_COMMIT, delays[i]);
-      drv.expect_read(ADDR_SELECT, 94 | (5 << 8));
-      drv.read_macro(94, 5);
+      drv.expect_read(ADDR_SELECT, upper_entry | (5 << 8));
+      drv.read_macro(upper_entry, 5);
       drv.read_macro(30, 5);
       drv.read_macro(0, 0);
-      drv.write_macro(94, 5, new_word);
-      drv.read_macro(94, 5);
+      drv.write_macro(upper_entry, 5, new_word);
+      drv.read_macro(upper_entry, 5);
     end
 
     step("rst_n inside the acknowledge window of loads: the buffer holds the old or the loaded word");
     foreach (delays[i]) begin
       drv.fill_buffer(rng.word());
-      drv.select(94, 2);
+      drv.select(upper_entry, 2);
       write_across_core_reset(ADDR_COMMAND, CMD_LOAD, delays[i]);
       for (int w = 0; w < 8; w++) drv.reg_read_word(ADDR_BUFFER + w, data);
     end
@@ -1094,9 +1219,9 @@ module sxm_slice_tb;
     // The stream stops 1, 3 or 5 cycles before rst_n, as the macro's stage needs. The macro is
     // then free at the edge after the one that first samples rst_n low, and only the registered
     // reset blocks the commit there.
-    for (int set = 0; set < 2; set++) begin
-      int streamed = set ? 95 : 30;
-      int committed = set ? 94 : 31;
+    for (int set = 0; set < SETS; set++) begin
+      int streamed = set ? upper_entry + 1 : 30;
+      int committed = set ? upper_entry : 31;
       step($sformatf("rst_n right after a stream of entry %0d discards a commit to each macro of entry %0d",
                      streamed, committed));
       for (int k = 0; k < MACROS; k++) begin
@@ -1211,7 +1336,7 @@ module sxm_slice_tb;
   endtask
 
   task automatic test_workload();
-    int entries[4] = '{1, 66, 3, 127};
+    int entries[4] = '{1, HALF_DEPTH + 2, 3, DEPTH - 1};
     vector_t tile[TILE_ROWS];
     vector_t first_vector;
     pattern_t patterns[4];
@@ -1287,9 +1412,9 @@ module sxm_slice_tb;
     int segments = 8;
     int spans[11] = '{1, 1, 2, 3, 4, 6, 8, 16, 17, 32, 48};
 
-    step($sformatf("load four entries, two in each set (seed %0d)", seed));
+    step($sformatf("load four entries, two in each half of the table (seed %0d)", seed));
     while (entries.size() < 4) begin
-      int e = rng.below(SET_ENTRIES) + (entries.size() % 2) * SET_ENTRIES;
+      int e = rng.below(HALF_DEPTH) + (entries.size() % 2) * HALF_DEPTH;
       bit taken = 0;
       foreach (entries[i]) if (entries[i] == e) taken = 1;
       if (!taken) entries.push_back(e);
@@ -1309,8 +1434,8 @@ module sxm_slice_tb;
         int op = choice < 55 ? OP_PERMUTE : choice < 80 ? OP_TRANSPOSE : choice < 90 ? OP_IDLE :
                  choice < 95 ? OP_UNDEFINED : -1;
         int index = entries[rng.below(entries.size())];
-        if (op == OP_PERMUTE && rng.below(25) == 0) index = rng.below(128);
-        if (op != OP_PERMUTE) index = rng.below(128);
+        if (op == OP_PERMUTE && rng.below(25) == 0) index = rng.below(INDEX_LIMIT);
+        if (op != OP_PERMUTE) index = rng.below(INDEX_LIMIT);
         if (op >= 0) drv.issue(op, index);
         repeat (span) drv.push(rng.below(12) != 0, rng.vector());
         length += span;
@@ -1341,7 +1466,10 @@ module sxm_slice_tb;
             drv.reg_read_word(ADDR_BUFFER + rng.below(8), data);
           end
           7: begin
-            drv.reg_write_word(ADDR_SELECT, rng.below(128) | (7 << 8));
+            if (DEPTH < INDEX_LIMIT && rng.below(2))
+              drv.reg_write_word(ADDR_SELECT, (DEPTH + rng.below(INDEX_LIMIT - DEPTH)) | (rng.below(8) << 8));
+            else
+              drv.reg_write_word(ADDR_SELECT, rng.below(INDEX_LIMIT) | (7 << 8));
             drv.reg_write_word(ADDR_COMMAND, rng.below(2) ? CMD_COMMIT : CMD_LOAD);
           end
           8: drv.reg_read_word(ADDR_MODE, data);
