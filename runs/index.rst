@@ -90,6 +90,16 @@ wires.
      - 0
      - 23,199
      - ``ee35d96``
+   * - 06
+     - partition
+     - whole sign-off: SIGNOFF PASS
+     - +164.3
+     - 0
+     - +12.9
+     - within free tracks
+     - 0
+     - 23,195
+     - ``ee35d96``
 
 Records:
 
@@ -100,3 +110,4 @@ Records:
    03_partition_back_end
    04_slice_routing
    05_partition_ir
+   06_partition_signoff

@@ -1,0 +1,20 @@
+name,figure,value
+sxm_lane_group,bench_busy_cycles,2081
+sxm_lane_group,bench_busy_end_ns,23507.1
+sxm_lane_group,bench_busy_start_ns,21061
+sxm_lane_group,bench_cycles,20126
+sxm_lane_group,bench_permute_latency_cycles,7
+sxm_lane_group,bench_transpose_latency_cycles,20
+sxm_lane_group,bench_vectors_per_cycle,1
+sxm_lane_group,cell_area_um2,3281.24
+sxm_lane_group,core_area_um2,8014.86
+sxm_lane_group,die_area_um2,8230.12
+sxm_lane_group,excepted_endpoints,0
+sxm_lane_group,exceptions,2
+sxm_lane_group,hold_slack_ns,0.012918
+sxm_lane_group,period_ns,1.176
+sxm_lane_group,power_mw,31.2626
+sxm_lane_group,setup_slack_ns,0.164284
+sxm_lane_group,synth_cells,18978
+sxm_lane_group,timed_endpoints,12614
+sxm_lane_group,wire_length_um,273280
