@@ -386,6 +386,67 @@ repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
+# Buffer ports that meet logic
+# Sign-off wants nothing but buffers or inverters on a switching port's net, and
+# most stream inputs run straight into a partition. The buffers are kept from
+# later repairs.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in {clk regclk scan_en}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set base [string map {[ _ ] {}} $name]
+    insert_buffer -net [$net getName] -buffer_cell BUFx4f_ASAP7_75t_R \
+      -buffer_name ${base}_port_buffer -net_name ${base}_port
+    set_dont_touch [get_cells ${base}_port_buffer*]
+    $net setDoNotTouch 1
+    incr port_buffers
+  }
+}
+puts "Port buffers: $port_buffers"
+
+# Drive the scan enable trunk from its pin
+# Repairs leave a port under case analysis alone, so the pin at the south edge drove
+# the three trunk buffers 210 to 340 um away, at twice the slew limit. A buffer at the
+# pin and a repeater halfway to the trunk take that wire.
+set scan_net [[$block findBTerm scan_en] getNet]
+set pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+set trunk_x 0.0
+set trunk_y 0.0
+set trunk_count 0
+foreach iterm [$scan_net getITerms] {
+  lassign [inst_xy [$iterm getInst]] x y
+  set trunk_x [expr {$trunk_x + [ord::dbu_to_microns $x]}]
+  set trunk_y [expr {$trunk_y + [ord::dbu_to_microns $y]}]
+  incr trunk_count
+}
+set trunk_x [expr {$trunk_x / $trunk_count}]
+set trunk_y [expr {$trunk_y / $trunk_count}]
+insert_buffer -net [$scan_net getName] -buffer_cell BUFx12f_ASAP7_75t_R \
+  -location [list $pin_x [expr {$pin_y + 2.0}]] -buffer_name scan_en_port_buffer -net_name scan_en_port
+set port_buffer [$block findInst [get_full_name [get_cells scan_en_port_buffer*]]]
+set trunk_net [[$port_buffer findITerm Y] getNet]
+insert_buffer -net [$trunk_net getName] -buffer_cell BUFx12f_ASAP7_75t_R \
+  -location [list [expr {($pin_x + $trunk_x) / 2}] [expr {($pin_y + $trunk_y) / 2}]] \
+  -buffer_name scan_en_repeater -net_name scan_en_repeated
+set repeater [$block findInst [get_full_name [get_cells scan_en_repeater*]]]
+foreach inst [list $port_buffer $repeater] {
+  set_dont_touch [get_cells [$inst getName]]
+  [[$inst findITerm Y] getNet] setDoNotTouch 1
+}
+$scan_net setDoNotTouch 1
+
 detailed_placement
 check_placement
 

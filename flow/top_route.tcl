@@ -119,11 +119,13 @@ if {$::env(ROUTE_STAGE) eq "route"} {
 
   # Repair on the global routes
   # Setup repair also takes out the placement's repeaters that the routed wires
-  # leave without use.
+  # leave without use. Slew and load are not repaired here. On these routes they
+  # missed on one net, but repair_design buffered 17,075 nets for length and for the
+  # blocks that they cross with 20,757 buffers, and global routing then overflowed by
+  # 76,911 tracks.
   set buffers_before [count_buffers]
   estimate_parasitics -global_routing
   global_route -start_incremental
-  repair_design
   repair_timing -setup
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   detailed_placement

@@ -311,7 +311,9 @@ if {$level eq "sxm_lane_group"} {
       check "keep-out of $macro_keepout um around [$inst getName]" [expr {$near_cells == 0}] "($near_cells cells)"
     }
 
-    # Pattern macros in the band: back-to-back R0 and MY pairs, pins toward open columns
+    # Pattern macros in the band: back-to-back pairs, pins toward open columns
+    # Rows below the switch strip are mirrored about the x axis (MX and R180), so
+    # that their read pins face the strip like those of the rows above it.
     set patterns [instances_of fakeram7_64x256]
     set outside 0
     set unpaired 0
@@ -326,23 +328,24 @@ if {$level eq "sxm_lane_group"} {
         incr outside
       }
       set orient [$inst getOrient]
-      if {$orient ni {R0 MY}} {
+      if {$orient ni {R0 MY MX R180}} {
         incr unpaired
         continue
       }
+      set pins_east [expr {$orient in {MY R180}}]
 
       # The pin edge needs a logic column, the back edge a partner or nothing.
-      set pin_x [expr {$orient eq "R0" ? $x1 : $x2}]
-      set back_x [expr {$orient eq "R0" ? $x2 : $x1}]
+      set pin_x [expr {$pins_east ? $x2 : $x1}]
+      set back_x [expr {$pins_east ? $x1 : $x2}]
       foreach other $boxes {
         lassign $other ox1 oy1 ox2 oy2
         if {$other eq $box || $oy1 >= $y2 || $oy2 <= $y1} {
           continue
         }
-        if {$orient eq "R0" && $ox2 <= $pin_x + 0.01 && $pin_x - $ox2 < $band_column_min} {
+        if {!$pins_east && $ox2 <= $pin_x + 0.01 && $pin_x - $ox2 < $band_column_min} {
           incr blocked
         }
-        if {$orient eq "MY" && $ox1 >= $pin_x - 0.01 && $ox1 - $pin_x < $band_column_min} {
+        if {$pins_east && $ox1 >= $pin_x - 0.01 && $ox1 - $pin_x < $band_column_min} {
           incr blocked
         }
       }
@@ -353,7 +356,7 @@ if {$level eq "sxm_lane_group"} {
           set partner 1
         }
       }
-      if {$orient eq "MY" && !$partner} {
+      if {$pins_east && !$partner} {
         incr unpaired
       }
     }
@@ -382,7 +385,15 @@ if {$level eq "sxm_lane_group"} {
     }
     check [format "switch strip of %.2f um above the lower %d macro rows" $strip_height $rows_below] \
       [expr {$strip_height >= $switch_strip_min}]
-    check "pattern macros in back-to-back R0 and MY pairs" [expr {$unpaired == 0}] "($unpaired unpaired)"
+    set flipped 0
+    foreach inst $patterns box $boxes {
+      set below [expr {[lsearch -exact $row_bottoms [format %.3f [lindex $box 1]]] < $rows_below}]
+      if {$below != ([$inst getOrient] in {MX R180})} {
+        incr flipped
+      }
+    }
+    check "pattern macros in back-to-back pairs, mirrored below the strip" [expr {$unpaired == 0 && $flipped == 0}] \
+      "($unpaired unpaired, $flipped rows facing away from the strip)"
     check "pattern macro pins face columns of at least $band_column_min um" [expr {$blocked == 0}] "($blocked blocked)"
     foreach inst $patterns {
       set near_cells [cells_near $inst $macro_keepout]
