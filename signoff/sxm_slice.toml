@@ -44,54 +44,41 @@ reason = "scan flops are swapped after the floorplan and the chains stitched by 
 # M8, M7, the vias and the lower straps. A bump is a 16 um pad, so it feeds its strap
 # at three points 6 um apart.
 [power]
+# Power over the workload run's busy window
+workload = "test=workload"
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"
 sources.VSS = [
   ["M9", 4.54, 18.0], ["M9", 4.54, 24.0], ["M9", 4.54, 30.0], ["M9", 4.54, 66.0], ["M9", 4.54, 72.0], ["M9", 4.54, 78.0],
   ["M9", 4.54, 114.0], ["M9", 4.54, 120.0], ["M9", 4.54, 126.0], ["M9", 4.54, 162.0], ["M9", 4.54, 168.0], ["M9", 4.54, 174.0],
   ["M9", 4.54, 210.0], ["M9", 4.54, 216.0], ["M9", 4.54, 222.0], ["M9", 4.54, 258.0], ["M9", 4.54, 264.0], ["M9", 4.54, 270.0],
   ["M9", 4.54, 306.0], ["M9", 4.54, 312.0], ["M9", 4.54, 318.0], ["M9", 4.54, 354.0], ["M9", 4.54, 360.0], ["M9", 4.54, 366.0],
-  ["M9", 4.54, 402.0], ["M9", 4.54, 408.0], ["M9", 4.54, 414.0], ["M9", 4.54, 450.0], ["M9", 4.54, 456.0], ["M9", 4.54, 462.0],
   ["M9", 47.74, 18.0], ["M9", 47.74, 24.0], ["M9", 47.74, 30.0], ["M9", 47.74, 66.0], ["M9", 47.74, 72.0], ["M9", 47.74, 78.0],
   ["M9", 47.74, 114.0], ["M9", 47.74, 120.0], ["M9", 47.74, 126.0], ["M9", 47.74, 162.0], ["M9", 47.74, 168.0], ["M9", 47.74, 174.0],
   ["M9", 47.74, 210.0], ["M9", 47.74, 216.0], ["M9", 47.74, 222.0], ["M9", 47.74, 258.0], ["M9", 47.74, 264.0], ["M9", 47.74, 270.0],
   ["M9", 47.74, 306.0], ["M9", 47.74, 312.0], ["M9", 47.74, 318.0], ["M9", 47.74, 354.0], ["M9", 47.74, 360.0], ["M9", 47.74, 366.0],
-  ["M9", 47.74, 402.0], ["M9", 47.74, 408.0], ["M9", 47.74, 414.0], ["M9", 47.74, 450.0], ["M9", 47.74, 456.0], ["M9", 47.74, 462.0],
   ["M9", 90.94, 18.0], ["M9", 90.94, 24.0], ["M9", 90.94, 30.0], ["M9", 90.94, 66.0], ["M9", 90.94, 72.0], ["M9", 90.94, 78.0],
   ["M9", 90.94, 114.0], ["M9", 90.94, 120.0], ["M9", 90.94, 126.0], ["M9", 90.94, 162.0], ["M9", 90.94, 168.0], ["M9", 90.94, 174.0],
   ["M9", 90.94, 210.0], ["M9", 90.94, 216.0], ["M9", 90.94, 222.0], ["M9", 90.94, 258.0], ["M9", 90.94, 264.0], ["M9", 90.94, 270.0],
   ["M9", 90.94, 306.0], ["M9", 90.94, 312.0], ["M9", 90.94, 318.0], ["M9", 90.94, 354.0], ["M9", 90.94, 360.0], ["M9", 90.94, 366.0],
-  ["M9", 90.94, 402.0], ["M9", 90.94, 408.0], ["M9", 90.94, 414.0], ["M9", 90.94, 450.0], ["M9", 90.94, 456.0], ["M9", 90.94, 462.0],
   ["M9", 134.14, 18.0], ["M9", 134.14, 24.0], ["M9", 134.14, 30.0], ["M9", 134.14, 66.0], ["M9", 134.14, 72.0], ["M9", 134.14, 78.0],
   ["M9", 134.14, 114.0], ["M9", 134.14, 120.0], ["M9", 134.14, 126.0], ["M9", 134.14, 162.0], ["M9", 134.14, 168.0], ["M9", 134.14, 174.0],
   ["M9", 134.14, 210.0], ["M9", 134.14, 216.0], ["M9", 134.14, 222.0], ["M9", 134.14, 258.0], ["M9", 134.14, 264.0], ["M9", 134.14, 270.0],
-  ["M9", 134.14, 306.0], ["M9", 134.14, 312.0], ["M9", 134.14, 318.0], ["M9", 134.14, 354.0], ["M9", 134.14, 360.0], ["M9", 134.14, 366.0],
-  ["M9", 134.14, 402.0], ["M9", 134.14, 408.0], ["M9", 134.14, 414.0], ["M9", 134.14, 450.0], ["M9", 134.14, 456.0], ["M9", 134.14, 462.0],
-  ["M9", 177.34, 18.0], ["M9", 177.34, 24.0], ["M9", 177.34, 30.0], ["M9", 177.34, 66.0], ["M9", 177.34, 72.0], ["M9", 177.34, 78.0],
-  ["M9", 177.34, 114.0], ["M9", 177.34, 120.0], ["M9", 177.34, 126.0], ["M9", 177.34, 162.0], ["M9", 177.34, 168.0], ["M9", 177.34, 174.0],
-  ["M9", 177.34, 210.0], ["M9", 177.34, 216.0], ["M9", 177.34, 222.0], ["M9", 177.34, 258.0], ["M9", 177.34, 264.0], ["M9", 177.34, 270.0],
-  ["M9", 177.34, 306.0], ["M9", 177.34, 312.0], ["M9", 177.34, 318.0], ["M9", 177.34, 354.0], ["M9", 177.34, 360.0], ["M9", 177.34, 366.0],
-  ["M9", 177.34, 402.0], ["M9", 177.34, 408.0], ["M9", 177.34, 414.0], ["M9", 177.34, 450.0], ["M9", 177.34, 456.0], ["M9", 177.34, 462.0],
+  ["M9", 134.14, 306.0], ["M9", 134.14, 312.0], ["M9", 134.14, 318.0], ["M9", 134.14, 354.0], ["M9", 134.14, 360.0], ["M9", 134.14, 366.0]
 ]
 sources.VDD = [
   ["M9", 29.34, 42.0], ["M9", 29.34, 48.0], ["M9", 29.34, 54.0], ["M9", 29.34, 90.0], ["M9", 29.34, 96.0], ["M9", 29.34, 102.0],
   ["M9", 29.34, 138.0], ["M9", 29.34, 144.0], ["M9", 29.34, 150.0], ["M9", 29.34, 186.0], ["M9", 29.34, 192.0], ["M9", 29.34, 198.0],
   ["M9", 29.34, 234.0], ["M9", 29.34, 240.0], ["M9", 29.34, 246.0], ["M9", 29.34, 282.0], ["M9", 29.34, 288.0], ["M9", 29.34, 294.0],
   ["M9", 29.34, 330.0], ["M9", 29.34, 336.0], ["M9", 29.34, 342.0], ["M9", 29.34, 378.0], ["M9", 29.34, 384.0], ["M9", 29.34, 390.0],
-  ["M9", 29.34, 426.0], ["M9", 29.34, 432.0], ["M9", 29.34, 438.0], ["M9", 29.34, 474.0], ["M9", 29.34, 480.0], ["M9", 29.34, 486.0],
   ["M9", 72.54, 42.0], ["M9", 72.54, 48.0], ["M9", 72.54, 54.0], ["M9", 72.54, 90.0], ["M9", 72.54, 96.0], ["M9", 72.54, 102.0],
   ["M9", 72.54, 138.0], ["M9", 72.54, 144.0], ["M9", 72.54, 150.0], ["M9", 72.54, 186.0], ["M9", 72.54, 192.0], ["M9", 72.54, 198.0],
   ["M9", 72.54, 234.0], ["M9", 72.54, 240.0], ["M9", 72.54, 246.0], ["M9", 72.54, 282.0], ["M9", 72.54, 288.0], ["M9", 72.54, 294.0],
   ["M9", 72.54, 330.0], ["M9", 72.54, 336.0], ["M9", 72.54, 342.0], ["M9", 72.54, 378.0], ["M9", 72.54, 384.0], ["M9", 72.54, 390.0],
-  ["M9", 72.54, 426.0], ["M9", 72.54, 432.0], ["M9", 72.54, 438.0], ["M9", 72.54, 474.0], ["M9", 72.54, 480.0], ["M9", 72.54, 486.0],
   ["M9", 115.74, 42.0], ["M9", 115.74, 48.0], ["M9", 115.74, 54.0], ["M9", 115.74, 90.0], ["M9", 115.74, 96.0], ["M9", 115.74, 102.0],
   ["M9", 115.74, 138.0], ["M9", 115.74, 144.0], ["M9", 115.74, 150.0], ["M9", 115.74, 186.0], ["M9", 115.74, 192.0], ["M9", 115.74, 198.0],
   ["M9", 115.74, 234.0], ["M9", 115.74, 240.0], ["M9", 115.74, 246.0], ["M9", 115.74, 282.0], ["M9", 115.74, 288.0], ["M9", 115.74, 294.0],
-  ["M9", 115.74, 330.0], ["M9", 115.74, 336.0], ["M9", 115.74, 342.0], ["M9", 115.74, 378.0], ["M9", 115.74, 384.0], ["M9", 115.74, 390.0],
-  ["M9", 115.74, 426.0], ["M9", 115.74, 432.0], ["M9", 115.74, 438.0], ["M9", 115.74, 474.0], ["M9", 115.74, 480.0], ["M9", 115.74, 486.0],
-  ["M9", 158.94, 42.0], ["M9", 158.94, 48.0], ["M9", 158.94, 54.0], ["M9", 158.94, 90.0], ["M9", 158.94, 96.0], ["M9", 158.94, 102.0],
-  ["M9", 158.94, 138.0], ["M9", 158.94, 144.0], ["M9", 158.94, 150.0], ["M9", 158.94, 186.0], ["M9", 158.94, 192.0], ["M9", 158.94, 198.0],
-  ["M9", 158.94, 234.0], ["M9", 158.94, 240.0], ["M9", 158.94, 246.0], ["M9", 158.94, 282.0], ["M9", 158.94, 288.0], ["M9", 158.94, 294.0],
-  ["M9", 158.94, 330.0], ["M9", 158.94, 336.0], ["M9", 158.94, 342.0], ["M9", 158.94, 378.0], ["M9", 158.94, 384.0], ["M9", 158.94, 390.0],
-  ["M9", 158.94, 426.0], ["M9", 158.94, 432.0], ["M9", 158.94, 438.0], ["M9", 158.94, 474.0], ["M9", 158.94, 480.0], ["M9", 158.94, 486.0],
+  ["M9", 115.74, 330.0], ["M9", 115.74, 336.0], ["M9", 115.74, 342.0], ["M9", 115.74, 378.0], ["M9", 115.74, 384.0], ["M9", 115.74, 390.0]
 ]
 
 # Budgets of the ports that the specification leaves to the block: clock
