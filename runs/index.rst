@@ -100,6 +100,16 @@ wires.
      - 0
      - 23,195
      - ``ee35d96``
+   * - 07
+     - top (depth 64)
+     - routed, GDS
+     - +152.9
+     - 0
+     - +12.4
+     - 342 after iterations, all free
+     - 0 router violations
+     - 29,689
+     - ``5f54fcb``
 
 Records:
 
@@ -111,3 +121,4 @@ Records:
    04_slice_routing
    05_partition_ir
    06_partition_signoff
+   07_slice_routing_64
