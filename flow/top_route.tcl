@@ -168,7 +168,18 @@ if {$::env(ROUTE_STAGE) eq "route"} {
   # Save the final slice
   write_db $out_dir/final.odb
   write_def $out_dir/final.def
-  write_verilog -remove_cells [get_lib_cells {*/FILLER* */TAPCELL*}] $out_dir/final.v
+
+  # Write the netlist without fill and taps
+  # The taps have no Liberty view, so the masters are found by their LEF class.
+  set physical_only {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+        lappend physical_only [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical_only $out_dir/final.v
 
   # Give the power layers above M7 their resistance
   # The platform leaves M8 and M9 without one, which stops any drop analysis.
