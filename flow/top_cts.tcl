@@ -27,6 +27,19 @@ read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 run_hooks cts
+
+# Rename nets that share a cell's name
+# The scan enable tree names each buffer and its output net alike, and neither a
+# Verilog netlist nor the parasitics written from the layout can tell them apart.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "Renamed $renamed nets that shared a cell's name"
 set_wire_rc -clock -layer M5
 
 proc inst_xy {inst} {
