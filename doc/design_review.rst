@@ -42,7 +42,7 @@ reads "not yet recorded", or "planned" where the check does not exist yet.
      - Testbench run ``test=transpose``. Back-to-back tiles of distinct
        values checked against the model, with an assertion of at most one
        write and one read per bank per cycle.
-     - not yet recorded
+     - Passed in all twelve bench runs at commit ``d510094``.
    * - R2
      - serious
      - The fill mask was loaded with the egress selects at cycle 4 but
@@ -53,7 +53,7 @@ reads "not yet recorded", or "planned" where the check does not exist yet.
      - Testbench runs ``test=permute`` and ``test=mixed``. Instruction
        changes between patterns with different masks, checked vector by
        vector at the boundary.
-     - not yet recorded
+     - Passed in all twelve bench runs at commit ``d510094``.
    * - R3
      - serious
      - Waiting for any free cycle let a commit land between the ingress and
@@ -67,7 +67,7 @@ reads "not yet recorded", or "planned" where the check does not exist yet.
      - Testbench run ``test=arbitration``. Commits during streams with
        instructions every 1, 2, 4 and 6 cycles, including the entry in use,
        with status reads during the stream.
-     - not yet recorded
+     - Passed in all twelve bench runs at commit ``d510094``.
    * - R4
      - serious
      - The ``regclk`` registers had no scan chain. Chains 0 to 7 pass
@@ -77,7 +77,9 @@ reads "not yet recorded", or "planned" where the check does not exist yet.
        registers and shifts on ``regclk``.
      - Scan shift simulation ``scripts/scan_shift.tcl`` through all nine
        chains.
-     - planned
+     - Scan shift through every chain of the routed partition passed
+       (``make scan-shift``). The slice's chains are checked once its routed
+       netlist is in the run record.
    * - R5
      - serious
      - With auto-increment, a window write performed but not yet
@@ -89,7 +91,7 @@ reads "not yet recorded", or "planned" where the check does not exist yet.
      - Testbench runs ``test=reset_core`` and ``test=reset_reg``. Each reset
        alone pulsed inside the acknowledge window of a buffer write and of a
        commit, then the entry read back.
-     - not yet recorded
+     - Passed in all twelve bench runs at commit ``d510094``.
    * - R6
      - serious
      - At depth 128 the fourteen pattern macros need about 21,800 um², more
@@ -100,10 +102,9 @@ reads "not yet recorded", or "planned" where the check does not exist yet.
        macros a row.
      - Floorplan check ``scripts/check_floorplan.tcl`` in CI, at the depth
        that the first synthesis sets.
-     - Passed at depth 128 on the placement of commit ``44e7874`` (die
-       192.96 x 482.76 um, macro rows of 5, 5 and 4). At depth 64 the
-       script gives 161.856 x 405.0 um with rows of 4 and 3 (commit
-       ``8e025a1``). See also R13 and R15.
+     - Floorplan check passes on both levels in CI. It also passed at depth
+       128 on the placement of commit ``44e7874`` (die 192.96 x 482.76 um,
+       macro rows of 5, 5 and 4). See also R13, R15 and R16.
    * - R7
      - serious
      - Partition flops at 460 to 530 ps nominal insertion read 437 to 557 ps
@@ -115,7 +116,7 @@ reads "not yet recorded", or "planned" where the check does not exist yet.
        pins, measured in flat timing with and without derates.
      - Clock tree check ``scripts/clock_check.tcl`` on the flat routed
        slice, at every corner.
-     - planned
+     - Clock check of the flat slice: see run 08.
    * - R8
      - serious
      - With the staging banks in one abutted row, two banks had their pin
@@ -126,8 +127,8 @@ reads "not yet recorded", or "planned" where the check does not exist yet.
        counted in the partition's cells and utilization.
      - Placement of the partition (pin access, no overflow) and hold at the
        fast corner.
-     - Placement and hold not yet recorded. The stacks moved to the
-       partition's ends (R12).
+     - Partition hold at FF +12.9 ps with the 50 ps macro hold (run 06). The
+       stacks moved to the partition's ends (R12).
    * - R9
      - minor
      - Without a write mask, changing one 32-bit word committed whatever the
@@ -136,7 +137,7 @@ reads "not yet recorded", or "planned" where the check does not exist yet.
        partial update is a read-modify-write.
      - Testbench run ``test=table``. One fill mask in an entry changed and
        the whole entry read back.
-     - not yet recorded
+     - Passed in all twelve bench runs at commit ``d510094``.
    * - R10
      - minor
      - The registered reset shifted the ports' first accepted cycle by one
@@ -146,7 +147,7 @@ reads "not yet recorded", or "planned" where the check does not exist yet.
        accepted cycle of each port after its reset.
      - Testbench runs ``test=reset_core`` and ``test=reset_reg``. A transfer
        in exactly that cycle on the stream, instruction and register ports.
-     - not yet recorded
+     - Passed in all twelve bench runs at commit ``d510094``.
    * - R11
      - minor
      - A tile cut at row 10 overlapped the next tile's reads and output rows,
@@ -155,7 +156,7 @@ reads "not yet recorded", or "planned" where the check does not exist yet.
        freed.
      - Testbench run ``test=transpose``. Tiles cut by a new instruction and
        by a missing ``stream_in_valid``, followed at once by full tiles.
-     - not yet recorded
+     - Passed in all twelve bench runs at commit ``d510094``.
 
    * - R12
      - serious
@@ -170,7 +171,8 @@ reads "not yet recorded", or "planned" where the check does not exist yet.
        edges, so only their wires cross the stacks, on M6.
      - The partition's routing run, with no global-routing overflow and no
        detailed-routing violation.
-     - not yet recorded
+     - Run 03 (global route within free tracks, no router violation) and
+       run 06 (whole sign-off passed, no router or DRC violation).
    * - R13
      - minor
      - Follow-up of R6, which left the depth open between 64 and 128. At
@@ -221,7 +223,34 @@ reads "not yet recorded", or "planned" where the check does not exist yet.
        tracks over 115%.
      - Run 04, and the slice's routing run at depth 64, with no
        global-routing overflow and no detailed-routing violation.
-     - Run 04 recorded. Slice routing at depth 64 not yet complete.
+     - Run 04 (depth 128 does not route), run 04b (depth 64 on the old band,
+       14,484 tracks over 115%) and run 07 (depth 64 on the band of R16,
+       routed with no violation).
+
+   * - R16
+     - serious
+     - At depth 64 the band still overflowed, by 32,238 tracks over 115% at
+       the first global route (worst 441%), in the lower centre column. A
+       macro's read pins fill the lowest 12.3 um of its pin edge, and the
+       upright lower row put them at the band's bottom channel, far from the
+       switch strip. The read data of the outer macros crossed the inner
+       ones on M6 alone, and the narrow column between the pairs also held
+       2,340 repeaters, mostly on register outputs bound for ``u_group1``
+       and ``u_group0``.
+     - The band of the Specification, section Centre Band (commit
+       ``5f54fcb``). The lower row is mirrored
+       about the x axis (MX and R180), the short row's lone macro stands at
+       the core's east edge, columns are sized by the pin edges they face
+       (6.926 um at the core edges, 13.852 um between pairs), the switch
+       strip takes a share of the band's spare height (27.54 um, channels
+       of 9.72 um), no logic is placed in the gaps between macros, and the
+       mirrored row's origins take a 0.024 um offset that puts their pins on
+       M4 tracks.
+     - The slice's routing run at depth 64, with global routing closed and
+       no detailed-routing violation.
+     - Run 07. Global route closed with 342 tracks of overflow after the
+       router's iterations, all within free tracks, and detailed routing
+       ended with no violation.
 
 The review found these parts sound: the Clos bit count (1,664 = 4 x 352 +
 256) and a non-blocking setting for every permutation and for broadcast, the

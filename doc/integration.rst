@@ -6,43 +6,69 @@ The slice is delivered as one hard block, ``sxm_slice``, with four placed
 instances of the hardened partition ``sxm_lane_group`` inside it. You place it
 in the functional-slice column, where it exchanges streams with its neighbours
 in one cycle. The pattern table has the default depth of 64 entries, and the
-slice contains 23 macros. These notes record no routing or sign-off result
-of the slice yet, and figures will be added per run.
+slice contains 23 macros. The partition passes the whole sign-off and the
+slice is routed. Section Status gives the figures.
 
 
 Hand-off Views
 ==============
 
-The Makefile will build every view from a clean checkout. The hand-off set
-has not been built yet. The views below are delivered for the top and, where the top's
-views refer to them, for the partition.
+The views are built by make, level by level, after the kit and the level's
+synthesis (``make kit`` and ``make synth``). ``LEVEL`` selects the level and
+defaults to ``sxm_lane_group``. The partition is built first, because the
+slice's floorplan reads its LEF and Liberty and the slice's GDS takes in its
+GDS.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 24 60
+   :widths: 14 18 26 42
 
    * - View
-     - Levels
+     - Level
+     - Make target
      - Content
    * - GDS
-     - ``sxm_slice``
-     - Full layout, with the partitions and the macros merged in
+     - ``sxm_lane_group``
+     - ``gds``
+     - Routed layout, staging banks left as empty cells
    * - LEF
-     - ``sxm_slice``, ``sxm_lane_group``
+     - ``sxm_lane_group``
+     - ``views``
      - Abstract with pins, blockages and supply pins
    * - Liberty
-     - ``sxm_slice``
-     - Timing model per corner, slow (SS, 0.63 V, 100 C) and fast (FF,
-       0.77 V, 0 C)
+     - ``sxm_lane_group``
+     - ``views``
+     - Timing model per corner: slow, typical and fast
    * - Netlist
-     - ``sxm_slice``, ``sxm_lane_group``
-     - Verilog after scan stitching, clock tree and hold fixing
-   * - SPEF
-     - ``sxm_slice``, ``sxm_lane_group``
-     - Extracted parasitics per corner
+     - ``sxm_lane_group``
+     - ``final``
+     - Verilog after scan stitching, clock tree and hold repair, without
+       fill and taps
+   * - GDS
+     - ``sxm_slice``
+     - ``gds LEVEL=sxm_slice``
+     - Routed layout with the partition's GDS merged in, pattern macros left
+       as empty cells
+   * - DEF
+     - ``sxm_slice``
+     - ``final LEVEL=sxm_slice``
+     - Routed design
+   * - Netlist
+     - ``sxm_slice``
+     - ``final LEVEL=sxm_slice``
+     - Verilog after scan stitching, clock tree and hold repair, still with
+       its fill and tap cells
    * - SDC
      - ``sxm_slice``
+     - none, in the sources
      - Constraints per mode, ``func`` and ``shift``
+
+The kit holds no layout of the macros, so both GDS views leave them as empty
+cells, and you must merge the macros' layout before tape-out. The slice's
+netlist as now written holds its fill and tap cells (6,812 taps), which the
+partition's does not, so you must remove them before simulating it. The slice has no LEF or Liberty view yet,
+and no level has a SPEF view. The flow extracts parasitics for its own
+checks only, and no make target delivers them.
 
 The block contains these macros from the ASAP7 kit.
 
@@ -61,8 +87,8 @@ The block contains these macros from the ASAP7 kit.
      - Transpose staging, four per partition
 
 The macros' Liberty holds one typical view, which is used at every corner.
-Every arc of the slice's Liberty that passes through a macro is therefore an
-estimate.
+Every timing figure of a path through a macro, in the partition's Liberty as
+well, is therefore an estimate.
 
 
 Clocks and Resets
@@ -137,7 +163,9 @@ edge, in lane order with lane 0 at the south. They are on M4 at 0.192 um, and
 each lane group stands level with its partition. ``stream_in_valid`` enters
 beside ``clk`` at the band's centre line, and ``stream_out_valid`` leaves just
 below lane 0. The instruction, register and scan ports are on the south edge,
-on M5 at 0.48 um and the scan pins on M3.
+on M5 at 0.48 um and the scan pins on M3. Inside the slice every switching
+port meets only a buffer or an inverter, as a rule a ``BUFx4f_ASAP7_75t_R``
+beside its pin, and ``scan_en`` drives a ``BUFx12f_ASAP7_75t_R``.
 
 
 Scan
@@ -204,8 +232,8 @@ levels add.
      -
      - 60 mW
 
-Logic power has not been estimated yet. It will come from the activity of the
-sustained workload run on the routed netlist.
+The partition's power in the workload run is given in section Status. The
+slice's power comes from the same run on its routed netlist.
 
 Only RVT and LVT cells are used. The netlists hold no SLVT instance.
 
@@ -213,27 +241,51 @@ Only RVT and LVT cells are used. The netlists hold no SLVT instance.
 Status
 ======
 
-Both levels have been placed and the partition has been routed. Slice
-routing at depth 64 is not yet complete, the hand-off views above are not
-built yet, and no routed timing, IR drop, DRC or LVS figure of the slice is
-given. Figures will be added per run. The slice floorplan may still change
-while its routing is closed.
+The partition passes the whole sign-off (run 06, SIGNOFF PASS). The slice is
+routed at depth 64 with no router or antenna violation, and its GDS is built
+(run 07). The slice's whole sign-off result is given in run 08.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 34 33 33
 
-   * - Item
-     - Value
+   * - Figure
+     - Partition (run 06)
+     - Slice top (run 07)
+   * - Commit
+     - ``ee35d96``
+     - ``5f54fcb``
    * - Outline
-     - 161.856 x 405.0 um, from the floorplan at commit ``8e025a1``
-   * - Partition outline
      - 141.12 x 58.32 um, four instances
-   * - Top cells after the clock tree
-     - 28,985 (run 04b, commit ``9ff1656``)
-   * - Partition cells after the clock tree
-     - 23,199
-   * - Slice cells after the clock tree
-     - 4 x 23,199 + 28,985 = 121,781
-   * - Insertion, skew and power
-     - Estimates from the Specification, sections Clocking and Power
+     - 161.856 x 405.0 um
+   * - Setup slack, SS
+     - +164.3 ps
+     - +152.9 ps
+   * - Hold slack, FF
+     - +12.9 ps
+     - +12.4 ps
+   * - Clock
+     - latency 152.0 ps, skew 12.5 ps
+     - insertion 315 ps, partition pins within 4.4 ps
+   * - IR drop, worst rail
+     - 0.37% (2.59 mV), share 1.0%
+     - run 08
+   * - Power, workload at the typical corner
+     - 31.3 mW, 26.8 mW of it in the staging banks (estimate)
+     - run 08
+   * - Cells
+     - 23,195 placed, 53.2% utilization
+     - 29,689 without fill and taps
+   * - Router violations
+     - 0
+     - 0, and 0 antenna violations
+   * - DRC
+     - 0, on 36 of the die's 90 windows
+     - run 08
+
+The slice's figures come from the flow's extraction, with the partitions
+timed through their Liberty views. Flat timing across both levels is part of
+run 08. The slice holds 4 x 23,195 + 29,689 = 122,469 cells without fill and
+taps. The macros have no layout, so the partition's LVS and DRC take its
+staging banks as their LEF pins, and every figure that rests on macro timing
+or power is an estimate.

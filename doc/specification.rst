@@ -635,10 +635,9 @@ and east strips flank the partitions, and the band spans the full width. The
 floorplan scripts derive every size from the synthesized netlists and the
 macros' LEF (section Sizes and Margins).
 
-The slice figures in this section and in section Sizes and Margins come from
-the floorplan at commit ``8e025a1``, at the default depth of 64. The slice
-floorplan may still change while its routing is closed. The partition's
-figures do not depend on the depth.
+The slice figures in this section and in section Sizes and Margins are those
+of the routed slice at the default depth of 64 (run 07, commit ``5f54fcb``).
+The partition's figures do not depend on the depth.
 
 .. list-table::
    :header-rows: 1
@@ -698,25 +697,97 @@ Centre Band
 -----------
 
 From south to north the band holds a 2.025 um gap at the edge of
-``u_group1``, a channel of 14.59 um of logic rows, a row of four pattern
-macros (0 to 3), the 17.82 um switch strip, a row of three pattern macros (4
-to 6), a second channel of 14.59 um and a 2.025 um gap at the edge of
-``u_group2``. The switch strip, the select output registers and the pattern
-macros fill the band.
+``u_group1``, a channel of 9.72 um of logic rows, the lower row of four
+pattern macros (0 to 3), the 27.54 um switch strip, the upper row of three
+pattern macros (4 to 6), a second channel of 9.72 um and a 2.025 um gap at the
+edge of ``u_group2``. The switch strip holds the middle switches, the select
+output registers and the load gather of the register port.
 
-The seven pattern macros (``fakeram7_64x256``, 33.25 x 46.8 um) have their
-pins on the west edge when unmirrored. In each row the first and second
-macros stand back to back as an R0 and MY pair, and so do the third and
-fourth. Every pin edge then faces one of three logic columns, one at the west
-end of the row, one between the pairs and one at the east end. In the row of
-three, the third macro stands R0 and faces the middle column, and the east
-column faces no pin edge. A column holds the read-data registers of the
-macros it faces and takes the core width that the macros leave, about 9.2 um.
+A pattern macro (``fakeram7_64x256``, 33.25 x 46.8 um) has all its pins on
+one 46.8 um edge, the west edge when it stands upright (R0). Its 256 read pins
+fill the lowest 12.3 um of that edge. In each row the first and second macros
+stand back to back as a pair, and so do the third and fourth, so that every
+pin edge faces a logic column. The upper row stands upright on the switch
+strip (R0 and MY). The lower row is mirrored about the x axis (MX, and R180
+for the MY member of a pair) and hangs from the strip, so the read pins of
+both rows lie next to the strip. Upright, the lower row had its read pins at
+the band's bottom channel, and the read data of the outer macros crossed the
+inner ones on M6 alone to reach the strip (the Design Review, finding R16).
+
+The short row's lone macro stands upright at the core's east edge. Its pin
+edge and that of macro 5 then face one opening of about 54 um in the middle of
+the upper row, and no column is left at the east end of that row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 22 24
+
+   * - Macro
+     - Row
+     - Orientation
+     - Origin (um)
+     - Pin edge faces
+   * - 0
+     - lower
+     - MX
+     - 7.506, 146.424
+     - west column
+   * - 1
+     - lower
+     - R180
+     - 40.756, 146.424
+     - centre column
+   * - 2
+     - lower
+     - MX
+     - 87.858, 146.424
+     - centre column
+   * - 3
+     - lower
+     - R180
+     - 121.108, 146.424
+     - east column
+   * - 4
+     - upper
+     - R0
+     - 7.506, 220.752
+     - west column
+   * - 5
+     - upper
+     - MY
+     - 40.756, 220.752
+     - opening
+   * - 6
+     - upper
+     - R0
+     - 128.034, 220.752
+     - opening
+
+The origins are those of the routed slice (run 07). A column is sized by the
+pin edges that it faces. The columns at the core edges face one and are
+6.926 um wide, and the column between the pairs faces two and is 13.852 um
+wide (section Sizes and Margins).
+
+No logic is placed in the gaps between the macros of a row. Each gap wider
+than 1 um (the centre column of the lower row and the opening of the upper
+row) carries a placement blockage as tall as the row, so the gaps serve as
+routing channels and their nets can cross the macros on M5 to M7. The
+columns at the core edges are not blocked. Without the blockages the lower
+centre column held 2,340 repeaters, mostly on register outputs bound for
+``u_group1`` and ``u_group0``.
+
+A macro's pins lie on M4 tracks when its origin is on the M4 grid of
+0.048 um. Mirrored about the x axis, they fall half a pitch off the tracks,
+and the router finds no access to them. The origins of the mirrored row
+therefore take an offset of 0.024 um, which the floorplan script derives from
+the pin geometry. The centre of ``rd_out[0]`` is 0.060 um above the macro's
+origin, and (2 x 0.060 - 46.8) mod 0.048 = 0.024 um.
 
 At depth 128 the fourteen macros stand in rows of five, five and four. The
-fifth macro of a row of five stands R0 at the east end, facing the column
-east of the second pair, and the joint of the two stacked rows gets a channel
-as well.
+two rows of five are mirrored below the strip, the fifth macro of each stands
+at the east end of its row, facing the column east of the second pair, and
+the joint of the two stacked rows gets a channel as well. This arrangement
+has not been built at depth 128.
 
 The switch strip is sized to hold the 32 middle switches in one row. Middle
 switch m sits at the x of crossing column m of the partitions, so its wires
@@ -760,6 +831,15 @@ register port with ``regclk`` and ``reg_rst_n`` follows east of them under
 ``u_group0``, with chain 8 beside it. The scan pins of chains 0 to 7 stand
 straight below the ``scan_out`` pins of ``u_group0``, which end those chains.
 
+Every switching port whose net reaches logic gets a port buffer
+(``BUFx4f_ASAP7_75t_R``) beside its pin, so that its net holds nothing but
+the pin and one buffer. Most stream inputs would otherwise run straight into
+a partition. ``scan_en`` is left out of the repairs because it is held by
+case analysis, so its pin drives a ``BUFx12f_ASAP7_75t_R`` at the south edge
+and a second one halfway to the three buffers of its trunk, which stand 210
+to 340 um from the pin. The port buffers, the two ``scan_en`` buffers and
+their nets are kept from later repairs.
+
 Layers
 ------
 
@@ -772,7 +852,8 @@ Layers
      - Supply
    * - Partition
      - M2 to M6, clock M4 to M6
-     - Rails on M1 and M2, straps on M5 and M6, supply pins on M6
+     - Rails on M1 and M2, straps on M5 and M6, bank straps on M5, supply
+       pins on M6
    * - Top
      - M2 to M7, clock M4 to M7
      - Rails on M1 and M2, straps on M5 and M6, mesh on M7, M8 and M9,
@@ -782,11 +863,36 @@ Layers
 Clocking
 ========
 
-One clock spine runs from the ``clk`` pin along the band and feeds the four
-partition clock pins, so that most of the tree is shared. The spine to
-``u_group0`` and ``u_group3`` passes over the near partition. The ``regclk``
-tree is local to the band's south-west corner, where the register port logic
-sits.
+The ``clk`` tree of the top has three parts: a register tree, a leaf buffer
+for each pattern macro, and a spine to the four partition clock pins. The
+pattern macros and the partitions are taken off the clock net before the
+register tree is built, because the tree builder would otherwise clock them
+on a separate macro tree, apart from the registers.
+
+* Register tree. It is built for the top's flops and clock gates from a
+  ``BUFx12f_ASAP7_75t_L`` root with ``BUFx4f`` to ``BUFx12f`` buffers and a
+  20 ps skew target. A gated clock that the builder leaves without a tree
+  is given a buffer.
+* Pattern macro leaves. A macro's clock pin loads a leaf buffer like about 40
+  register pins, so each macro gets a leaf buffer at its clock pin, driven
+  from the same parent net as the nearest free-running leaf of the register
+  tree. Each leaf is sized so that the macro's arrival comes nearest the
+  partitions' mean.
+* Spine. A root buffer at the ``clk`` pin drives a centre buffer in the band
+  at the x of the partition clock pins, which feeds a north and a south
+  split. Each split drives two partition drivers, one for the near partition
+  at the band's edge and one for the far partition in the channel beside its
+  clock pin. The wire to the far partition passes over the near one. The
+  splits and the four drivers are sized so that the four pins spread least.
+
+The spine is balanced against the register tree. A partition pin's arrival
+plus the partition's insertion, read from its slow Liberty view, must
+equal the mean arrival of the top's registers. Delay buffers are added ahead
+of the centre buffer where the partitions come early, or ahead of the
+register tree where they come late, until the two agree within 5 ps. The
+spine and the macro leaves are then fixed in place and kept from the
+repairs. The ``regclk`` tree is local to the band's south-west corner, where
+the register port logic sits.
 
 .. list-table::
    :header-rows: 1
@@ -818,6 +924,34 @@ skew budget is therefore 50 ps nominal against the 100 ps limit. Skew and
 insertion are measured in flat timing at every corner, with and without the
 derates (the Design Review, finding R7).
 
+The routed levels give these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Figure
+     - Value
+     - Run
+   * - Top registers, ``clk`` pin to clock pins
+     - 290.5 to 297.7 ps
+     - 07
+   * - Partition clock pins, spread
+     - within 4.4 ps
+     - 07
+   * - Pattern macro clock pins
+     - 317.5 to 322.4 ps
+     - 07
+   * - Slice insertion, ``clk`` pin to the latest partition flop
+     - 315 ps
+     - 07
+   * - Partition, clock pin to flops and macros
+     - 152.0 ps, skew 12.5 ps
+     - 06
+
+The slice insertion adds the latest partition pin and the insertion of the
+partition's view. The flat measurement across both levels is given in run 08.
+
 
 Power
 =====
@@ -848,6 +982,28 @@ the limit is shared out as 1.0% for the partition and 2.0% for the top.
 
 At depth 128 the pattern macros take 56 mW and all macros 88 mW. Logic power
 comes from the activity of the sustained workload run.
+
+The partition's grid has rails on M1 and M2, straps on M5 and M6 every
+5.4 um, and its supply pins on M6. The staging banks bring their supply pins
+out as M4 stripes and draw most of the partition's current (26.8 of 31.3 mW
+in the workload run, an estimate). The core's M5 straps cross a bank of
+8.36 um only once or twice, so each bank has M5 straps of its own every
+1.08 um over its area, joined to its M4 pins and to the M6 straps above. With
+the core's straps alone the drop was 1.43% (run 05).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Figure
+     - Value
+     - Run
+   * - Partition IR drop, worst rail
+     - 0.37% (2.59 mV), share 1.0%
+     - 06
+   * - Partition power, workload at the typical corner
+     - 31.3 mW, staging banks 26.8 mW (estimate)
+     - 06
 
 
 Port Budgets
@@ -896,9 +1052,9 @@ Sizes and Margins
 The floorplan scripts derive the sizes below from the synthesized netlists,
 the macros' LEF and the kit's rows and tracks. Synthesis and placement
 figures come from the first synthesis (run 01) and the first placement (run
-02). Cell counts after the clock tree come from the routed partition and from
-the slice's clock tree at depth 64 (run 04b).
-Figures marked as estimates come from the plan. The macros' Liberty holds one typical view,
+02). Cell counts of the routed levels come from the partition's sign-off
+(run 06) and the routed slice at depth 64 (run 07). Figures marked as
+estimates come from the plan. The macros' Liberty holds one typical view,
 which every corner uses, so every figure that rests on macro timing is an
 estimate.
 
@@ -930,10 +1086,11 @@ The band's derivation starts from four quantities.
   cells between the input and output registers are added, the sum is spread
   over the partition's width of 141.12 um at 48%, and the height is rounded
   up to a pair of rows. This gives 17.82 um.
-* Logic column. A column faces the pin edges of two macros and holds their
-  read-data registers, 2 x 256 scan flops or 187 um². Along the macro's
-  height of 46.8 um at 48% this is 8.31 um, rounded up to two sites,
-  8.316 um.
+* Logic column. A column between two pairs faces the pin edges of two
+  macros, whose read-data registers are 2 x 256 scan flops or 187 um². Along
+  the macro's height of 46.8 um at 48% this is 8.31 um, rounded up to two
+  sites, 8.316 um. A column at a core edge faces one pin edge and needs half
+  of that.
 * Edge gap. A partition has 31 pins on M3. Where one comes under a macro it
   jogs on M4 to a free column, one 0.048 um track each. The gap at each
   partition edge of the band is the 0.5 um keep-out plus 31 x 0.048 um,
@@ -958,9 +1115,23 @@ to 405.0 um.
 
 The band takes what the rest leaves, 405.0 - 1.08 - 134.64 - 116.64 - 8 =
 144.64 um, where 134.64 um is the south strip, two partitions and a channel.
-That is 29.17 um more than the macros, the strip and the gaps need, and the
-floorplan script gives it to two channels of 14.59 um at the band's south and
-north ends.
+That is 29.17 um more than the macros, the strip and the gaps need. The
+spare height is shared out equally between the two band-edge channels and the
+switch strip, because the strip takes the read data of every macro row. Each
+share is 29.17 / 3 = 9.72 um, so the channels are 9.72 um and the switch strip
+is 17.82 + 9.72 = 27.54 um. Stacked macro rows on the same side of the strip
+would take a share each for a channel at their joint.
+
+The columns take the core width that the macros leave. The core is 160.758 um
+wide (161.856 um less the margins, rounded down to whole sites), and a row of
+four leaves 160.758 - 0.054 - 4 x 33.25 = 27.704 um after one site for the
+snapping of the macro origins. This is shared by the pin edges that a column
+faces: one share at each core edge and two between the pairs, four in all.
+The columns at the core edges are 27.704 / 4 = 6.926 um and the column
+between the pairs is 13.852 um, both above their minimums of 4.158 um and
+8.316 um. The macros' origins snap up to whole sites in x and to the M4 grid
+in y, so the built positions differ from these sums by a few hundredths of a
+micron.
 
 At depth 128 the fourteen macros need five a row, in three rows. A row of
 five and its three columns then set the width (192.33 um with the core
@@ -995,9 +1166,9 @@ Area
    * - Partition cells placed
      - 20,581 at 51% utilization (outline 138.24 x 59.40 um)
      - run 02
-   * - Partition cells after the clock tree
-     - 23,199, hold repair included
-     - routed partition
+   * - Partition cells at sign-off
+     - 23,195 at 53.2% utilization, hold repair included
+     - run 06
    * - Band
      - 161.856 x 144.64 um = 23,411 um²
      - floorplan script
@@ -1010,11 +1181,11 @@ Area
    * - Top cells placed
      - 25,627 (in an earlier floorplan of 158.24 x 395.82 um)
      - run 02
-   * - Top cells after the clock tree
-     - 28,985, hold repair included
-     - run 04b
-   * - Slice cells after the clock tree
-     - 4 x 23,199 + 28,985 = 121,781, against 126,000 planned
+   * - Top cells routed
+     - 29,689 without fill and taps, 16,717 of them buffers
+     - run 07
+   * - Slice cells routed
+     - 4 x 23,195 + 29,689 = 122,469, against 126,000 planned
      - sum of the two
 
 The partition holds 2,735 flops. As scan flops they take 997 um², about a
