@@ -210,3 +210,34 @@ own-checks:
 	echo "own-checks: failed:$${failures:- none}"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Sign-off of every level from a clean checkout
+# Each step is its own make call, so that the partition's views come from its
+# final database once that exists, and the slice is built on them.
+.PHONY: signoff handoff
+signoff:
+	$(MAKE) kit
+	$(MAKE) synth LEVEL=$(PARTITION)
+	$(MAKE) synth LEVEL=$(TOP)
+	$(MAKE) gds LEVEL=$(PARTITION)
+	$(MAKE) views
+	$(MAKE) gds LEVEL=$(TOP)
+	signoff run signoff/$(PARTITION).toml -j $(THREADS) --out $(BUILD)/signoff/$(PARTITION)
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP)
+	$(MAKE) own-checks
+
+# Hand-off views of both levels, after make signoff
+HANDOFF = $(BUILD)/handoff
+handoff:
+	mkdir -p $(HANDOFF)/$(PARTITION) $(HANDOFF)/$(TOP)
+	cp $(BUILD)/$(PARTITION)/final/final.gds $(HANDOFF)/$(PARTITION)/$(PARTITION).gds
+	cp $(BUILD)/$(PARTITION)/final/final.v $(HANDOFF)/$(PARTITION)/$(PARTITION).v
+	cp $(PARTITION_LEF) $(PARTITION_LIBS) $(HANDOFF)/$(PARTITION)/
+	cp $(BUILD)/signoff/$(PARTITION)/parasitics/*.spef $(HANDOFF)/$(PARTITION)/
+	cp constraints/$(PARTITION)_*.sdc $(HANDOFF)/$(PARTITION)/
+	cp $(BUILD)/$(TOP)/final/final.gds $(HANDOFF)/$(TOP)/$(TOP).gds
+	cp $(BUILD)/$(TOP)/final/final.def $(HANDOFF)/$(TOP)/$(TOP).def
+	cp $(BUILD)/$(TOP)/final/final.v $(HANDOFF)/$(TOP)/$(TOP).v
+	cp $(BUILD)/signoff/$(TOP)/parasitics/*.spef $(HANDOFF)/$(TOP)/
+	cp constraints/$(TOP)_*.sdc $(HANDOFF)/$(TOP)/
+	@ls -l $(HANDOFF)/$(PARTITION) $(HANDOFF)/$(TOP)
