@@ -225,6 +225,9 @@ signoff:
 	signoff run signoff/$(PARTITION).toml -j $(THREADS) --out $(BUILD)/signoff/$(PARTITION)
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP)
 	$(MAKE) own-checks
+	$(MAKE) slvt
+	$(MAKE) check-floorplan LEVEL=$(PARTITION)
+	$(MAKE) check-floorplan LEVEL=$(TOP)
 
 # Hand-off views of both levels, after make signoff
 HANDOFF = $(BUILD)/handoff
