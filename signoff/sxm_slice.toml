@@ -35,6 +35,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and the chains stitched by location after the first global placement"
 
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each slice chain passes from the top's flops to u_group1 through a DLLx1 lockup latch, open while the clock is low, so that the partition's first flop takes the bit half a shift cycle later"
+
 # Bumps of the slice column
 # Each rail has a bump every second strap of its own on M9 (43.2 um) and every 48 um
 # along it, and the two rails are staggered by half a row. The pitch follows from the
