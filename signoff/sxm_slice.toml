@@ -41,6 +41,28 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "each slice chain passes from the top's flops to u_group1 through a DLLx1 lockup latch, open while the clock is low, so that the partition's first flop takes the bit half a shift cycle later"
 
+# Crossings of the register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.forward"]
+reason = "the forwarded register-port request enters clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.core_ack"]
+reason = "the core acknowledge enters regclk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.hold_addr", "u_register_port.hold_wdata", "u_register_port.hold_write"]
+reason = "held while the forwarded request is high; the core reads them only while its synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.core_rdata"]
+to = ["u_register_port.reg_rdata"]
+reason = "held from the core acknowledge until the request falls; regclk loads reg_rdata only when the synchronized acknowledge is high"
+
 # Bumps of the slice column
 # Each rail has a bump every second strap of its own on M9 (43.2 um) and every 48 um
 # along it, and the two rails are staggered by half a row. The pitch follows from the
