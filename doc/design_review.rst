@@ -194,12 +194,14 @@ reads "not yet recorded", or "planned" where the check does not exist yet.
        ``scan_out`` on the south edge crossed 344 um in half a cycle. It was
        among the worst paths of the top in the first placement, and at depth
        128 the die is 87 um taller.
-     - Chain k runs ``scan_in[k]``, ``u_group3``, ``u_group2``, a stripe of
-       the top's ``clk`` flops from the band's north end to its south end, a
-       lockup latch, ``u_group1``, ``u_group0``, ``scan_out[k]``. Every hop
-       launched by a lockup latch spans at most one partition and a channel
-       or the south strip, and the band is crossed from flop to flop. The
-       RTL wires the partitions in the same order.
+     - Chain k runs ``scan_in[k]``, ``u_group3``, ``u_group2``, ``u_group1``,
+       ``u_group0``, then a stripe of the top's ``clk`` flops that climbs the
+       band and comes back to its south end, ``scan_out[k]``. Every hop
+       launched by a lockup latch spans at most one channel or the band, and
+       the partitions keep the RTL's order, so the layout rewires only the
+       scan outputs. (An order with the top's stripe between ``u_group2``
+       and ``u_group1`` failed sign-off's equivalence of the partition's
+       scan inputs.)
      - Floorplan check of the placed slice (chain order, one clock a chain)
        and timing of the placed top in both modes.
      - Chain order passed the floorplan check on the placement of commit

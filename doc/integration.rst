@@ -184,20 +184,20 @@ ending in a ``DLLx1_ASAP7_75t_R`` lockup latch.
      - Order from ``scan_in`` to ``scan_out``
    * - k = 0 to 7
      - ``clk``
-     - ``scan_in[k]``, chain k of ``u_group3``, chain k of ``u_group2``, a
-       stripe of the top's ``clk`` flops from the north end of the band to
-       its south end, a lockup latch, chain k of ``u_group1``, chain k of
-       ``u_group0``, ``scan_out[k]``
+     - ``scan_in[k]``, chain k of ``u_group3``, chain k of ``u_group2``,
+       chain k of ``u_group1``, chain k of ``u_group0``, then a stripe of the
+       top's ``clk`` flops that climbs the band's west half and comes back
+       down its east half, ``scan_out[k]``
    * - 8
      - ``regclk``
      - ``scan_in[8]``, the 82 ``regclk`` flops alone, ``scan_out[8]``
 
 A hop launched by a lockup latch has half a cycle, and in this order every
 such hop is short. The pins of chains 0 to 7 stand on the south edge below
-``u_group0``, which ends them. No chain mixes the two clocks and no chain ends
+``u_group0``, and the top's stripe ends near them. No chain mixes the two clocks and no chain ends
 on the first stage of a synchronizer. ``scan_en`` is also the test enable of
 every clock gate, so the gated select registers shift with the rest. A
-``clk`` chain holds 1,907 to 1,912 flops and five lockup latches, and chain 8
+``clk`` chain holds 1,907 to 1,912 flops and four lockup latches, and chain 8
 holds 82 flops. At 100 MHz one load takes about 19 us.
 
 

@@ -597,22 +597,22 @@ The slice has nine chains.
    * - k = 0 to 7
      - ``clk``
      - ``scan_in[k]``, chain k of ``u_group3``, chain k of ``u_group2``,
-       stripe k of the top's ``clk`` flops from the north end of the band to
-       its south end, a lockup latch, chain k of ``u_group1``, chain k of
-       ``u_group0``, ``scan_out[k]``
+       chain k of ``u_group1``, chain k of ``u_group0``, then stripe k of the
+       top's ``clk`` flops, which climbs the band's west half and comes back
+       down its east half, ``scan_out[k]``
    * - 8
      - ``regclk``
      - ``scan_in[8]``, the 82 ``regclk`` flops, ``scan_out[8]``
 
 A lockup latch launches on the falling edge, so the hop that starts at it has
-half a cycle. This order keeps every such hop short. The latches of
-``u_group3`` and ``u_group1`` feed the partition below, the latch of
-``u_group2`` feeds the north end of the band, the top's latch at the south end
-of the band feeds ``u_group1`` across the band's edge, and the latch of
-``u_group0`` feeds ``scan_out``, whose pins stand on the south edge straight
-below ``u_group0``'s own. None of these hops spans more than one partition and
-a channel or the south strip. The band is crossed from flop to flop with a
-whole cycle (the Design Review, finding R14).
+half a cycle. Every such hop is short in this order: the latches of
+``u_group3``, ``u_group2`` and ``u_group1`` feed the partition below across a
+channel or the band, and the latch of ``u_group0`` feeds the south end of the
+band. The top's stripe ends on its last flop near the band's south end, which
+drives ``scan_out`` on a full cycle. The partitions stay in the order that the
+RTL wires, so the layout changes only the scan outputs. An earlier order put
+the top's stripe between ``u_group2`` and ``u_group1``, which rewired the scan
+inputs of ``u_group1`` and failed the equivalence check of its macro inputs.
 
 In the RTL the partition's ``scan_in`` is unread and its ``scan_out`` is 0.
 The top wires chain k from ``scan_in[k]`` through ``u_group3``, ``u_group2``,
@@ -1281,7 +1281,8 @@ Scan Chain Length
 -----------------
 
 Slice chain k holds four partition chains of 341 or 342 flops and a stripe of
-543 or 544 top flops, 1,907 to 1,912 flops in all, and five lockup latches.
+543 or 544 top flops, 1,907 to 1,912 flops in all, and four lockup latches
+(one at the end of each partition chain).
 One load takes 1,912 shift cycles, about 19 us at 100 MHz. Chain 8 holds the
 82 ``regclk`` flops (``reg_rst_q``, ``fwd``, 45 hold register bits,
 ``reg_ack``, the two synchronizer flops and 32 bits of ``reg_rdata``).

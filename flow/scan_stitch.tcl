@@ -219,54 +219,40 @@ if {$level eq "sxm_lane_group"} {
   }
 
   # Chains 0 to 7 run from the south edge up to u_group3, down through u_group2,
-  # through a stripe of core flops from the north of the band to its south, a lockup
-  # latch, u_group1 and u_group0, which stands next to scan_out. Every hop that starts
-  # at a lockup latch, and so has half a cycle, is then short, and the band is crossed
-  # from flop to flop. The netlist chains the partitions in the same order, but the
-  # core flops and the lockup latch join between u_group2 and u_group1, so every
-  # partition scan net is taken down and laid anew.
+  # u_group1 and u_group0, and then through a stripe of core flops that climbs the
+  # west half of the band and comes back down its east half to scan_out. Each
+  # partition chain ends in its own lockup latch, so every half-cycle hop runs from
+  # one partition to the next or into the band's south end. The partitions keep the
+  # netlist's order, so the equivalence check finds every partition input as the
+  # RTL wires it, and only scan_out changes.
   set stripes [split_stripes $core_flops 8]
   for {set chain 0} {$chain < 8} {incr chain} {
     set ports {}
     foreach partition {u_group0 u_group1 u_group2 u_group3} {
       foreach pin [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
-        set iterm [[$block findInst $partition] findITerm $pin]
-        set net [$iterm getNet]
-        $iterm disconnect
-        if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
-          remove_if_unused [[$net getFirstOutput] getInst]
-        }
-        if {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 0} {
-          odb::dbNet_destroy $net
-        }
-        dict set ports $partition $pin $iterm
+        dict set ports $partition $pin [[$block findInst $partition] findITerm $pin]
       }
     }
 
-    # Upper partitions
+    # Check the partitions' order in the netlist
     set net [port_net "scan_in\[$chain\]"]
-    foreach partition {u_group3 u_group2} {
-      [dict get $ports $partition "scan_in\[$chain\]"] connect $net
-      set net [new_net scan_${partition}_$chain]
-      [dict get $ports $partition "scan_out\[$chain\]"] connect $net
-    }
-
-    # Core flops of the stripe
-    set flops [order_stripe [lindex $stripes $chain] descent]
-    set last_net [thread_chain $flops $net top$chain]
-    set net [new_net scan_lockup_${chain}_q]
-    add_lockup scan_lockup_$chain [lindex $flops end] $last_net $net
-
-    # Lower partitions
-    foreach partition {u_group1 u_group0} {
-      [dict get $ports $partition "scan_in\[$chain\]"] connect $net
-      if {$partition eq "u_group0"} {
-        set net [free_output "scan_out\[$chain\]"]
-      } else {
-        set net [new_net scan_${partition}_$chain]
+    foreach partition {u_group3 u_group2 u_group1 u_group0} {
+      if {[[dict get $ports $partition "scan_in\[$chain\]"] getNet] ne $net} {
+        flow_fail "$partition scan_in\[$chain\] is not chained as the RTL orders the partitions"
       }
-      [dict get $ports $partition "scan_out\[$chain\]"] connect $net
+      set net [[dict get $ports $partition "scan_out\[$chain\]"] getNet]
     }
+
+    # Core flops of the stripe, then scan_out
+    set out_net [free_output "scan_out\[$chain\]"]
+    if {$out_net eq $net} {
+      set net [new_net scan_u_group0_$chain]
+      [dict get $ports u_group0 "scan_out\[$chain\]"] connect $net
+    }
+    set flops [order_stripe [lindex $stripes $chain] loop_south]
+    set last_net [thread_chain $flops $net top$chain]
+    [$block findBTerm "scan_out\[$chain\]"] connect $last_net
+    odb::dbNet_destroy $out_net
     lappend chain_lengths [llength $flops]
   }
 
