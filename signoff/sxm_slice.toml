@@ -36,10 +36,6 @@ stage = "layout"
 reason = "scan flops are swapped after the floorplan and the chains stitched by location after the first global placement"
 
 
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "each slice chain passes from the top's flops to u_group1 through a DLLx1 lockup latch, open while the clock is low, so that the partition's first flop takes the bit half a shift cycle later"
 
 # Crossings of the register port
 [[crossing]]
