@@ -575,10 +575,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     check "chain $chain ends in a lockup latch" [expr {$latches == 1 && $last_before_latch eq $last_flop}]
     set ends_badly [expr {$last_flop ne "" && [regexp {stage1} [$last_flop getName]]}]
   } elseif {$chain < 8} {
-    check "chain $chain runs u_group3, u_group2, top flops, lockup latch, u_group1, u_group0" \
-      [expr {$sequence eq {u_group3 u_group2 top latch u_group1 u_group0} && $clock_set eq "clk"}] \
+    check "chain $chain runs u_group3, u_group2, u_group1, u_group0, top flops" \
+      [expr {$sequence eq {u_group3 u_group2 u_group1 u_group0 top} && $clock_set eq "clk"}] \
       "($sequence, $clock_set)"
-    set ends_badly [expr {$last_before_latch ne "" && [regexp {stage1} [$last_before_latch getName]]}]
+    set ends_badly [expr {$last_flop ne "" && [regexp {stage1} [$last_flop getName]]}]
   } else {
     check "chain 8 holds regclk flops alone" [expr {$clock_set eq "regclk" && $partitions_seen eq {}}] "($clock_set)"
     set ends_badly [expr {$last_flop ne "" && [regexp {stage1} [$last_flop getName]]}]
