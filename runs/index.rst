@@ -110,6 +110,16 @@ wires.
      - 0 router violations
      - 29,689
      - ``5f54fcb``
+   * - 08
+     - top (depth 64)
+     - whole sign-off: all but ir pass (drc still running)
+     - +129.7
+     - 0
+     - +11.2
+     - all free
+     - 0 router violations
+     - about 30,000
+     - ``0703323``
 
 Records:
 
@@ -122,3 +132,4 @@ Records:
    05_partition_ir
    06_partition_signoff
    07_slice_routing_64
+   08_slice_signoff
