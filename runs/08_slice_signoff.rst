@@ -18,7 +18,10 @@ whole sign-off command then ran on it with twelve cores and ``--record``.
    FAIL  ir           0 of 2
          fail drop/VDD: 6.5213 % (at most 2), 45.6 mV at u_group0 (80.919, 38.485)
          fail drop/VSS: 7.0736 % (at most 2), 49.5 mV at u_group3 (80.919, 375.883)
-   drc, levels and record had not finished when this record was written
+   PASS  drc          3 of 3       PASS  levels       1 of 1
+   SIGNOFF FAIL sxm_slice (not signed off): 28 passed; failed: ir
+   figures: setup_slack_ns=0.125 hold_slack_ns=0.0027 power_mw=184.65
+            placed_cells=29905 utilisation_pct=74.0 clock_latency_ns=0.261
 
 The first attempts failed on three causes that were mended before this run.
 The scan enable nets carried their buffers' names, so 267 nets had no

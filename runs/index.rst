@@ -112,13 +112,13 @@ wires.
      - ``5f54fcb``
    * - 08
      - top (depth 64)
-     - whole sign-off: all but ir pass (drc still running)
-     - +129.7
+     - whole sign-off: 28 checks pass, ir fails
+     - +125.3
      - 0
-     - +11.2
+     - +2.7
      - all free
-     - 0 router violations
-     - about 30,000
+     - 0
+     - 29,905
      - ``0703323``
 
 Records:
