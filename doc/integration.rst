@@ -206,6 +206,9 @@ Power
 
 The partitions put their supply pins on M6. The top's grid runs on M7, M8 and
 M9, and the slice's supply pins are on M9. The top routes signals on M2 to M7.
+The drop figures assume bump pads of 16 um in the rows and columns given in
+the Specification, section Top Grid and Bumps. A chip bump map with fewer pads
+over the slice, or pads off its M9 straps, needs a new drop analysis.
 
 The static IR drop limit is 3% per rail for the slice. It is shared out as
 1.0% inside a partition and 2.0% in the top, because the drops of the two

@@ -1006,6 +1006,58 @@ the core's straps alone the drop was 1.43% (run 05).
      - 06
 
 
+The sign-off power counts each macro at its Liberty power plus the estimate
+in the table above: 4.70 + 2.0 mW for a staging bank and 2.42 + 4.0 mW for a
+pattern macro in the workload run. The drop figures therefore rest on more
+macro power than the estimates alone.
+
+Top Grid and Bumps
+------------------
+
+The slice is fed from bump pads of 16 um in rows 24 um apart. The rows
+alternate between VDD and VSS, starting with VDD 12 um from the south edge,
+which gives 9 VDD rows and 8 VSS rows. Each row has three pads 43.2 um apart,
+centred on the die's centre line (x = 80.93 um). A VSS pad sits 2.7 um west
+of the VDD column, on its own straps. Each pad lands on the three M9 straps of
+its net under it. ``scripts/bump_sources.py`` writes the feed points of the
+sign-off configuration from these rules, three points 6 um apart on each
+strap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 14 14 42
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch of a net
+     - Placement
+   * - M7
+     - vertical
+     - 0.544 um
+     - 10.8 um
+     - VSS and VDD centred 0.544 um either side of the centre line
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 5.4 um
+     - 1.1 um between VDD and VSS
+   * - M9
+     - vertical
+     - 1.6 um
+     - 5.4 um
+     - VDD on the centre line, VSS 2.7 um west
+
+The drop analysis draws each partition's current at the centre of each of its
+M6 supply pins, that is at 11 points a rail on the die's centre line, about
+4 mA each. The grid is laid out about that line so that these points are fed
+from straps directly above them: the centre bump column, an M9 VDD strap on
+the line and the M7 pair beside it. The pattern macros' grid keeps a halo on
+their pin edges only, so the core's M5 straps also reach the rows just above
+and below each macro. Without them those rows were fed along M1 and dropped
+1.7% with an ideal grid above M6 (run 09).
+
+
 Port Budgets
 ============
 

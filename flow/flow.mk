@@ -197,5 +197,5 @@ signoff-partition: $(BUILD)/$(PARTITION)/final/final.gds
 
 # Show that placement stops on each broken input
 .PHONY: check-flow-bad
-check-flow-bad: $(BUILD)/$(PARTITION)/floorplan/floorplan.odb
+check-flow-bad: $(BUILD)/$(PARTITION)/floorplan/floorplan.odb $(BUILD)/$(TOP)/floorplan/floorplan.odb
 	PNR="$(PNR)" tests/cases/flow_bad_cases.sh

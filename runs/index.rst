@@ -120,6 +120,16 @@ wires.
      - 0
      - 29,905
      - ``0703323``
+   * - 09
+     - top (depth 64)
+     - drop analysis of grid variants on the run 08 database
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 29,905
+     - ``0703323``
 
 Records:
 
@@ -133,3 +143,4 @@ Records:
    06_partition_signoff
    07_slice_routing_64
    08_slice_signoff
+   09_slice_ir

@@ -72,37 +72,87 @@ reason = "held from the core acknowledge until the request falls; regclk loads r
 workload = "test=workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
+# Bump pads of the specification, from scripts/bump_sources.py 161.856 405
 sources.VSS = [
-  ["M9", 4.54, 18.0], ["M9", 4.54, 24.0], ["M9", 4.54, 30.0], ["M9", 4.54, 66.0], ["M9", 4.54, 72.0], ["M9", 4.54, 78.0],
-  ["M9", 4.54, 114.0], ["M9", 4.54, 120.0], ["M9", 4.54, 126.0], ["M9", 4.54, 162.0], ["M9", 4.54, 168.0], ["M9", 4.54, 174.0],
-  ["M9", 4.54, 210.0], ["M9", 4.54, 216.0], ["M9", 4.54, 222.0], ["M9", 4.54, 258.0], ["M9", 4.54, 264.0], ["M9", 4.54, 270.0],
-  ["M9", 4.54, 306.0], ["M9", 4.54, 312.0], ["M9", 4.54, 318.0], ["M9", 4.54, 354.0], ["M9", 4.54, 360.0], ["M9", 4.54, 366.0],
-  ["M9", 47.74, 18.0], ["M9", 47.74, 24.0], ["M9", 47.74, 30.0], ["M9", 47.74, 66.0], ["M9", 47.74, 72.0], ["M9", 47.74, 78.0],
-  ["M9", 47.74, 114.0], ["M9", 47.74, 120.0], ["M9", 47.74, 126.0], ["M9", 47.74, 162.0], ["M9", 47.74, 168.0], ["M9", 47.74, 174.0],
-  ["M9", 47.74, 210.0], ["M9", 47.74, 216.0], ["M9", 47.74, 222.0], ["M9", 47.74, 258.0], ["M9", 47.74, 264.0], ["M9", 47.74, 270.0],
-  ["M9", 47.74, 306.0], ["M9", 47.74, 312.0], ["M9", 47.74, 318.0], ["M9", 47.74, 354.0], ["M9", 47.74, 360.0], ["M9", 47.74, 366.0],
-  ["M9", 90.94, 18.0], ["M9", 90.94, 24.0], ["M9", 90.94, 30.0], ["M9", 90.94, 66.0], ["M9", 90.94, 72.0], ["M9", 90.94, 78.0],
-  ["M9", 90.94, 114.0], ["M9", 90.94, 120.0], ["M9", 90.94, 126.0], ["M9", 90.94, 162.0], ["M9", 90.94, 168.0], ["M9", 90.94, 174.0],
-  ["M9", 90.94, 210.0], ["M9", 90.94, 216.0], ["M9", 90.94, 222.0], ["M9", 90.94, 258.0], ["M9", 90.94, 264.0], ["M9", 90.94, 270.0],
-  ["M9", 90.94, 306.0], ["M9", 90.94, 312.0], ["M9", 90.94, 318.0], ["M9", 90.94, 354.0], ["M9", 90.94, 360.0], ["M9", 90.94, 366.0],
-  ["M9", 134.14, 18.0], ["M9", 134.14, 24.0], ["M9", 134.14, 30.0], ["M9", 134.14, 66.0], ["M9", 134.14, 72.0], ["M9", 134.14, 78.0],
-  ["M9", 134.14, 114.0], ["M9", 134.14, 120.0], ["M9", 134.14, 126.0], ["M9", 134.14, 162.0], ["M9", 134.14, 168.0], ["M9", 134.14, 174.0],
-  ["M9", 134.14, 210.0], ["M9", 134.14, 216.0], ["M9", 134.14, 222.0], ["M9", 134.14, 258.0], ["M9", 134.14, 264.0], ["M9", 134.14, 270.0],
-  ["M9", 134.14, 306.0], ["M9", 134.14, 312.0], ["M9", 134.14, 318.0], ["M9", 134.14, 354.0], ["M9", 134.14, 360.0], ["M9", 134.14, 366.0]
+  ["M9", 29.628, 30.000], ["M9", 29.628, 36.000], ["M9", 29.628, 42.000], ["M9", 35.028, 30.000], ["M9", 35.028, 36.000], ["M9", 35.028, 42.000],
+  ["M9", 40.428, 30.000], ["M9", 40.428, 36.000], ["M9", 40.428, 42.000], ["M9", 72.828, 30.000], ["M9", 72.828, 36.000], ["M9", 72.828, 42.000],
+  ["M9", 78.228, 30.000], ["M9", 78.228, 36.000], ["M9", 78.228, 42.000], ["M9", 83.628, 30.000], ["M9", 83.628, 36.000], ["M9", 83.628, 42.000],
+  ["M9", 116.028, 30.000], ["M9", 116.028, 36.000], ["M9", 116.028, 42.000], ["M9", 121.428, 30.000], ["M9", 121.428, 36.000], ["M9", 121.428, 42.000],
+  ["M9", 126.828, 30.000], ["M9", 126.828, 36.000], ["M9", 126.828, 42.000], ["M9", 29.628, 78.000], ["M9", 29.628, 84.000], ["M9", 29.628, 90.000],
+  ["M9", 35.028, 78.000], ["M9", 35.028, 84.000], ["M9", 35.028, 90.000], ["M9", 40.428, 78.000], ["M9", 40.428, 84.000], ["M9", 40.428, 90.000],
+  ["M9", 72.828, 78.000], ["M9", 72.828, 84.000], ["M9", 72.828, 90.000], ["M9", 78.228, 78.000], ["M9", 78.228, 84.000], ["M9", 78.228, 90.000],
+  ["M9", 83.628, 78.000], ["M9", 83.628, 84.000], ["M9", 83.628, 90.000], ["M9", 116.028, 78.000], ["M9", 116.028, 84.000], ["M9", 116.028, 90.000],
+  ["M9", 121.428, 78.000], ["M9", 121.428, 84.000], ["M9", 121.428, 90.000], ["M9", 126.828, 78.000], ["M9", 126.828, 84.000], ["M9", 126.828, 90.000],
+  ["M9", 29.628, 126.000], ["M9", 29.628, 132.000], ["M9", 29.628, 138.000], ["M9", 35.028, 126.000], ["M9", 35.028, 132.000], ["M9", 35.028, 138.000],
+  ["M9", 40.428, 126.000], ["M9", 40.428, 132.000], ["M9", 40.428, 138.000], ["M9", 72.828, 126.000], ["M9", 72.828, 132.000], ["M9", 72.828, 138.000],
+  ["M9", 78.228, 126.000], ["M9", 78.228, 132.000], ["M9", 78.228, 138.000], ["M9", 83.628, 126.000], ["M9", 83.628, 132.000], ["M9", 83.628, 138.000],
+  ["M9", 116.028, 126.000], ["M9", 116.028, 132.000], ["M9", 116.028, 138.000], ["M9", 121.428, 126.000], ["M9", 121.428, 132.000], ["M9", 121.428, 138.000],
+  ["M9", 126.828, 126.000], ["M9", 126.828, 132.000], ["M9", 126.828, 138.000], ["M9", 29.628, 174.000], ["M9", 29.628, 180.000], ["M9", 29.628, 186.000],
+  ["M9", 35.028, 174.000], ["M9", 35.028, 180.000], ["M9", 35.028, 186.000], ["M9", 40.428, 174.000], ["M9", 40.428, 180.000], ["M9", 40.428, 186.000],
+  ["M9", 72.828, 174.000], ["M9", 72.828, 180.000], ["M9", 72.828, 186.000], ["M9", 78.228, 174.000], ["M9", 78.228, 180.000], ["M9", 78.228, 186.000],
+  ["M9", 83.628, 174.000], ["M9", 83.628, 180.000], ["M9", 83.628, 186.000], ["M9", 116.028, 174.000], ["M9", 116.028, 180.000], ["M9", 116.028, 186.000],
+  ["M9", 121.428, 174.000], ["M9", 121.428, 180.000], ["M9", 121.428, 186.000], ["M9", 126.828, 174.000], ["M9", 126.828, 180.000], ["M9", 126.828, 186.000],
+  ["M9", 29.628, 222.000], ["M9", 29.628, 228.000], ["M9", 29.628, 234.000], ["M9", 35.028, 222.000], ["M9", 35.028, 228.000], ["M9", 35.028, 234.000],
+  ["M9", 40.428, 222.000], ["M9", 40.428, 228.000], ["M9", 40.428, 234.000], ["M9", 72.828, 222.000], ["M9", 72.828, 228.000], ["M9", 72.828, 234.000],
+  ["M9", 78.228, 222.000], ["M9", 78.228, 228.000], ["M9", 78.228, 234.000], ["M9", 83.628, 222.000], ["M9", 83.628, 228.000], ["M9", 83.628, 234.000],
+  ["M9", 116.028, 222.000], ["M9", 116.028, 228.000], ["M9", 116.028, 234.000], ["M9", 121.428, 222.000], ["M9", 121.428, 228.000], ["M9", 121.428, 234.000],
+  ["M9", 126.828, 222.000], ["M9", 126.828, 228.000], ["M9", 126.828, 234.000], ["M9", 29.628, 270.000], ["M9", 29.628, 276.000], ["M9", 29.628, 282.000],
+  ["M9", 35.028, 270.000], ["M9", 35.028, 276.000], ["M9", 35.028, 282.000], ["M9", 40.428, 270.000], ["M9", 40.428, 276.000], ["M9", 40.428, 282.000],
+  ["M9", 72.828, 270.000], ["M9", 72.828, 276.000], ["M9", 72.828, 282.000], ["M9", 78.228, 270.000], ["M9", 78.228, 276.000], ["M9", 78.228, 282.000],
+  ["M9", 83.628, 270.000], ["M9", 83.628, 276.000], ["M9", 83.628, 282.000], ["M9", 116.028, 270.000], ["M9", 116.028, 276.000], ["M9", 116.028, 282.000],
+  ["M9", 121.428, 270.000], ["M9", 121.428, 276.000], ["M9", 121.428, 282.000], ["M9", 126.828, 270.000], ["M9", 126.828, 276.000], ["M9", 126.828, 282.000],
+  ["M9", 29.628, 318.000], ["M9", 29.628, 324.000], ["M9", 29.628, 330.000], ["M9", 35.028, 318.000], ["M9", 35.028, 324.000], ["M9", 35.028, 330.000],
+  ["M9", 40.428, 318.000], ["M9", 40.428, 324.000], ["M9", 40.428, 330.000], ["M9", 72.828, 318.000], ["M9", 72.828, 324.000], ["M9", 72.828, 330.000],
+  ["M9", 78.228, 318.000], ["M9", 78.228, 324.000], ["M9", 78.228, 330.000], ["M9", 83.628, 318.000], ["M9", 83.628, 324.000], ["M9", 83.628, 330.000],
+  ["M9", 116.028, 318.000], ["M9", 116.028, 324.000], ["M9", 116.028, 330.000], ["M9", 121.428, 318.000], ["M9", 121.428, 324.000], ["M9", 121.428, 330.000],
+  ["M9", 126.828, 318.000], ["M9", 126.828, 324.000], ["M9", 126.828, 330.000], ["M9", 29.628, 366.000], ["M9", 29.628, 372.000], ["M9", 29.628, 378.000],
+  ["M9", 35.028, 366.000], ["M9", 35.028, 372.000], ["M9", 35.028, 378.000], ["M9", 40.428, 366.000], ["M9", 40.428, 372.000], ["M9", 40.428, 378.000],
+  ["M9", 72.828, 366.000], ["M9", 72.828, 372.000], ["M9", 72.828, 378.000], ["M9", 78.228, 366.000], ["M9", 78.228, 372.000], ["M9", 78.228, 378.000],
+  ["M9", 83.628, 366.000], ["M9", 83.628, 372.000], ["M9", 83.628, 378.000], ["M9", 116.028, 366.000], ["M9", 116.028, 372.000], ["M9", 116.028, 378.000],
+  ["M9", 121.428, 366.000], ["M9", 121.428, 372.000], ["M9", 121.428, 378.000], ["M9", 126.828, 366.000], ["M9", 126.828, 372.000], ["M9", 126.828, 378.000]
 ]
 sources.VDD = [
-  ["M9", 29.34, 42.0], ["M9", 29.34, 48.0], ["M9", 29.34, 54.0], ["M9", 29.34, 90.0], ["M9", 29.34, 96.0], ["M9", 29.34, 102.0],
-  ["M9", 29.34, 138.0], ["M9", 29.34, 144.0], ["M9", 29.34, 150.0], ["M9", 29.34, 186.0], ["M9", 29.34, 192.0], ["M9", 29.34, 198.0],
-  ["M9", 29.34, 234.0], ["M9", 29.34, 240.0], ["M9", 29.34, 246.0], ["M9", 29.34, 282.0], ["M9", 29.34, 288.0], ["M9", 29.34, 294.0],
-  ["M9", 29.34, 330.0], ["M9", 29.34, 336.0], ["M9", 29.34, 342.0], ["M9", 29.34, 378.0], ["M9", 29.34, 384.0], ["M9", 29.34, 390.0],
-  ["M9", 72.54, 42.0], ["M9", 72.54, 48.0], ["M9", 72.54, 54.0], ["M9", 72.54, 90.0], ["M9", 72.54, 96.0], ["M9", 72.54, 102.0],
-  ["M9", 72.54, 138.0], ["M9", 72.54, 144.0], ["M9", 72.54, 150.0], ["M9", 72.54, 186.0], ["M9", 72.54, 192.0], ["M9", 72.54, 198.0],
-  ["M9", 72.54, 234.0], ["M9", 72.54, 240.0], ["M9", 72.54, 246.0], ["M9", 72.54, 282.0], ["M9", 72.54, 288.0], ["M9", 72.54, 294.0],
-  ["M9", 72.54, 330.0], ["M9", 72.54, 336.0], ["M9", 72.54, 342.0], ["M9", 72.54, 378.0], ["M9", 72.54, 384.0], ["M9", 72.54, 390.0],
-  ["M9", 115.74, 42.0], ["M9", 115.74, 48.0], ["M9", 115.74, 54.0], ["M9", 115.74, 90.0], ["M9", 115.74, 96.0], ["M9", 115.74, 102.0],
-  ["M9", 115.74, 138.0], ["M9", 115.74, 144.0], ["M9", 115.74, 150.0], ["M9", 115.74, 186.0], ["M9", 115.74, 192.0], ["M9", 115.74, 198.0],
-  ["M9", 115.74, 234.0], ["M9", 115.74, 240.0], ["M9", 115.74, 246.0], ["M9", 115.74, 282.0], ["M9", 115.74, 288.0], ["M9", 115.74, 294.0],
-  ["M9", 115.74, 330.0], ["M9", 115.74, 336.0], ["M9", 115.74, 342.0], ["M9", 115.74, 378.0], ["M9", 115.74, 384.0], ["M9", 115.74, 390.0]
+  ["M9", 32.328, 6.000], ["M9", 32.328, 12.000], ["M9", 32.328, 18.000], ["M9", 37.728, 6.000], ["M9", 37.728, 12.000], ["M9", 37.728, 18.000],
+  ["M9", 43.128, 6.000], ["M9", 43.128, 12.000], ["M9", 43.128, 18.000], ["M9", 75.528, 6.000], ["M9", 75.528, 12.000], ["M9", 75.528, 18.000],
+  ["M9", 80.928, 6.000], ["M9", 80.928, 12.000], ["M9", 80.928, 18.000], ["M9", 86.328, 6.000], ["M9", 86.328, 12.000], ["M9", 86.328, 18.000],
+  ["M9", 118.728, 6.000], ["M9", 118.728, 12.000], ["M9", 118.728, 18.000], ["M9", 124.128, 6.000], ["M9", 124.128, 12.000], ["M9", 124.128, 18.000],
+  ["M9", 129.528, 6.000], ["M9", 129.528, 12.000], ["M9", 129.528, 18.000], ["M9", 32.328, 54.000], ["M9", 32.328, 60.000], ["M9", 32.328, 66.000],
+  ["M9", 37.728, 54.000], ["M9", 37.728, 60.000], ["M9", 37.728, 66.000], ["M9", 43.128, 54.000], ["M9", 43.128, 60.000], ["M9", 43.128, 66.000],
+  ["M9", 75.528, 54.000], ["M9", 75.528, 60.000], ["M9", 75.528, 66.000], ["M9", 80.928, 54.000], ["M9", 80.928, 60.000], ["M9", 80.928, 66.000],
+  ["M9", 86.328, 54.000], ["M9", 86.328, 60.000], ["M9", 86.328, 66.000], ["M9", 118.728, 54.000], ["M9", 118.728, 60.000], ["M9", 118.728, 66.000],
+  ["M9", 124.128, 54.000], ["M9", 124.128, 60.000], ["M9", 124.128, 66.000], ["M9", 129.528, 54.000], ["M9", 129.528, 60.000], ["M9", 129.528, 66.000],
+  ["M9", 32.328, 102.000], ["M9", 32.328, 108.000], ["M9", 32.328, 114.000], ["M9", 37.728, 102.000], ["M9", 37.728, 108.000], ["M9", 37.728, 114.000],
+  ["M9", 43.128, 102.000], ["M9", 43.128, 108.000], ["M9", 43.128, 114.000], ["M9", 75.528, 102.000], ["M9", 75.528, 108.000], ["M9", 75.528, 114.000],
+  ["M9", 80.928, 102.000], ["M9", 80.928, 108.000], ["M9", 80.928, 114.000], ["M9", 86.328, 102.000], ["M9", 86.328, 108.000], ["M9", 86.328, 114.000],
+  ["M9", 118.728, 102.000], ["M9", 118.728, 108.000], ["M9", 118.728, 114.000], ["M9", 124.128, 102.000], ["M9", 124.128, 108.000], ["M9", 124.128, 114.000],
+  ["M9", 129.528, 102.000], ["M9", 129.528, 108.000], ["M9", 129.528, 114.000], ["M9", 32.328, 150.000], ["M9", 32.328, 156.000], ["M9", 32.328, 162.000],
+  ["M9", 37.728, 150.000], ["M9", 37.728, 156.000], ["M9", 37.728, 162.000], ["M9", 43.128, 150.000], ["M9", 43.128, 156.000], ["M9", 43.128, 162.000],
+  ["M9", 75.528, 150.000], ["M9", 75.528, 156.000], ["M9", 75.528, 162.000], ["M9", 80.928, 150.000], ["M9", 80.928, 156.000], ["M9", 80.928, 162.000],
+  ["M9", 86.328, 150.000], ["M9", 86.328, 156.000], ["M9", 86.328, 162.000], ["M9", 118.728, 150.000], ["M9", 118.728, 156.000], ["M9", 118.728, 162.000],
+  ["M9", 124.128, 150.000], ["M9", 124.128, 156.000], ["M9", 124.128, 162.000], ["M9", 129.528, 150.000], ["M9", 129.528, 156.000], ["M9", 129.528, 162.000],
+  ["M9", 32.328, 198.000], ["M9", 32.328, 204.000], ["M9", 32.328, 210.000], ["M9", 37.728, 198.000], ["M9", 37.728, 204.000], ["M9", 37.728, 210.000],
+  ["M9", 43.128, 198.000], ["M9", 43.128, 204.000], ["M9", 43.128, 210.000], ["M9", 75.528, 198.000], ["M9", 75.528, 204.000], ["M9", 75.528, 210.000],
+  ["M9", 80.928, 198.000], ["M9", 80.928, 204.000], ["M9", 80.928, 210.000], ["M9", 86.328, 198.000], ["M9", 86.328, 204.000], ["M9", 86.328, 210.000],
+  ["M9", 118.728, 198.000], ["M9", 118.728, 204.000], ["M9", 118.728, 210.000], ["M9", 124.128, 198.000], ["M9", 124.128, 204.000], ["M9", 124.128, 210.000],
+  ["M9", 129.528, 198.000], ["M9", 129.528, 204.000], ["M9", 129.528, 210.000], ["M9", 32.328, 246.000], ["M9", 32.328, 252.000], ["M9", 32.328, 258.000],
+  ["M9", 37.728, 246.000], ["M9", 37.728, 252.000], ["M9", 37.728, 258.000], ["M9", 43.128, 246.000], ["M9", 43.128, 252.000], ["M9", 43.128, 258.000],
+  ["M9", 75.528, 246.000], ["M9", 75.528, 252.000], ["M9", 75.528, 258.000], ["M9", 80.928, 246.000], ["M9", 80.928, 252.000], ["M9", 80.928, 258.000],
+  ["M9", 86.328, 246.000], ["M9", 86.328, 252.000], ["M9", 86.328, 258.000], ["M9", 118.728, 246.000], ["M9", 118.728, 252.000], ["M9", 118.728, 258.000],
+  ["M9", 124.128, 246.000], ["M9", 124.128, 252.000], ["M9", 124.128, 258.000], ["M9", 129.528, 246.000], ["M9", 129.528, 252.000], ["M9", 129.528, 258.000],
+  ["M9", 32.328, 294.000], ["M9", 32.328, 300.000], ["M9", 32.328, 306.000], ["M9", 37.728, 294.000], ["M9", 37.728, 300.000], ["M9", 37.728, 306.000],
+  ["M9", 43.128, 294.000], ["M9", 43.128, 300.000], ["M9", 43.128, 306.000], ["M9", 75.528, 294.000], ["M9", 75.528, 300.000], ["M9", 75.528, 306.000],
+  ["M9", 80.928, 294.000], ["M9", 80.928, 300.000], ["M9", 80.928, 306.000], ["M9", 86.328, 294.000], ["M9", 86.328, 300.000], ["M9", 86.328, 306.000],
+  ["M9", 118.728, 294.000], ["M9", 118.728, 300.000], ["M9", 118.728, 306.000], ["M9", 124.128, 294.000], ["M9", 124.128, 300.000], ["M9", 124.128, 306.000],
+  ["M9", 129.528, 294.000], ["M9", 129.528, 300.000], ["M9", 129.528, 306.000], ["M9", 32.328, 342.000], ["M9", 32.328, 348.000], ["M9", 32.328, 354.000],
+  ["M9", 37.728, 342.000], ["M9", 37.728, 348.000], ["M9", 37.728, 354.000], ["M9", 43.128, 342.000], ["M9", 43.128, 348.000], ["M9", 43.128, 354.000],
+  ["M9", 75.528, 342.000], ["M9", 75.528, 348.000], ["M9", 75.528, 354.000], ["M9", 80.928, 342.000], ["M9", 80.928, 348.000], ["M9", 80.928, 354.000],
+  ["M9", 86.328, 342.000], ["M9", 86.328, 348.000], ["M9", 86.328, 354.000], ["M9", 118.728, 342.000], ["M9", 118.728, 348.000], ["M9", 118.728, 354.000],
+  ["M9", 124.128, 342.000], ["M9", 124.128, 348.000], ["M9", 124.128, 354.000], ["M9", 129.528, 342.000], ["M9", 129.528, 348.000], ["M9", 129.528, 354.000],
+  ["M9", 32.328, 390.000], ["M9", 32.328, 396.000], ["M9", 32.328, 402.000], ["M9", 37.728, 390.000], ["M9", 37.728, 396.000], ["M9", 37.728, 402.000],
+  ["M9", 43.128, 390.000], ["M9", 43.128, 396.000], ["M9", 43.128, 402.000], ["M9", 75.528, 390.000], ["M9", 75.528, 396.000], ["M9", 75.528, 402.000],
+  ["M9", 80.928, 390.000], ["M9", 80.928, 396.000], ["M9", 80.928, 402.000], ["M9", 86.328, 390.000], ["M9", 86.328, 396.000], ["M9", 86.328, 402.000],
+  ["M9", 118.728, 390.000], ["M9", 118.728, 396.000], ["M9", 118.728, 402.000], ["M9", 124.128, 390.000], ["M9", 124.128, 396.000], ["M9", 124.128, 402.000],
+  ["M9", 129.528, 390.000], ["M9", 129.528, 396.000], ["M9", 129.528, 402.000]
 ]
 
 # Budgets of the ports that the specification leaves to the block: clock

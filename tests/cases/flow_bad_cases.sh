@@ -42,5 +42,17 @@ done
 expect_stop macro "$work/macro/damaged.odb" "$sdc" "macro .* overlaps"
 expect_stop supply "$work/supply/damaged.odb" "$sdc" "supply pin .* is unconnected"
 
-echo "flow cases: $((4 - failures)) passed, $failures failed"
+# Take the centre M9 VDD strap out of the slice's grid
+echo "flow case bump_column: expecting 'no VDD M9 strap under the bump column'"
+LEVEL=sxm_slice OUT_DIR=$work/bump_column FLOORPLAN_DB=build/sxm_slice/floorplan/floorplan.odb $PNR tests/cases/bump_column_damage.tcl > "$work/bump_column.log" 2>&1
+status=$?
+grep '^Damage' "$work/bump_column.log"
+if [ $status -ne 0 ] && grep -q "FLOW-ERROR: no VDD M9 strap under the bump column" "$work/bump_column.log"; then
+    echo "flow case bump_column: the grid check stopped as it must"
+else
+    echo "flow case bump_column: the grid check did not stop on it (exit $status)"
+    failures=$((failures + 1))
+fi
+
+echo "flow cases: $((5 - failures)) passed, $failures failed"
 [ $failures -eq 0 ]
