@@ -17,6 +17,12 @@ and the run that prompted it are read against the requirements, the failing
 case is worked through, and the finding is added to the table with its fix
 and the run that covers it (findings R12 on).
 
+A second review of the plan raised four cases on the register port and the
+command queue (findings R17 to R20). Each case was run as a directed test on
+the design as it stood before anything was changed. Three passed, so the
+design was left as it was and the row names the test that shows the case. The
+fourth failed and was fixed.
+
 Testbench runs are selected with the plusarg ``+test=NAME``. A status names
 the run that covered the finding once its record is written. Until then it
 reads "not yet recorded", or "planned" where the check does not exist yet.
@@ -253,6 +259,70 @@ reads "not yet recorded", or "planned" where the check does not exist yet.
      - Run 07. Global route closed with 342 tracks of overflow after the
        router's iterations, all within free tracks, and detailed routing
        ended with no violation.
+
+   * - R17
+     - none
+     - Suspected: the queue keeps no copy of a command, so a COMMIT to entry
+       5 held off by a stream that reads its macro in every cycle, followed
+       at once by a SELECT of entry 6 and a write of BUFFER0, would write
+       entry 6 or the new buffer word. A second COMMIT or a LOAD queued the
+       same way would go astray likewise.
+     - None needed. Accesses to SELECT, COMMAND and the buffer words are
+       held while PENDING is 1, so a command acts on the SELECT and buffer
+       that it was issued with. The Specification, section Arbitration, now
+       states this.
+     - Testbench run ``test=arbitration``. Bursts of instructions in every
+       cycle with one free cycle between bursts. A COMMIT followed by a
+       SELECT write, a second COMMIT followed by a BUFFER0 write, and two
+       LOADs followed by a SELECT and a BUFFER0 write. Each follower must
+       wait for the end of its burst, and macro 3 of entries 5, 6 and 7 and
+       the loaded buffer are read back.
+     - Not yet recorded.
+   * - R18
+     - none
+     - Suspected: the core could read the hold registers (``reg_write``,
+       ``reg_addr``, ``reg_wdata``) while they change, or after a later
+       change of the port's inputs.
+     - None needed. The hold registers load only at the edge that sets
+       ``fwd``, and the core first reads them two ``clk`` edges after the
+       first synchronizer flop takes ``fwd``. The 1,176 ps bound on the
+       ``regclk`` to ``clk`` paths is checked by static timing, not by
+       simulation.
+     - An assertion in the register file, active in every bench run, that
+       the hold registers keep still between two ``clk`` edges that both
+       see ``fwd`` or the synchronized request high. Testbench run
+       ``test=table`` changes ``reg_write``, ``reg_addr`` and ``reg_wdata``
+       0.1 ns after the capture edge for writes, reads and held accesses.
+     - Not yet recorded.
+   * - R19
+     - none
+     - Suspected: ``rst_n`` pulsed after the first acknowledge synchronizer
+       flop took the core acknowledge of read A clears that acknowledge, the
+       core serves A again, and the second acknowledge completes the next
+       read B with A's data.
+     - None needed. The core drops the second acknowledge within three
+       ``clk`` cycles of ``fwd`` falling, and the next request is captured
+       two ``regclk`` edges later at the earliest. The Specification,
+       section Clocks, gives the rule.
+     - Testbench run ``test=reset_core``. ``rst_n`` pulses of 1, 4 and 9
+       cycles start 0 to 29.9 ns after the request of read A, in 0.1 ns
+       steps, and read B of another register follows at once. Both values
+       and exactly one acknowledge per read are checked (900 pulses).
+     - Not yet recorded.
+   * - R20
+     - serious
+     - ``rst_n`` discards a COMMIT or LOAD that was acknowledged while
+       queued. STATUS then reads as after a completed command, so software
+       cannot know that the pattern table did not change.
+     - STATUS.CORE_RESET (bit 1) is set by ``rst_n``, so also at power-up,
+       and cleared by writing 1. Software reads STATUS until PENDING is 0
+       after each command and repeats the command if CORE_RESET is 1 (the
+       Interface, section Commands).
+     - Testbench run ``test=reset_core``. A COMMIT queued behind a stream
+       of instructions in every cycle, ``rst_n`` alone, STATUS read as
+       CORE_RESET alone, the COMMIT repeated by that sequence and the macro
+       word read back. Every run checks the power-up value.
+     - Not yet recorded.
 
 The review found these parts sound: the Clos bit count (1,664 = 4 x 352 +
 256) and a non-blocking setting for every permutation and for broadcast, the

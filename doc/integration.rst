@@ -128,7 +128,9 @@ Interface, section Resets. After ``rst_n`` you must rewrite MODE, which returns 
 The pattern table, the write buffer and SELECT keep their contents. SELECT
 has no reset and is unknown at power-up, so you must write it before the
 first command. A command repeated after a core reset then acts on the same
-entry.
+entry. STATUS.CORE_RESET shows that ``rst_n`` was asserted, and the
+Interface, section Commands, gives the sequence that repeats a command
+discarded by it.
 
 
 Port Budgets

@@ -460,8 +460,8 @@ read-only register is acknowledged and has no effect.
      - ``rst_n``
    * - 0x002
      - STATUS
-     - RO
-     - 0x00000000
+     - RO, bit 1 RW1C
+     - 0x00000002
      - ``rst_n``
    * - 0x003
      - ERROR
@@ -507,6 +507,11 @@ Fields
      - [0]
      - PENDING
      - A COMMIT or LOAD is queued and has not reached its macro
+   * - STATUS
+     - [1]
+     - CORE_RESET
+     - ``rst_n`` was asserted since the bit was last cleared. It is set
+       while ``rst_n`` is low, so it reads 1 after power-up.
    * - ERROR
      - [0]
      - COLLISION
@@ -548,9 +553,9 @@ Fields
      - DATA
      - Bits [32w+31:32w] of the 256-bit macro word
 
-The ERROR bits are sticky. Writing 1 to a bit clears it, and writing 0 leaves
-it. The layout of a macro word is given in the Specification, section Pattern
-Layout.
+The ERROR bits and STATUS.CORE_RESET are sticky. Writing 1 to a bit clears
+it, and writing 0 leaves it. Writing STATUS.PENDING has no effect. The layout
+of a macro word is given in the Specification, section Pattern Layout.
 
 SELECT and the buffer words have no reset. They are unknown at power-up and
 keep their values across both resets, so you must write SELECT before the
@@ -567,12 +572,27 @@ of the word, the spare bits of macro 2 included.
 
 While PENDING is 1, accesses to SELECT, COMMAND and BUFFER0 to BUFFER7 (reads
 and writes) are held without an acknowledge until PENDING clears. They are
-then performed. A read of a buffer word after a LOAD therefore
-returns the loaded word. INFO, MODE, STATUS and ERROR are served at once, so
-they stay readable during a stream.
+then performed. A read of a buffer word after a LOAD therefore returns the
+loaded word, and a write to SELECT or a buffer word right after a command
+cannot change what the command writes or loads. INFO, MODE, STATUS and ERROR
+are served at once, so they stay readable during a stream.
 
 A COMMIT or LOAD whose selection is out of range does nothing, is not queued
 and sets ERROR.BAD_SELECT. The write to COMMAND is acknowledged as usual.
+
+A command that is queued when ``rst_n`` is asserted is discarded, and PENDING
+then reads 0 as it does after a completed command. STATUS.CORE_RESET tells the
+two apart. Write 1 to it once after power-up, and issue every COMMIT and LOAD
+as follows:
+
+#. Write COMMAND.
+#. Read STATUS until PENDING is 0.
+#. If CORE_RESET is 1, write 1 to it and go back to step 1.
+
+A repeated command acts on the same SELECT and buffer words, because neither
+is reset, so it writes or loads the same word again. Wait for step 3 before
+you change SELECT or the buffer. Note that ``rst_n`` also clears MODE, which
+you must write again.
 
 
 Register Port Handshake
@@ -919,7 +939,8 @@ Each reset can be applied alone while the other domain runs.
    * - ``rst_n`` during a stream
      - Instructions, vectors, partial and completed tiles in flight are
        discarded. No operation is in force after reset. MODE and ERROR
-       read 0. SELECT, the pattern table and the buffer keep their contents.
+       read 0 and STATUS reads 0x00000002. SELECT, the pattern table and
+       the buffer keep their contents.
    * - ``rst_n`` with a request forwarded but not yet performed
      - ``reg_ack`` stays 0 while the core is in reset. The access is
        performed once after reset.
@@ -932,7 +953,8 @@ Each reset can be applied alone while the other domain runs.
        reset, the repeated access leaves the same result as the first.
    * - ``rst_n`` with a command queued
      - The command is discarded and PENDING reads 0, although the command
-       was acknowledged. You must issue the command again after reset.
+       was acknowledged. STATUS.CORE_RESET reads 1, and you issue the
+       command again (section Commands).
    * - ``rst_n`` after a COMMAND write was performed but not yet seen by
        ``regclk``
      - The command is performed again after reset with the same SELECT, so a

@@ -266,6 +266,13 @@ to 6.
   later, and PENDING clears when the buffer is loaded.
 * Macro k means the physical macro of the entry's set.
 
+The queue holds no copy of the command. The macro address, the set and the
+write word are taken from SELECT and the buffer at the edge that serves the
+command. They cannot change before then, because accesses to SELECT, COMMAND
+and the buffer words are held while PENDING is 1. A held access is performed
+at the first ``clk`` edge after PENDING clears, so a LOAD has loaded the buffer
+and a COMMIT has written its word before the next access changes either.
+
 An instruction therefore never sees a mix of old and new contents. An
 instruction in S0 while a COMMIT to its entry is pending sets ERROR.ENTRY_BUSY
 and reads the old contents in full, because the COMMIT waits until that
@@ -463,6 +470,17 @@ by ``clk`` logic only while the synchronized request is 1, and the core read
 data is read by ``regclk`` logic only while the synchronized acknowledge is 1.
 These qualified crossings are the only paths between the domains.
 
+The hold registers load only at the ``regclk`` edge that sets ``fwd``, which
+needs ``fwd`` = 0 and the synchronized acknowledge = 0, so they stay still
+from that edge until the core's synchronized request has fallen. The core
+drops its acknowledge at most three ``clk`` cycles (3.5 ns) after ``fwd``
+falls. That is within the ``regclk`` cycle in which ``reg_ack`` rises, and
+the next request is captured two ``regclk`` edges later at the earliest. The
+first synchronizer flop therefore holds no acknowledge of a finished access
+when a new request is captured. This also holds when ``rst_n`` clears the core
+acknowledge and the core performs the access again, and it needs a
+``regclk`` period longer than three ``clk`` periods.
+
 Resets
 ------
 
@@ -471,6 +489,8 @@ Both resets are synchronous and active low. The top registers ``rst_n`` once
 full cycle. ``reg_rst_n`` is registered once on ``regclk`` (``reg_rst_q``).
 Only control state is reset. This covers the valids, tokens, the op in force,
 tile counters, the tile slot, PENDING, the handshake flops, MODE and ERROR.
+STATUS.CORE_RESET is the exception, because ``rst_n`` sets it and software
+clears it.
 Data registers, SELECT, the buffer and all macros are not reset. SELECT is
 unknown at power-up and keeps its value across ``rst_n``, so you must write it
 before the first command.
@@ -506,10 +526,12 @@ Each reset alone:
    * - ``rst_n`` alone
      - The core gives no acknowledge while it is in reset, so ``reg_ack``
        stays 0, and a request still held is served after reset. A queued
-       command that has not reached its macro is discarded. A core access
-       that was performed but not yet seen by ``regclk`` is performed again
-       after reset from the same hold registers. Instructions, vectors, tiles
-       and pending rows in flight are discarded.
+       command that has not reached its macro is discarded, and
+       STATUS.CORE_RESET is set so that software can repeat the command. A
+       core access that was performed but not yet seen by ``regclk`` is
+       performed again after reset from the same hold registers.
+       Instructions, vectors, tiles and pending rows in flight are
+       discarded.
    * - ``reg_rst_n`` alone
      - The request is not forwarded (``fwd`` = 0, ``reg_ack`` = 0). The core
        drops its acknowledge once the synchronized request falls. A request
@@ -1241,7 +1263,7 @@ Area
      - sum of the two
 
 The partition holds 2,735 flops. As scan flops they take 997 um², about a
-third of its cell area. The top holds 4,427 flops, 4,345 on ``clk`` and 82 on
+third of its cell area. The top holds 4,428 flops, 4,346 on ``clk`` and 82 on
 ``regclk``, which take 1,614 um² as scan flops.
 
 Pins and Tracks

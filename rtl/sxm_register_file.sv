@@ -8,7 +8,7 @@ module sxm_register_file #(
   input  logic         forward,
   input  logic         hold_write,
   input  logic [11:0]  hold_addr,
-  input  logic [10:0]  hold_wdata,
+  input  logic [31:0]  hold_wdata,
   output logic         core_ack,
   output logic [31:0]  core_rdata,
   input  logic         pending,
@@ -40,6 +40,7 @@ module sxm_register_file #(
   logic        write_access;
   logic        mode_write;
   logic        error_write;
+  logic        status_write;
   logic        select_write;
   logic        command_write;
   logic        command_known;
@@ -47,6 +48,7 @@ module sxm_register_file #(
   logic        select_legal;
   logic        bad_select;
   logic        collision_q;
+  logic        reset_seen;
   logic [4:0]  error;
   logic [4:0]  error_set;
   logic [4:0]  error_clear;
@@ -67,6 +69,10 @@ module sxm_register_file #(
   assign held = pending && window;
   assign access = rst_n && request_synced && !core_ack && !held;
 
+  // Check that the hold registers keep still while the core can read them
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (forward || request_synced) && $past(forward || request_synced) |-> $stable({hold_write, hold_addr, hold_wdata}));
+
   // Raise the acknowledge until the request falls
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -81,6 +87,7 @@ module sxm_register_file #(
   // Decode writes
   assign write_access = access && hold_write;
   assign mode_write = write_access && page_zero && (hold_addr[3:0] == ADDR_MODE);
+  assign status_write = write_access && page_zero && (hold_addr[3:0] == ADDR_STATUS);
   assign error_write = write_access && page_zero && (hold_addr[3:0] == ADDR_ERROR);
   assign select_write = write_access && page_zero && (hold_addr[3:0] == ADDR_SELECT);
   assign command_write = write_access && page_zero && (hold_addr[3:0] == ADDR_COMMAND);
@@ -108,6 +115,17 @@ module sxm_register_file #(
       fill <= 8'd0;
     end else if (mode_write) begin
       fill <= hold_wdata[7:0];
+    end
+  end
+
+  // Flag a core reset until software clears it
+  // The flag resets to 1, because rst_n drops a queued command without a
+  // trace in PENDING and software must then repeat the command.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (status_write && hold_wdata[1]) begin
+      reset_seen <= 1'b0;
     end
   end
 
@@ -145,7 +163,7 @@ module sxm_register_file #(
         case (hold_addr[3:0])
           ADDR_INFO: read_word[7:0] = 8'(PATTERN_DEPTH);
           ADDR_MODE: read_word[7:0] = fill;
-          ADDR_STATUS: read_word[0] = pending;
+          ADDR_STATUS: read_word[1:0] = {reset_seen, pending};
           ADDR_ERROR: read_word[4:0] = error;
           ADDR_SELECT: read_word = {21'd0, select_macro, 1'b0, select_entry};
           default: read_word = 32'd0;

@@ -145,7 +145,7 @@ module sxm_slice #(
     .forward       (forward),
     .hold_write    (hold_write),
     .hold_addr     (hold_addr),
-    .hold_wdata    (hold_wdata[10:0]),
+    .hold_wdata    (hold_wdata),
     .core_ack      (core_ack),
     .core_rdata    (core_rdata),
     .pending       (pending),

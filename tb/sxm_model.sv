@@ -41,6 +41,9 @@ package sxm_model_pkg;
   localparam int ADDR_COMMAND = 'h005;
   localparam int ADDR_BUFFER  = 'h008;
 
+  localparam int STATUS_PENDING    = 0;
+  localparam int STATUS_CORE_RESET = 1;
+
   localparam int ERR_COLLISION  = 0;
   localparam int ERR_BAD_OP     = 1;
   localparam int ERR_BAD_INDEX  = 2;
@@ -465,6 +468,8 @@ package sxm_model_pkg;
     sxm_error_event   error_events[$];
     int               clear_first[ERROR_BITS];
     int               clear_last[ERROR_BITS];
+    int               flag_clear_first;
+    int               flag_clear_last;
 
     // Statistics
     int collisions;
@@ -488,6 +493,8 @@ package sxm_model_pkg;
         clear_first[b] = 0;
         clear_last[b] = 0;
       end
+      flag_clear_first = 0;
+      flag_clear_last = 0;
     endfunction
 
     // Table arbitration
@@ -864,6 +871,21 @@ package sxm_model_pkg;
       return -1;
     endfunction
 
+    // STATUS.CORE_RESET as a read between cycles first and last can see it: 1, 0, or -1 for either
+    // Every reset sets it from its first cycle until two cycles after its last, and a write of 1
+    // clears it somewhere between the request and the acknowledge.
+    function int reset_flag_expect(int first, int last);
+      bit must = 0;
+      bit may = 0;
+      foreach (reset_first[i]) begin
+        int set_first = reset_first[i];
+        int set_last = (reset_last[i] == NEVER) ? NEVER : reset_last[i] + 2;
+        if (set_first > flag_clear_last && set_last < first) must = 1;
+        if (set_last >= flag_clear_first && set_first <= last) may = 1;
+      end
+      return must ? 1 : may ? -1 : 0;
+    endfunction
+
     // ENTRY_BUSY as a read between cycles first and last can see it: 1, 0, or -1 for either
     function int entry_busy_expect(int first, int last);
       bit must = 0;
@@ -927,8 +949,11 @@ package sxm_model_pkg;
         end
         ADDR_STATUS: begin
           int pending = pending_expect(first, last);
-          value[0] = (pending == 1);
-          care[0] = (pending != -1);
+          int flag = reset_flag_expect(first, last);
+          value[STATUS_PENDING] = (pending == 1);
+          care[STATUS_PENDING] = (pending != -1);
+          value[STATUS_CORE_RESET] = (flag == 1);
+          care[STATUS_CORE_RESET] = (flag != -1);
         end
         ADDR_ERROR: error_expect(first, last, value, care);
         ADDR_SELECT: begin
@@ -1040,6 +1065,12 @@ package sxm_model_pkg;
           select_entry = int'(data[6:0]);
           select_macro = int'(data[10:8]);
           select_known = 1;
+        end
+        ADDR_STATUS: begin
+          if (data[STATUS_CORE_RESET]) begin
+            flag_clear_first = first;
+            flag_clear_last = last;
+          end
         end
         ADDR_ERROR: begin
           for (int b = 0; b < ERROR_BITS; b++)

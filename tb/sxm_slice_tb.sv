@@ -86,6 +86,8 @@ class sxm_driver;
   int          request_limit;
   logic [31:0] request_rdata;
   int          requests_done;
+  // Change reg_write, reg_addr and reg_wdata right after the edge that captures them
+  bit          scramble_inputs;
 
   task reg_access(input bit write, input int addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, input int limit_edges = 400);
@@ -116,13 +118,36 @@ class sxm_driver;
       fail($sformatf("register 0x%03h: expected %08h (mask %08h) got %08h", addr, value, care, data));
   endtask
 
-  task wait_not_pending(int limit = 50);
-    logic [31:0] status;
+  task poll_status(output logic [31:0] status, input int limit = 50);
     for (int i = 0; i < limit; i++) begin
       reg_read_word(ADDR_STATUS, status);
-      if (status[0] == 1'b0) return;
+      if (status[STATUS_PENDING] == 1'b0) return;
     end
     fail("STATUS.PENDING did not clear");
+  endtask
+
+  task wait_not_pending(int limit = 50);
+    logic [31:0] status;
+    poll_status(status, limit);
+  endtask
+
+  // Expect STATUS.CORE_RESET set, then clear it
+  task clear_core_reset();
+    expect_read(ADDR_STATUS, 1 << STATUS_CORE_RESET, 1 << STATUS_CORE_RESET);
+    reg_write_word(ADDR_STATUS, 1 << STATUS_CORE_RESET);
+  endtask
+
+  // Issue a command as software must: poll until PENDING is 0, and if a core reset came
+  // between, clear CORE_RESET and repeat the command
+  task issue_command(int command);
+    logic [31:0] status;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      reg_write_word(ADDR_COMMAND, command);
+      poll_status(status);
+      if (status[STATUS_CORE_RESET] == 1'b0) return;
+      reg_write_word(ADDR_STATUS, 1 << STATUS_CORE_RESET);
+    end
+    fail("command not complete after four attempts");
   endtask
 
   // Pattern table through the window
@@ -160,6 +185,13 @@ class sxm_driver;
 
   task read_entry(int entry);
     for (int k = 0; k < MACROS; k++) read_macro(entry, k);
+  endtask
+
+  // LOAD and hold every buffer word to the word given here
+  task expect_macro(int entry, int macro, word_t w);
+    select(entry, macro);
+    reg_write_word(ADDR_COMMAND, CMD_LOAD);
+    for (int i = 0; i < 8; i++) expect_read(ADDR_BUFFER + i, w[32*i +: 32]);
   endtask
 
   task read_error_and_clear();
@@ -344,6 +376,7 @@ module sxm_slice_tb;
 
   int   reg_edge = 0;
   int   reg_resets = 0;
+  int   ack_rises = 0;
   logic req_sampled = 1'b0;
   logic rst_sampled = 1'b0;
   logic rst_sampled_before = 1'b0;
@@ -370,6 +403,7 @@ module sxm_slice_tb;
         fail($sformatf("regclk edge %0d: reg_rdata changed from %08h to %08h without an acknowledge",
                        reg_edge, rdata_before, reg_rdata));
     end
+    if (!ack_before && reg_ack === 1'b1) ack_rises++;
     ack_before = reg_ack;
     rdata_before = reg_rdata;
   end
@@ -395,6 +429,17 @@ module sxm_slice_tb;
       reg_req = 1'b1;
       first = cycle;
       sample_edge = reg_edge + 1;
+      if (drv.scramble_inputs) begin
+        fork
+          begin
+            @(posedge regclk);
+            #0.1;
+            reg_write = ~reg_write;
+            reg_addr = 12'(rng.next());
+            reg_wdata = rng.next();
+          end
+        join_none
+      end
       if (drv.request_write) model.write_start(drv.request_addr, drv.request_wdata, first);
       do begin
         @(negedge regclk);
@@ -635,6 +680,8 @@ module sxm_slice_tb;
 
   task automatic test_table();
     logic [31:0] data;
+    int streamed[$];
+    word_t scrambled;
     pattern_t p0, p_low, p_high, p_last;
     int rmw_entries[2] = '{HALF_DEPTH - 1, DEPTH - 1};
     int unmapped[5] = '{'h006, 'h007, 'h010, 'h0ff, 'hfff};
@@ -725,6 +772,31 @@ module sxm_slice_tb;
     end
     drv.expect_read(ADDR_ERROR, 0);
     drv.expect_read(ADDR_STATUS, 0);
+
+    // The inputs break the handshake rule here on purpose: only the hold registers may reach the core
+    step("reg_write, reg_addr and reg_wdata change right after the capture edge, also for held accesses");
+    scrambled = rng.word();
+    drv.scramble_inputs = 1;
+    drv.reg_write_word(ADDR_MODE, 32'h69);
+    drv.expect_read(ADDR_MODE, 32'h69);
+    drv.reg_write_word(ADDR_SELECT, 2 | (5 << 8));
+    drv.expect_read(ADDR_SELECT, 2 | (5 << 8));
+    for (int i = 0; i < 8; i++) drv.reg_write_word(ADDR_BUFFER + i, scrambled[32*i +: 32]);
+    streamed = '{0};
+    drv.permute_stream(streamed, 600, 1);
+    repeat (20) @(negedge clk);
+    drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
+    drv.expect_read(ADDR_STATUS, 1 << STATUS_PENDING);
+    drv.reg_write_word(ADDR_BUFFER + 3, 32'h0);
+    if (drv.program_q.size() > 0) fail("buffer write served while a COMMIT was held off");
+    drv.reg_write_word(ADDR_BUFFER + 3, scrambled[96 +: 32]);
+    drv.reg_write_word(ADDR_COMMAND, CMD_LOAD);
+    for (int i = 0; i < 8; i++) drv.expect_read(ADDR_BUFFER + i, scrambled[32*i +: 32]);
+    drv.scramble_inputs = 0;
+    settle();
+    drv.expect_macro(2, 5, scrambled);
+    drv.expect_read(ADDR_MODE, 32'h69);
+    drv.expect_read(ADDR_ERROR, 0);
   endtask
 
   // Commit to an entry while a stream names it every spacing cycles
@@ -764,6 +836,86 @@ module sxm_slice_tb;
     if (spacing <= 4 && status[ERR_ENTRY_BUSY] !== 1'b1)
       fail("ERROR.ENTRY_BUSY not set after instructions named an entry with a commit pending");
     if (status != 0) drv.reg_write_word(ADDR_ERROR, status);
+    drv.expect_read(ADDR_ERROR, 0);
+  endtask
+
+  // Fail when an access that a queued command holds off is acknowledged before the stream gap
+  // that lets the command reach its macro
+  task automatic expect_held_until(int gap_cycle, string what);
+    if (cycle < gap_cycle)
+      fail($sformatf("%s acknowledged at cycle %0d, before the commands could leave the queue at %0d", what,
+                     cycle, gap_cycle));
+  endtask
+
+  // Commands queued behind a stream that reads macro 3 in every cycle, each followed at once by
+  // the register writes that would change what the command acts on. One cycle without an
+  // instruction between bursts frees macro 3 for one edge.
+  task automatic queued_commands_against_writes();
+    int names[$] = '{20, 21};
+    int bursts[5] = '{900, 500, 900, 900, 300};
+    int gaps[5];
+    word_t old5 = rng.word();
+    word_t old6 = rng.word();
+    word_t old7 = rng.word();
+    word_t word5 = rng.word();
+    word_t word6;
+    word_t loaded;
+    logic [31:0] first_word = rng.next();
+    logic [31:0] last_word = rng.next();
+
+    step("load macro 3 of entries 5, 6 and 7");
+    drv.write_macro(5, 3, old5);
+    drv.write_macro(6, 3, old6);
+    drv.write_macro(7, 3, old7);
+    word6 = word5;
+    word6[31:0] = first_word;
+    loaded = word5;
+    loaded[31:0] = last_word;
+
+    // Bursts of instructions in every cycle, then one cycle without an instruction
+    foreach (bursts[b]) begin
+      drv.permute_stream(names, bursts[b], 1);
+      gaps[b] = cycle + drv.program_q.size();
+      drv.vectors(1);
+    end
+    repeat (20) @(negedge clk);
+
+    step("COMMIT to entry 5, then SELECT entry 6 and write BUFFER0 at once");
+    drv.reg_write_word(ADDR_SELECT, 5 | (3 << 8));
+    for (int i = 0; i < 8; i++) drv.reg_write_word(ADDR_BUFFER + i, word5[32*i +: 32]);
+    if (cycle > gaps[0] - 100) fail("the first burst ended before its COMMIT");
+    drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
+    drv.reg_write_word(ADDR_SELECT, 6 | (3 << 8));
+    expect_held_until(gaps[0], "SELECT after a queued COMMIT");
+    drv.reg_write_word(ADDR_BUFFER, first_word);
+
+    step("second COMMIT, to entry 6, then write BUFFER0 at once");
+    if (cycle > gaps[1] - 100) fail("the second burst ended before its COMMIT");
+    drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
+    drv.reg_write_word(ADDR_BUFFER, last_word);
+    expect_held_until(gaps[1], "BUFFER0 write after a queued COMMIT");
+
+    step("LOAD from entry 7, then SELECT entry 5 at once");
+    drv.reg_write_word(ADDR_SELECT, 7 | (3 << 8));
+    if (cycle > gaps[2] - 100) fail("the third burst ended before its LOAD");
+    drv.reg_write_word(ADDR_COMMAND, CMD_LOAD);
+    drv.reg_write_word(ADDR_SELECT, 5 | (3 << 8));
+    expect_held_until(gaps[2], "SELECT after a queued LOAD");
+    for (int i = 0; i < 8; i++) drv.expect_read(ADDR_BUFFER + i, old7[32*i +: 32]);
+
+    step("LOAD from entry 5, then write BUFFER0 at once");
+    if (cycle > gaps[3] - 100) fail("the fourth burst ended before its LOAD");
+    drv.reg_write_word(ADDR_COMMAND, CMD_LOAD);
+    drv.reg_write_word(ADDR_BUFFER, last_word);
+    expect_held_until(gaps[3], "BUFFER0 write after a queued LOAD");
+    for (int i = 0; i < 8; i++) drv.expect_read(ADDR_BUFFER + i, loaded[32*i +: 32]);
+    drain();
+    settle();
+
+    step("read macro 3 of entries 5, 6 and 7 back");
+    drv.expect_macro(5, 3, word5);
+    drv.expect_macro(6, 3, word6);
+    drv.expect_macro(7, 3, old7);
     drv.expect_read(ADDR_ERROR, 0);
   endtask
 
@@ -901,6 +1053,8 @@ module sxm_slice_tb;
     drv.vectors(20);
     settle();
     drv.expect_read(ADDR_ERROR, 0);
+
+    queued_commands_against_writes();
   endtask
 
   task automatic test_errors();
@@ -1109,9 +1263,35 @@ module sxm_slice_tb;
     join
   endtask
 
+  // Read two registers in a row and pulse rst_n a given time after the first request
+  task automatic reads_across_core_reset(real delay_ns, int length, logic [31:0] first_value,
+                                         logic [31:0] second_value);
+    int rises = ack_rises;
+    fork
+      begin
+        drv.expect_read(ADDR_BUFFER + 5, first_value);
+        drv.expect_read(ADDR_BUFFER + 6, second_value);
+      end
+      begin
+        @(posedge reg_req);
+        #(delay_ns);
+        drv.push_reset(length);
+      end
+    join
+    drain();
+    repeat (4) @(negedge clk);
+    if (ack_rises != rises + 2)
+      fail($sformatf("%0d acknowledges for two reads, rst_n of %0d cycles %0.1f ns after the request",
+                     ack_rises - rises, length, delay_ns));
+  endtask
+
+  localparam int SWEEP_STEPS = 300;
+
   task automatic test_reset_core();
     logic [31:0] data;
     int names[$];
+    int pulse_lengths[3] = '{1, 4, 9};
+    int resets_before;
     int start;
     word_t old_word, new_word;
     vector_t first_vector;
@@ -1150,6 +1330,7 @@ module sxm_slice_tb;
       fail($sformatf("first vector after rst_n: latency %0d", probe_latency));
     drv.expect_read(ADDR_SELECT, upper_entry | (3 << 8));
     drv.expect_read(ADDR_ERROR, 0);
+    drv.clear_core_reset();
     drv.expect_read(ADDR_STATUS, 0);
     drv.expect_read(ADDR_BUFFER + 4, 32'hcafe_f00d);
 
@@ -1198,23 +1379,45 @@ module sxm_slice_tb;
       for (int w = 0; w < 8; w++) drv.reg_read_word(ADDR_BUFFER + w, data);
     end
 
-    step("rst_n discards a commit that the stream holds off");
+    step("rst_n discards a commit that the stream holds off, and STATUS.CORE_RESET shows it");
+    drv.clear_core_reset();
     drv.fill_buffer(rng.word());
     names = '{30};
     drv.permute_stream(names, 200, 1);
     repeat (20) @(negedge clk);
     drv.select(30, 1);
     drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
-    drv.expect_read(ADDR_STATUS, 1);
+    drv.expect_read(ADDR_STATUS, 1 << STATUS_PENDING);
     drain();
     drv.push_reset(4);
     settle();
-    drv.expect_read(ADDR_STATUS, 0);
+    drv.expect_read(ADDR_STATUS, 1 << STATUS_CORE_RESET);
     drv.read_macro(30, 1);
     drv.issue(OP_PERMUTE, 30);
     drv.vectors(10);
     settle();
     drv.expect_read(ADDR_ERROR, 0);
+    drv.clear_core_reset();
+
+    step("commit queued behind a stream, rst_n alone: software sees CORE_RESET and repeats the commit");
+    new_word = rng.word();
+    drv.fill_buffer(new_word);
+    drv.select(30, 1);
+    resets_before = core_resets;
+    drv.permute_stream(names, 300, 1);
+    drv.push_reset(4);
+    repeat (20) @(negedge clk);
+    drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
+    drv.poll_status(data);
+    if (core_resets != resets_before + 1 || data !== (1 << STATUS_CORE_RESET))
+      fail($sformatf("STATUS %08h after rst_n discarded a queued commit, expected CORE_RESET alone", data));
+    drv.reg_write_word(ADDR_STATUS, 1 << STATUS_CORE_RESET);
+    drv.issue_command(CMD_COMMIT);
+    drv.expect_read(ADDR_STATUS, 0);
+    drv.expect_macro(30, 1, new_word);
+    drv.issue(OP_PERMUTE, 30);
+    drv.vectors(10);
+    settle();
 
     // The stream stops 1, 3 or 5 cycles before rst_n, as the macro's stage needs. The macro is
     // then free at the edge after the one that first samples rst_n low, and only the registered
@@ -1233,7 +1436,7 @@ module sxm_slice_tb;
         repeat (20) @(negedge clk);
         drv.select(committed, k);
         drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
-        drv.expect_read(ADDR_STATUS, 1);
+        drv.expect_read(ADDR_STATUS, 1 << STATUS_PENDING, 1 << STATUS_PENDING);
         if (drv.program_q.size() < 10) fail("the stream ended before the commit was queued");
         drain();
         settle();
@@ -1244,8 +1447,23 @@ module sxm_slice_tb;
       drv.vectors(10);
       settle();
     end
+    drv.clear_core_reset();
     drv.expect_read(ADDR_STATUS, 0);
     drv.expect_read(ADDR_ERROR, 0);
+
+    // A pulse that clears the core acknowledge after the first synchronizer flop has taken it
+    // must not leave a stale acknowledge for the next request
+    step("rst_n swept across the core acknowledge of a read: the next read returns its own register");
+    drv.reg_write_word(ADDR_BUFFER + 5, 32'ha5a5_0005);
+    drv.reg_write_word(ADDR_BUFFER + 6, 32'h5a5a_0006);
+    foreach (pulse_lengths[j]) begin
+      for (int i = 0; i < SWEEP_STEPS; i++)
+        reads_across_core_reset(0.1 * i, pulse_lengths[j], 32'ha5a5_0005, 32'h5a5a_0006);
+    end
+    $display("test=%s %0d rst_n pulses of %0d lengths, each between two reads acknowledged once", test_name,
+             SWEEP_STEPS * $size(pulse_lengths), $size(pulse_lengths));
+    drv.clear_core_reset();
+    drv.expect_read(ADDR_STATUS, 0);
   endtask
 
   task automatic test_reset_reg();
@@ -1448,7 +1666,10 @@ module sxm_slice_tb;
         int choice = rng.below(10);
         case (choice)
           0: drv.reg_write_word(ADDR_MODE, rng.below(256));
-          1: drv.reg_read_word(ADDR_STATUS, data);
+          1: begin
+            drv.reg_read_word(ADDR_STATUS, data);
+            if (data[STATUS_CORE_RESET]) drv.reg_write_word(ADDR_STATUS, data);
+          end
           2: drv.reg_read_word(ADDR_ERROR, data);
           3: drv.reg_write_word(ADDR_ERROR, rng.below(32));
           4, 5: begin
@@ -1518,6 +1739,10 @@ module sxm_slice_tb;
       if (info !== DEPTH)
         fail($sformatf("INFO reads %0d, the model is built for PATTERN_DEPTH %0d", info, DEPTH));
     end
+
+    // Power-up leaves STATUS.CORE_RESET set
+    drv.clear_core_reset();
+    drv.expect_read(ADDR_STATUS, 0);
 
     case (test_name)
       "smoke":       test_smoke();

@@ -36,8 +36,9 @@ for patch in "$@"; do
   fi
   args=$(echo "+$run" | sed 's/,/ +/g')
   (cd "$dir" && timeout 120 obj/sxm_slice_tb $args +period_ns=1.176) > "$dir/run.log" 2>&1
-  if grep -q '^BENCH FAIL' "$dir/run.log"; then
-    echo "$name: caught by $run: $(grep -m1 'FAIL at' "$dir/run.log" | cut -c1-160)"
+  # A failed assertion in the RTL stops the run before the testbench can print its verdict
+  if grep -q -e '^BENCH FAIL' -e 'Assertion failed' "$dir/run.log"; then
+    echo "$name: caught by $run: $(grep -m1 -e 'FAIL at' -e 'Assertion failed' "$dir/run.log" | cut -c1-160)"
   else
     echo "$name: NOT caught by $run"
     status=1
