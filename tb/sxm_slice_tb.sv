@@ -28,7 +28,7 @@ class sxm_driver;
   endfunction
 
   function void fail(string message);
-    $display("test=%s FAIL at %0t ns: %s", test_name, $realtime, message);
+    $display("test=%s FAIL at %0.3f ns: %s", test_name, $realtime, message);
     $display("BENCH FAIL");
     $fatal(1, "test=%s: %s", test_name, message);
   endfunction
@@ -283,7 +283,7 @@ module sxm_slice_tb;
   sxm_driver      drv;
 
   function automatic void fail(string message);
-    $display("test=%s FAIL at %0t ns: %s", test_name, $realtime, message);
+    $display("test=%s FAIL at %0.3f ns: %s", test_name, $realtime, message);
     $display("BENCH FAIL");
     $fatal(1, "test=%s: %s", test_name, message);
   endfunction
