@@ -72,6 +72,14 @@ $(BUILD)/$(1)/place/layout.png: $(BUILD)/$(1)/place/place.odb flow/layout_image.
 endef
 $(foreach level,$(PARTITION) $(TOP),$(eval $(call level_stages,$(level))))
 
+# Routed layout pictures of both levels for the run records
+.PHONY: pictures
+pictures:
+	LEVEL=$(PARTITION) DEF_FILE=$(BUILD)/$(PARTITION)/final/final.def IMAGE=runs/partition_layout.png IMAGE_WIDTH=800 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/layout_image.tcl > $(BUILD)/pictures.log 2>&1
+	LEVEL=$(TOP) DEF_FILE=$(BUILD)/$(TOP)/final/final.def IMAGE=runs/slice_layout.png IMAGE_WIDTH=240 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/layout_image.tcl >> $(BUILD)/pictures.log 2>&1
+
 # Abstract views of the partition, one corner a session
 # They come from the final database once it exists, and from the placement until then.
 PARTITION_VIEW_DB = $(firstword $(wildcard $(BUILD)/$(PARTITION)/final/final.odb) $(BUILD)/$(PARTITION)/place/place.odb)

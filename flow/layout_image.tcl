@@ -10,7 +10,7 @@ if {$::env(LEVEL) eq "sxm_slice"} {
 read_def $::env(DEF_FILE)
 
 # Show cells, macros and blockages without rails or supply nets
-save_image -width 1600 \
+save_image -width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}] \
   -display_option {Layers/M1 false} \
   -display_option {Layers/M2 false} \
   -display_option {Nets/Power false} \

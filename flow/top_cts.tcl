@@ -430,7 +430,9 @@ puts "Port buffers: $port_buffers"
 # Drive the scan enable trunk from its pin
 # Repairs leave a port under case analysis alone, so the pin at the south edge drove
 # the three trunk buffers 210 to 340 um away, at twice the slew limit. A buffer at the
-# pin and a repeater halfway to the trunk take that wire.
+# pin drives a repeater at the trunk buffers' centroid, which drives them. Halfway to
+# the centroid lies inside u_group1, and the legalized repeater then sat in the
+# channel below it, 270 um from the far trunk buffer (0.355 ns of slew).
 set scan_net [[$block findBTerm scan_en] getNet]
 set pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
 set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
@@ -451,7 +453,7 @@ insert_buffer -net [$scan_net getName] -buffer_cell BUFx12f_ASAP7_75t_R \
 set port_buffer [$block findInst [get_full_name [get_cells scan_en_port_buffer*]]]
 set trunk_net [[$port_buffer findITerm Y] getNet]
 insert_buffer -net [$trunk_net getName] -buffer_cell BUFx12f_ASAP7_75t_R \
-  -location [list [expr {($pin_x + $trunk_x) / 2}] [expr {($pin_y + $trunk_y) / 2}]] \
+  -location [list $trunk_x $trunk_y] \
   -buffer_name scan_en_repeater -net_name scan_en_repeated
 set repeater [$block findInst [get_full_name [get_cells scan_en_repeater*]]]
 foreach inst [list $port_buffer $repeater] {
