@@ -122,7 +122,10 @@ reads "not yet recorded", or "planned" where the check does not exist yet.
        pins, measured in flat timing with and without derates.
      - Clock tree check ``scripts/clock_check.tcl`` on the flat routed
        slice, at every corner.
-     - Clock check of the flat slice: see run 08.
+     - Run 10. Insertion 250.3 to 312.9 ps nominal and skew 90.8 ps with
+       derates at SS, within 595 and 100 ps. Two plan budgets are missed:
+       the top's registers and macros are 38.5 ps from the partitions' mean
+       (10 ps) and the nominal slice skew is 62.7 ps (50 ps).
    * - R8
      - serious
      - With the staging banks in one abutted row, two banks had their pin
@@ -212,7 +215,9 @@ reads "not yet recorded", or "planned" where the check does not exist yet.
        and timing of the placed top in both modes.
      - Chain order passed the floorplan check on the placement of commit
        ``44e7874``, top setup WNS +115.2 ps at the slow corner in the
-       functional mode. Shift mode not yet recorded.
+       functional mode. Shift mode in run 10: flat setup +284.9 ps at SS and
+       hold +12.9 ps at FF, and the scan shift simulation flushes all nine
+       chains of the routed slice.
 
    * - R15
      - serious
@@ -277,7 +282,8 @@ reads "not yet recorded", or "planned" where the check does not exist yet.
        LOADs followed by a SELECT and a BUFFER0 write. Each follower must
        wait for the end of its burst, and macro 3 of entries 5, 6 and 7 and
        the loaded buffer are read back.
-     - Not yet recorded.
+     - Run 10. The slice's sign-off bench passes all twelve runs,
+       ``test=arbitration`` among them.
    * - R18
      - none
      - Suspected: the core could read the hold registers (``reg_write``,
@@ -293,7 +299,8 @@ reads "not yet recorded", or "planned" where the check does not exist yet.
        see ``fwd`` or the synchronized request high. Testbench run
        ``test=table`` changes ``reg_write``, ``reg_addr`` and ``reg_wdata``
        0.1 ns after the capture edge for writes, reads and held accesses.
-     - Not yet recorded.
+     - Run 10. The slice's sign-off bench passes all twelve runs with the
+       assertion active, ``test=table`` among them.
    * - R19
      - none
      - Suspected: ``rst_n`` pulsed after the first acknowledge synchronizer
@@ -308,7 +315,8 @@ reads "not yet recorded", or "planned" where the check does not exist yet.
        cycles start 0 to 29.9 ns after the request of read A, in 0.1 ns
        steps, and read B of another register follows at once. Both values
        and exactly one acknowledge per read are checked (900 pulses).
-     - Not yet recorded.
+     - Run 10. The slice's sign-off bench passes all twelve runs,
+       ``test=reset_core`` among them.
    * - R20
      - serious
      - ``rst_n`` discards a COMMIT or LOAD that was acknowledged while
@@ -322,7 +330,9 @@ reads "not yet recorded", or "planned" where the check does not exist yet.
        of instructions in every cycle, ``rst_n`` alone, STATUS read as
        CORE_RESET alone, the COMMIT repeated by that sequence and the macro
        word read back. Every run checks the power-up value.
-     - Not yet recorded.
+     - Run 10. The slice's sign-off bench passes all twelve runs,
+       ``test=reset_core`` among them, and a bad-RTL case that keeps the
+       bit at 0 is caught.
 
 The review found these parts sound: the Clos bit count (1,664 = 4 x 352 +
 256) and a non-blocking setting for every permutation and for broadcast, the

@@ -1026,6 +1026,12 @@ the core's straps alone the drop was 1.43% (run 05).
    * - Partition power, workload at the typical corner
      - 31.3 mW, staging banks 26.8 mW (estimate)
      - 06
+   * - Slice IR drop, worst rail (VSS)
+     - 1.32% (9.25 mV), share 2.0%
+     - 10
+   * - Slice power, workload at the typical corner
+     - 185.2 mW, the four partitions 125.0 mW
+     - 10
 
 
 The sign-off power counts each macro at its Liberty power plus the estimate

@@ -130,6 +130,16 @@ wires.
      - not run
      - 29,905
      - ``0703323``
+   * - 10
+     - both (depth 64)
+     - whole sign-off: SIGNOFF PASS on both levels
+     - +164.3 / +140.6
+     - 0 / 0
+     - +12.9 / +7.7
+     - all free
+     - 0
+     - 23,195 / 30,374
+     - ``a098a7d``
 
 Records:
 
@@ -144,3 +154,4 @@ Records:
    07_slice_routing_64
    08_slice_signoff
    09_slice_ir
+   10_signoff_both_levels

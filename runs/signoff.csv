@@ -1,8 +1,8 @@
 name,figure,value
 sxm_lane_group,bench_busy_cycles,2081
-sxm_lane_group,bench_busy_end_ns,23507.1
-sxm_lane_group,bench_busy_start_ns,21061
-sxm_lane_group,bench_cycles,20126
+sxm_lane_group,bench_busy_end_ns,23747
+sxm_lane_group,bench_busy_start_ns,21300.9
+sxm_lane_group,bench_cycles,20330
 sxm_lane_group,bench_permute_latency_cycles,7
 sxm_lane_group,bench_transpose_latency_cycles,20
 sxm_lane_group,bench_vectors_per_cycle,1
@@ -13,28 +13,28 @@ sxm_lane_group,excepted_endpoints,0
 sxm_lane_group,exceptions,2
 sxm_lane_group,hold_slack_ns,0.012918
 sxm_lane_group,period_ns,1.176
-sxm_lane_group,power_mw,31.2626
+sxm_lane_group,power_mw,31.2549
 sxm_lane_group,setup_slack_ns,0.164284
 sxm_lane_group,synth_cells,18978
 sxm_lane_group,timed_endpoints,12614
 sxm_lane_group,wire_length_um,273280
 sxm_slice,bench_busy_cycles,2081
-sxm_slice,bench_busy_end_ns,23507.1
-sxm_slice,bench_busy_start_ns,21061
-sxm_slice,bench_cycles,20126
+sxm_slice,bench_busy_end_ns,23747
+sxm_slice,bench_busy_start_ns,21300.9
+sxm_slice,bench_cycles,20330
 sxm_slice,bench_permute_latency_cycles,7
 sxm_slice,bench_transpose_latency_cycles,20
 sxm_slice,bench_vectors_per_cycle,1
-sxm_slice,cell_area_um2,4070.9
+sxm_slice,cell_area_um2,4135.6
 sxm_slice,core_area_um2,64933.4
 sxm_slice,die_area_um2,65551.7
-sxm_slice,excepted_endpoints,1416
+sxm_slice,excepted_endpoints,1420
 sxm_slice,exceptions,10
-sxm_slice,hold_slack_ns,0.0027
+sxm_slice,hold_slack_ns,0.007747
 sxm_slice,max_delays_ns,1.176
 sxm_slice,period_ns,1.176
-sxm_slice,power_mw,184.651
-sxm_slice,setup_slack_ns,0.125256
-sxm_slice,synth_cells,12955
-sxm_slice,timed_endpoints,30634
-sxm_slice,wire_length_um,856292
+sxm_slice,power_mw,185.178
+sxm_slice,setup_slack_ns,0.140628
+sxm_slice,synth_cells,12970
+sxm_slice,timed_endpoints,30638
+sxm_slice,wire_length_um,865689
