@@ -181,6 +181,18 @@ if {[llength $bounds] == 2} {
   set partition_insertion [expr {([lindex $bounds 0] + [lindex $bounds 1]) / 2.0}]
 }
 
+# Aim the balance at the routed tree
+# This step's estimate reads the register tree late and the partitions early
+# against the extracted wires. Balanced on the estimate, the registers' mean came
+# 30.4 ps before the partitions' (run 10). Aimed 29.8 ps later, they came 7.9 ps
+# after, so the balance now holds the estimated register mean 21.9 ps after the
+# partitions' (flat clock check, run 11).
+set register_bias 21.9
+
+proc register_target {} {
+  return [expr {[register_mean] - $::register_bias}]
+}
+
 proc register_mean {} {
   set total 0.0
   set count 0
@@ -261,7 +273,7 @@ proc spread {} {
 }
 
 proc shortfall {} {
-  return [expr {abs([register_mean] - $::partition_insertion - [mean [spine_arrivals]])}]
+  return [expr {abs([register_target] - $::partition_insertion - [mean [spine_arrivals]])}]
 }
 
 proc best_size {name measure masters} {
@@ -294,7 +306,7 @@ foreach iterm [$clock_net getITerms] {
 set delay_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set spine_masters {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set steps 0
-set shortfall [expr {[register_mean] - $partition_insertion - [mean [spine_arrivals]]}]
+set shortfall [expr {[register_target] - $partition_insertion - [mean [spine_arrivals]]}]
 while {$steps < 40 && abs($shortfall) > 5.0} {
   if {$shortfall > 0} {
     set name clk_spine_delay_$steps
@@ -312,7 +324,7 @@ while {$steps < 40 && abs($shortfall) > 5.0} {
   best_size $added shortfall $delay_masters
   incr steps
   set last $shortfall
-  set shortfall [expr {[register_mean] - $partition_insertion - [mean [spine_arrivals]]}]
+  set shortfall [expr {[register_target] - $partition_insertion - [mean [spine_arrivals]]}]
   if {$shortfall * $last < 0} {
     if {abs($shortfall) > abs($last)} {
       remove_buffers [get_cells $added]
@@ -339,7 +351,7 @@ foreach name {clk_spine_south_split clk_spine_north_split clk_u_group0_driver cl
 best_size clk_spine_center shortfall $spine_masters
 detailed_placement
 estimate_parasitics -placement
-set shortfall [expr {[register_mean] - $partition_insertion - [mean [spine_arrivals]]}]
+set shortfall [expr {[register_target] - $partition_insertion - [mean [spine_arrivals]]}]
 
 set arrivals [spine_arrivals]
 set register_mean [register_mean]
@@ -349,6 +361,7 @@ puts [format "Spine: %d steps, partition pins at %s ps, spread %.1f ps, core reg
   $register_mean $partition_insertion $shortfall]
 
 # Size each pattern macro's leaf to the partitions' mean arrival
+# The leaves hang on the register tree, so they take its bias.
 set partition_mean [expr {[mean [spine_arrivals]] + $partition_insertion}]
 foreach name $pattern_leaves iterm $pattern_clocks {
   set inst [$block findInst $name]
@@ -358,7 +371,7 @@ foreach name $pattern_leaves iterm $pattern_clocks {
   foreach master {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
     $inst swapMaster [[ord::get_db] findMaster $master]
     estimate_parasitics -placement
-    set error [expr {abs([pin_arrival $pin] - $partition_mean)}]
+    set error [expr {abs([pin_arrival $pin] - $partition_mean - $register_bias)}]
     if {$error < $best_error} {
       set best $master
       set best_error $error
