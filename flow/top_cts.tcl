@@ -443,9 +443,9 @@ puts "Port buffers: $port_buffers"
 # Drive the scan enable trunk from its pin
 # Repairs leave a port under case analysis alone, so the pin at the south edge drove
 # the three trunk buffers 210 to 340 um away, at twice the slew limit. A buffer at the
-# pin drives a repeater at the trunk buffers' centroid, which drives them. Halfway to
-# the centroid lies inside u_group1, and the legalized repeater then sat in the
-# channel below it, 270 um from the far trunk buffer (0.355 ns of slew).
+# pin drives a repeater at the trunk buffers' centroid, which drives them. A single
+# repeater halfway to the trunk lay inside u_group1, and legalized into the channel
+# below it, 270 um from the far trunk buffer, it gave that buffer 0.355 ns of slew.
 set scan_net [[$block findBTerm scan_en] getNet]
 set pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
 set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
@@ -469,7 +469,16 @@ insert_buffer -net [$trunk_net getName] -buffer_cell BUFx12f_ASAP7_75t_R \
   -location [list $trunk_x $trunk_y] \
   -buffer_name scan_en_repeater -net_name scan_en_repeated
 set repeater [$block findInst [get_full_name [get_cells scan_en_repeater*]]]
-foreach inst [list $port_buffer $repeater] {
+
+# Split the wire from the pin to the centroid in the channel below u_group1
+# At 290 um the port buffer alone gave the repeater 0.321 ns of slew (limit 0.32).
+set lower_edge [ord::dbu_to_microns [[[$block findInst u_group0] getBBox] yMax]]
+set upper_edge [ord::dbu_to_microns [[[$block findInst u_group1] getBBox] yMin]]
+insert_buffer -net [[$repeater findITerm A] getNet] -buffer_cell BUFx12f_ASAP7_75t_R \
+  -location [list $trunk_x [expr {($lower_edge + $upper_edge) / 2}]] \
+  -buffer_name scan_en_channel_repeater -net_name scan_en_channel
+set channel_repeater [$block findInst [get_full_name [get_cells scan_en_channel_repeater*]]]
+foreach inst [list $port_buffer $channel_repeater $repeater] {
   set_dont_touch [get_cells [$inst getName]]
   [[$inst findITerm Y] getNet] setDoNotTouch 1
 }
