@@ -122,10 +122,10 @@ reads "not yet recorded", or "planned" where the check does not exist yet.
        pins, measured in flat timing with and without derates.
      - Clock tree check ``scripts/clock_check.tcl`` on the flat routed
        slice, at every corner.
-     - Run 10. Insertion 250.3 to 312.9 ps nominal and skew 90.8 ps with
-       derates at SS, within 595 and 100 ps. Two plan budgets are missed:
-       the top's registers and macros are 38.5 ps from the partitions' mean
-       (10 ps) and the nominal slice skew is 62.7 ps (50 ps).
+     - Run 11. Insertion 257.7 to 300.2 ps nominal and skew 70.4 ps with
+       derates at SS, within 595 and 100 ps, and slice skew 42.5 ps nominal.
+       One plan budget is missed: the top's registers and macros are up to
+       17.3 ps from the partitions' mean (10 ps).
    * - R8
      - serious
      - With the staging banks in one abutted row, two banks had their pin
@@ -215,8 +215,8 @@ reads "not yet recorded", or "planned" where the check does not exist yet.
        and timing of the placed top in both modes.
      - Chain order passed the floorplan check on the placement of commit
        ``44e7874``, top setup WNS +115.2 ps at the slow corner in the
-       functional mode. Shift mode in run 10: flat setup +284.9 ps at SS and
-       hold +12.9 ps at FF, and the scan shift simulation flushes all nine
+       functional mode. Shift mode in run 11: flat setup +272.6 ps at SS and
+       hold +3.4 ps at FF, and the scan shift simulation flushes all nine
        chains of the routed slice.
 
    * - R15

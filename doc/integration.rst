@@ -246,51 +246,46 @@ Only RVT and LVT cells are used. The netlists hold no SLVT instance.
 Status
 ======
 
-The partition passes the whole sign-off (run 06, SIGNOFF PASS). The slice is
-routed at depth 64 with no router or antenna violation, and its GDS is built
-(run 07). The slice's whole sign-off result is given in run 08.
+Both levels pass the whole sign-off: the partition in run 10 and the slice,
+on the partition's views, in run 11.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
    * - Figure
-     - Partition (run 06)
-     - Slice top (run 07)
+     - Partition (run 10)
+     - Slice top (run 11)
    * - Commit
-     - ``ee35d96``
-     - ``5f54fcb``
+     - ``288ff3a``
+     - ``0ed2ed3``
    * - Outline
      - 141.12 x 58.32 um, four instances
      - 161.856 x 405.0 um
    * - Setup slack, SS
      - +164.3 ps
-     - +152.9 ps
+     - +121.5 ps
    * - Hold slack, FF
      - +12.9 ps
-     - +12.4 ps
+     - +9.5 ps
    * - Clock
      - latency 152.0 ps, skew 12.5 ps
-     - insertion 315 ps, partition pins within 4.4 ps
+     - latency 272 ps, skew 34 ps (top registers)
    * - IR drop, worst rail
      - 0.37% (2.59 mV), share 1.0%
-     - run 08
+     - 1.32% (9.25 mV), share 2.0%
    * - Power, workload at the typical corner
      - 31.3 mW, 26.8 mW of it in the staging banks (estimate)
-     - run 08
-   * - Cells
-     - 23,195 placed, 53.2% utilization
-     - 29,689 without fill and taps
-   * - Router violations
-     - 0
-     - 0, and 0 antenna violations
+     - 185.1 mW, the partitions included
+   * - Placed cells
+     - 23,195, 53.2% utilization
+     - 30,220, 74.1% of the free rows
    * - DRC
      - 0, on 36 of the die's 90 windows
-     - run 08
+     - 0, on 140 of the die's 697 windows
 
-The slice's figures come from the flow's extraction, with the partitions
-timed through their Liberty views. Flat timing across both levels is part of
-run 08. The slice holds 4 x 23,195 + 29,689 = 122,469 cells without fill and
-taps. The macros have no layout, so the partition's LVS and DRC take its
-staging banks as their LEF pins, and every figure that rests on macro timing
-or power is an estimate.
+The slice's timing in sign-off takes each partition through its Liberty
+views. Flat timing across both levels (run 11) gives setup +119.0 ps at SS
+and hold +3.4 ps at FF. The slice holds 4 x 23,195 + 30,220 = 123,000 placed
+cells. The macros have no layout, so LVS and DRC take them as their LEF pins,
+and every figure that rests on macro timing or power is an estimate.

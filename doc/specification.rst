@@ -972,7 +972,7 @@ The routed levels give these figures.
      - 06
 
 The slice insertion adds the latest partition pin and the insertion of the
-partition's view. The flat measurement across both levels is given in run 08.
+partition's view. The flat measurement across both levels is given in run 11.
 
 
 Power
@@ -1028,10 +1028,10 @@ the core's straps alone the drop was 1.43% (run 05).
      - 06
    * - Slice IR drop, worst rail (VSS)
      - 1.32% (9.25 mV), share 2.0%
-     - 10
+     - 11
    * - Slice power, workload at the typical corner
-     - 185.2 mW, the four partitions 125.0 mW
-     - 10
+     - 185.1 mW, the four partitions 125.0 mW
+     - 11
 
 
 The sign-off power counts each macro at its Liberty power plus the estimate

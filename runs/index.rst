@@ -140,6 +140,16 @@ wires.
      - 0
      - 23,195 / 30,374
      - ``a098a7d``
+   * - 11
+     - top (depth 64)
+     - clock balance, whole sign-off: SIGNOFF PASS
+     - +121.5
+     - 0
+     - +9.5
+     - all free
+     - 0
+     - 30,220
+     - ``0ed2ed3``
 
 Records:
 
@@ -155,3 +165,4 @@ Records:
    08_slice_signoff
    09_slice_ir
    10_signoff_both_levels
+   11_clock_balance
