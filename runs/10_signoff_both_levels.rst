@@ -6,7 +6,8 @@ which changes the top alone. The partition's layout was not rebuilt, but its
 sign-off ran again because its bench is the slice's. The slice was rebuilt
 from synthesis with the grid and bump plan of run 09 and the scan enable
 repeater at the trunk buffers' centroid (commit ``a098a7d``). Both whole runs
-used fourteen cores and ``--record``, the partition first.
+used fourteen cores and ``--record``: the partition first, at commit
+``288ff3a``, and the slice at ``a098a7d``.
 
 .. code-block:: text
 
