@@ -213,14 +213,15 @@ own-checks:
 
 # Sign-off of every level from a clean checkout
 # Each step is its own make call, so that the partition's views come from its
-# final database once that exists, and the slice is built on them.
+# final database once that exists. The slice is synthesized after them, because
+# synthesis times the partition by its slow view where one exists.
 .PHONY: signoff handoff
 signoff:
 	$(MAKE) kit
 	$(MAKE) synth LEVEL=$(PARTITION)
-	$(MAKE) synth LEVEL=$(TOP)
 	$(MAKE) gds LEVEL=$(PARTITION)
 	$(MAKE) views
+	$(MAKE) synth LEVEL=$(TOP)
 	$(MAKE) gds LEVEL=$(TOP)
 	signoff run signoff/$(PARTITION).toml -j $(THREADS) --out $(BUILD)/signoff/$(PARTITION)
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP)
