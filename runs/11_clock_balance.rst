@@ -93,3 +93,12 @@ register, +3.4 ps against +12.9 ps in run 10. The input delays count from the
 registers' mean clock arrival, and that reference moved against the
 partitions' clock with the new balance. The scan shift flushed all nine chains of the routed slice, and the four-state
 simulation found no unknown control output after reset.
+
+A clean clone at commit ``3b08c43`` then ran ``make signoff`` with ten
+threads and an empty home folder. It rebuilt both levels from synthesis with
+final DEFs identical to these, and both whole sign-offs passed with the same
+figures (partition +164.3 / +12.9 ps, slice +121.5 / +9.5 ps, 185.12 mW). The
+own checks, the Vt count (RVT 136,194, LVT 4,520, SLVT 0 over every netlist)
+and the floorplan checks of both levels passed in the same run. Before that
+commit, ``make signoff`` synthesized the slice before the partition's views
+existed, and its slice netlist differed from the signed-off one.
