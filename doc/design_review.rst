@@ -341,3 +341,20 @@ outline and partition utilization estimates at depth 64, the pin pitch on
 every edge, the M7 capacity over the near partition, the lane re-ordering
 strips, the crossing and pattern read timing at the slow corner, the port
 budgets, and the IR drop split of 1.0% and 2.0%.
+
+Known weaknesses of the tests for R17 to R20:
+
+* The queue keeps no copy of a command, so R17 holds only while every path
+  that writes SELECT or the buffer passes through the register file's hold.
+  A later path around it would need its own test.
+* The step of ``test=table`` that changes ``reg_write``, ``reg_addr`` and
+  ``reg_wdata`` after capture breaks the Interface's rule that they stay
+  stable while ``reg_req`` is 1. It shows the design's margin, not a case
+  that you may rely on. The 1,176 ps bound of the crossing is checked by
+  static timing alone.
+* The repeat sequence of R20 is safe only if software waits for PENDING = 0
+  before it changes SELECT or the buffer, as the Interface says. Otherwise a
+  buffer write queued behind a discarded LOAD lands on the old word.
+* Two of the bad-RTL cases are caught by an earlier check than the one they
+  target: a CORE_RESET that never sets fails the power-up read, and a SELECT
+  write that is not held fails the wait check before the read-back.
