@@ -1034,10 +1034,10 @@ the core's straps alone the drop was 1.43% (run 05).
      - 11
 
 
-The sign-off power counts each macro at its Liberty power plus the estimate
-in the table above: 4.70 + 2.0 mW for a staging bank and 2.42 + 4.0 mW for a
-pattern macro in the workload run. The drop figures therefore rest on more
-macro power than the estimates alone.
+Sign-off counts each macro at its Liberty power plus the estimate in the
+table above (4.70 + 2.0 mW a staging bank and 2.42 + 4.0 mW a pattern macro in
+the workload run), so it never counts less than the estimates, and every macro
+power figure is an estimate.
 
 Top Grid and Bumps
 ------------------

@@ -24,3 +24,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.035]
+
+[[goal]]
+figure = "die_area_um2"
+max = 8231                         # 141.12 x 58.32 um at 48% utilization

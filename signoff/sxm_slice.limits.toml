@@ -63,3 +63,7 @@ max = 7
 [[goal]]
 figure = "bench_transpose_latency_cycles"
 max = 24
+
+[[goal]]
+figure = "die_area_um2"
+max = 65552                        # 161.856 x 405.0 um, set by the partition at 48% utilization and the 2.5:1 outline
