@@ -141,6 +141,7 @@ check-floorplan-bad-top: $(BUILD)/$(TOP)/place/place.odb
 # Clock tree, routing and GDS stages
 
 HOLD_MARGIN = 15
+STREAM_HOLD_EXTRA = 10
 LAYER_ADJUSTMENT = 0.25
 ROUTE_TIME_LIMIT = 5400
 PYTHON_EXE ?= python3
@@ -157,7 +158,7 @@ CTS_SCRIPT_$(TOP) = flow/top_cts.tcl
 ROUTE_SCRIPT_$(PARTITION) = flow/route.tcl
 ROUTE_SCRIPT_$(TOP) = flow/top_route.tcl
 
-export HOLD_MARGIN LAYER_ADJUSTMENT ROUTE_TIME_LIMIT
+export HOLD_MARGIN STREAM_HOLD_EXTRA LAYER_ADJUSTMENT ROUTE_TIME_LIMIT
 
 define level_closing
 $(BUILD)/$(1)/cts/cts.odb: $(BUILD)/$(1)/place/place.odb $$(SDC_$(1)) $$(CTS_SCRIPT_$(1)) $(STAGE_SCRIPTS)

@@ -408,9 +408,16 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
 # Repair setup, then hold
+# The stream inputs are repaired to a larger margin. Flat timing reads hold at the
+# partitions' input registers about 6 ps worse than their views do, and routing took
+# another 5 ps, which left +3.4 ps at FF (run 11). Their minimum input delay is
+# lowered by the extra margin for the repair alone.
 repair_design
 repair_timing -setup
+set stream_inputs [get_ports {stream_in_valid stream_in_data[*]}]
+set_input_delay {*}$clk_outside -min [expr {-$::env(STREAM_HOLD_EXTRA)}] $stream_inputs
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_input_delay {*}$clk_outside -min 0 $stream_inputs
 
 # Buffer ports that meet logic
 # Sign-off wants nothing but buffers or inverters on a switching port's net, and

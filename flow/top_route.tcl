@@ -127,7 +127,10 @@ if {$::env(ROUTE_STAGE) eq "route"} {
   estimate_parasitics -global_routing
   global_route -start_incremental
   repair_timing -setup
+  set stream_inputs [get_ports {stream_in_valid stream_in_data[*]}]
+  set_input_delay {*}$::clk_outside -min [expr {-$::env(STREAM_HOLD_EXTRA)}] $stream_inputs
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  set_input_delay {*}$::clk_outside -min 0 $stream_inputs
   detailed_placement
   global_route -end_incremental
   check_placement
