@@ -70,6 +70,84 @@ if {[llength $pattern_clocks] == 0 || [llength $partition_clocks] != 4} {
   flow_fail "found [llength $pattern_clocks] pattern macros and [llength $partition_clocks] partitions on clk"
 }
 
+# Clone each clock gate into the regions of its registers
+# The gates sit in the middle of the band, and the pattern table's ingress and egress
+# gates drive registers in both channels and both halves of the band. One tree under
+# such a gate crossed a partition with its wires, and its leaves spread 33 ps once
+# routed (run 12). A clone beside each region's registers keeps every gated tree
+# inside one region.
+set south_edge [ord::dbu_to_microns [[[$block findInst u_group1] getBBox] yMin]]
+set north_edge [ord::dbu_to_microns [[[$block findInst u_group2] getBBox] yMax]]
+set band_middle [expr {($south_edge + $north_edge) / 2}]
+
+proc clock_region {iterm} {
+  set y [ord::dbu_to_microns [lindex [inst_xy [$iterm getInst]] 1]]
+  if {$y < $::south_edge} {
+    return south_channel
+  } elseif {$y > $::north_edge} {
+    return north_channel
+  } elseif {$y < $::band_middle} {
+    return band_south
+  }
+  return band_north
+}
+
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set regions {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict lappend regions [clock_region $iterm] $iterm
+    }
+  }
+  if {[dict size $regions] < 2} {
+    continue
+  }
+  # Keep the gate itself for its largest region
+  set largest ""
+  dict for {region iterms} $regions {
+    if {$largest eq "" || [llength $iterms] > [llength [dict get $regions $largest]]} {
+      set largest $region
+    }
+  }
+  set base [string map {. _ \\ {} [ _ ] _} [$inst getName]]
+  dict for {region iterms} $regions {
+    if {$region eq $largest} {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block [$inst getMaster] ${base}_$region]
+      foreach pin {CLK ENA SE} {
+        set input [[$inst findITerm $pin] getNet]
+        set kept [$input isDoNotTouch]
+        $input setDoNotTouch 0
+        [$gate findITerm $pin] connect $input
+        $input setDoNotTouch $kept
+      }
+      set net [odb::dbNet_create $block ${base}_$region]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      lassign [inst_xy [$iterm getInst]] sink_x sink_y
+      set x [expr {$x + $sink_x}]
+      set y [expr {$y + $sink_y}]
+    }
+    $gate setLocation [expr {int($x / [llength $iterms])}] [expr {int($y / [llength $iterms])}]
+    $gate setPlacementStatus PLACED
+    puts "Clock gate [$inst getName]: [llength $iterms] registers in the $region, gate [$gate getName]"
+  }
+}
+detailed_placement
+
 # Build the register trees
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
