@@ -152,6 +152,12 @@ CELL_GDS_$(TOP) = $(KIT_GDS) $(BUILD)/$(PARTITION)/final/final.gds
 GDS_LEFS_$(TOP) = $(PARTITION_LEF)
 STAGE_SCRIPTS = flow/setup.tcl $(wildcard tools/pnr_hooks.tcl)
 
+# The slice's final stage takes its clock cells' flavours from a tuning on the routes
+CLOCK_WINDOW = 7
+TOP_ECO = $(BUILD)/$(TOP)/eco
+FINAL_INPUTS_$(TOP) = $(TOP_ECO)/clock_swaps.tcl
+FINAL_SETTINGS_$(TOP) = CLOCK_SWAPS=$(TOP_ECO)/clock_swaps.tcl
+
 # The slice builds its own clock spine and routes to M7
 CTS_SCRIPT_$(PARTITION) = flow/cts.tcl
 CTS_SCRIPT_$(TOP) = flow/top_cts.tcl
@@ -178,10 +184,10 @@ $(BUILD)/$(1)/route/route.odb: $(BUILD)/$(1)/cts/cts.odb $$(SDC_$(1)) $$(ROUTE_S
 	@grep -E '^(Router violations|run_time_s)|GRT-0018|GRT-9038' $$(@D)/route.log | tail -5
 
 $(BUILD)/$(1)/final/final.def $(BUILD)/$(1)/final/final.odb $(BUILD)/$(1)/final/final.v &: \
-    $(BUILD)/$(1)/route/route.odb $$(SDC_$(1)) $$(ROUTE_SCRIPT_$(1)) $(STAGE_SCRIPTS)
+    $(BUILD)/$(1)/route/route.odb $$(SDC_$(1)) $$(ROUTE_SCRIPT_$(1)) $(STAGE_SCRIPTS) $$(FINAL_INPUTS_$(1))
 	mkdir -p $$(@D)
 	@start=$$$$(date +%s); \
-	LEVEL=$(1) ROUTE_STAGE=final DESIGN_DB=$$< SDC_FILE=$$(SDC_$(1)) OUT_DIR=$$(@D) \
+	LEVEL=$(1) ROUTE_STAGE=final DESIGN_DB=$$< SDC_FILE=$$(SDC_$(1)) OUT_DIR=$$(@D) $$(FINAL_SETTINGS_$(1)) \
 	  $$(PNR) $$(ROUTE_SCRIPT_$(1)) > $$(@D)/final.log 2>&1 || { tail -20 $$(@D)/final.log; exit 1; }; \
 	echo "run_time_s $$$$(( $$$$(date +%s) - start ))" >> $$(@D)/final.log
 	@grep -E '^(Design area|worst slack|tns|run_time_s)' $$(@D)/final.log
@@ -193,6 +199,23 @@ $(BUILD)/$(1)/final/final.gds: $(BUILD)/$(1)/final/final.def flow/gds_merge.py $
 	@grep -E '^(Black boxes|Pin shapes|Wrote)' $$(@D)/gds.log
 endef
 $(foreach level,$(PARTITION) $(TOP),$(eval $(call level_closing,$(level))))
+
+# Tune the slice's clock on the extracted routes
+# The top's cells may only get slower without new wires, so the tuning picks
+# clock cells for the regular threshold flavour, and the final stage swaps them.
+$(TOP_ECO)/clock_swaps.tcl: $(BUILD)/$(TOP)/route/route.odb $(BUILD)/$(PARTITION)/final/final.odb \
+    flow/route_views.tcl flow/clock_tune.tcl $(STAGE_SCRIPTS)
+	mkdir -p $(@D)/partition
+	LEVEL=$(PARTITION) DESIGN_DB=$(BUILD)/$(PARTITION)/final/final.odb OUT_DIR=$(@D)/partition \
+	  $(PNR) flow/route_views.tcl > $(@D)/partition/route_views.log 2>&1 || \
+	  { tail -20 $(@D)/partition/route_views.log; exit 1; }
+	LEVEL=$(TOP) DESIGN_DB=$< OUT_DIR=$(@D) $(PNR) flow/route_views.tcl > $(@D)/route_views.log 2>&1 || \
+	  { tail -20 $(@D)/route_views.log; exit 1; }
+	OUT_DIR=$(@D) CLOCK_WINDOW=$(CLOCK_WINDOW) SDC_FILE=$(SDC_$(TOP)) \
+	  PARTITION_NETLIST=$(@D)/partition/route.v PARTITION_SPEF=$(@D)/partition/route.spef \
+	  TOP_NETLIST=$(@D)/route.v TOP_SPEF=$(@D)/route.spef \
+	  $(PNR) flow/clock_tune.tcl > $(@D)/clock_tune.log 2>&1 || { tail -20 $(@D)/clock_tune.log; exit 1; }
+	@grep '^Clock tuning' $(@D)/clock_tune.log
 
 .PHONY: cts route final gds signoff-partition
 cts: $(LEVEL_DIR)/cts/cts.odb

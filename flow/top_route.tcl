@@ -162,6 +162,28 @@ if {$::env(ROUTE_STAGE) eq "route"} {
 
 } else {
 
+  # Take the clock cells' flavours from the tuning on the extracted tree
+  set swaps [open $::env(CLOCK_SWAPS)]
+  set swapped 0
+  while {[gets $swaps line] >= 0} {
+    if {[string match #* $line]} {
+      continue
+    }
+    lassign $line name cell
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $cell]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      flow_fail "clock swap $name to $cell: no such cell or master"
+    }
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $master
+    $inst setDoNotTouch $kept
+    incr swapped
+  }
+  close $swaps
+  puts "Clock cells swapped: $swapped"
+
   # Fill every row
   # A gap takes the implant of its neighbours, so both flavours are offered.
   filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,0 +1,237 @@
+# Slice clock tuning on the routed tree
+
+set_thread_count $::env(THREADS)
+set out_dir $::env(OUT_DIR)
+set partitions {u_group0 u_group1 u_group2 u_group3}
+set window $::env(CLOCK_WINDOW)
+
+# Time the slow corner as late and the fast one as early
+# Both corners then come from one session, the slow arrivals as the latest and the
+# fast ones as the earliest. The clock tree has no reconvergence, so each is the
+# corner's only arrival.
+set libraries {}
+foreach lib [concat $::env(LIBS_SLOW) $::env(LIBS_FAST)] {
+  if {$lib ni $libraries} {
+    read_liberty $lib
+    lappend libraries $lib
+  }
+}
+read_verilog $::env(PARTITION_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design -hier sxm_slice
+define_scene corners -liberty_max $::env(LIBS_SLOW) -liberty_min $::env(LIBS_FAST)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+foreach partition $partitions {
+  read_spef -path $partition $::env(PARTITION_SPEF)
+}
+read_spef $::env(TOP_SPEF)
+unset_timing_derate
+
+# Sort the clock pins into the partitions' and the top's
+# Macro clock pins come from their Liberty, since a staging bank has two.
+set partition_pins {}
+set top_pins {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  if {[string match fake* [get_property [get_property $pin instance] ref_name]]} {
+    continue
+  }
+  if {[lindex [split [get_full_name $pin] /] 0] in $partitions} {
+    lappend partition_pins $pin
+  } else {
+    lappend top_pins $pin
+  }
+}
+foreach macro [get_cells -hierarchical -filter "ref_name =~ fake*"] {
+  foreach pin [get_pins -of_objects $macro -filter "is_clock"] {
+    if {[lindex [split [get_full_name $pin] /] 0] in $partitions} {
+      lappend partition_pins $pin
+    } else {
+      lappend top_pins $pin
+    }
+  }
+}
+puts "Clock tuning: [llength $partition_pins] partition pins, [llength $top_pins] top pins, window +-$window ps"
+
+proc arrivals {pins side} {
+  return [lmap pin $pins {get_property $pin arrival_${side}_rise}]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Offsets of a set of top pins from the partitions' mean, lowest and highest over both corners
+proc offsets {pins} {
+  set low 1e9
+  set high -1e9
+  foreach side {max min} {
+    set center [mean [arrivals $::partition_pins $side]]
+    set times [arrivals $pins $side]
+    set low [expr {min($low, [tcl::mathfunc::min {*}$times] - $center)}]
+    set high [expr {max($high, [tcl::mathfunc::max {*}$times] - $center)}]
+  }
+  return [list $low $high]
+}
+
+proc report_offsets {label} {
+  foreach side {max min} corner {slow fast} {
+    set center [mean [arrivals $::partition_pins $side]]
+    set times [arrivals $::top_pins $side]
+    puts [format "Clock tuning, %s, %s corner: partitions' mean %.1f ps, top pins %+.1f to %+.1f ps from it" \
+      $label $corner $center [expr {[tcl::mathfunc::min {*}$times] - $center}] \
+      [expr {[tcl::mathfunc::max {*}$times] - $center}]]
+  }
+}
+
+# Find the tree above each top pin
+# Each buffer or clock gate between the clk port and a top pin is a node, with the
+# pins below it.
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc driver {pin} {
+  foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+    if {[get_property $other direction] eq "output"} {
+      return $other
+    }
+  }
+  return ""
+}
+set below {}
+set depth {}
+foreach pin $top_pins {
+  set path {}
+  set current $pin
+  while {[set output [driver $current]] ne ""} {
+    set inst [get_property $output instance]
+    set name [get_full_name $inst]
+    lappend path $name
+    if {[string match ICG* [get_property $inst ref_name]]} {
+      set current [get_pins [escaped $name]/CLK]
+    } else {
+      set current [get_pins [escaped $name]/A]
+    }
+  }
+  set level [llength $path]
+  foreach name $path {
+    incr level -1
+    dict lappend below $name $pin
+    dict set depth $name $level
+  }
+}
+set spine {}
+set register_tree {}
+foreach name [dict keys $below] {
+  if {[string match clk_spine* $name] || [regexp {^clk_u_group[0-3]_driver$} $name]} {
+    lappend spine $name
+  } else {
+    lappend register_tree $name
+  }
+}
+
+# Swap a cell to the regular threshold flavour, if it has one
+proc slower_cell {name} {
+  set cell [get_property [get_cells [escaped $name]] ref_name]
+  if {![regsub {_ASAP7_75t_L$} $cell {_ASAP7_75t_R} slower]} {
+    return ""
+  }
+  if {[llength [get_lib_cells -quiet */$slower]] == 0} {
+    return ""
+  }
+  return $slower
+}
+
+proc swap {name cell} {
+  replace_cell [get_cells [escaped $name]] [lindex [get_lib_cells */$cell] 0]
+}
+
+# Undo a list of swaps, last first
+proc undo {swaps} {
+  foreach {name cell original} [lreverse $swaps] {
+    swap $name $original
+  }
+}
+
+# Delay the partitions by the first steps of the spine
+# Cells shared by all four partitions come first, then the splits as a pair and the
+# drivers as four, so the partition pins stay together.
+set steps [list clk_spine_root {*}[lsort [lsearch -all -inline $spine clk_spine_delay*]] clk_spine_center \
+  {clk_spine_south_split clk_spine_north_split} \
+  {clk_u_group0_driver clk_u_group1_driver clk_u_group2_driver clk_u_group3_driver}]
+
+proc delay_partitions {count} {
+  set swaps {}
+  foreach step [lrange $::steps 0 [expr {$count - 1}]] {
+    foreach name $step {
+      set cell [slower_cell $name]
+      if {$cell ne ""} {
+        set original [get_property [get_cells [escaped $name]] ref_name]
+        swap $name $cell
+        lappend swaps $original $cell $name
+      }
+    }
+  }
+  return $swaps
+}
+
+# Delay early top pins, from the root down
+# A node takes the slower flavour when some pin below it is early and none then ends
+# up late.
+set nodes [lsort -command {apply {{a b} {expr {[dict get $::depth $a] - [dict get $::depth $b]}}}} $register_tree]
+
+proc delay_top {} {
+  set swaps {}
+  foreach name $::nodes {
+    set pins [dict get $::below $name]
+    if {[lindex [offsets $pins] 0] >= -$::window} {
+      continue
+    }
+    set cell [slower_cell $name]
+    if {$cell eq ""} {
+      continue
+    }
+    set original [get_property [get_cells [escaped $name]] ref_name]
+    swap $name $cell
+    if {[lindex [offsets $pins] 1] > $::window} {
+      swap $name $original
+    } else {
+      lappend swaps $original $cell $name
+    }
+  }
+  return $swaps
+}
+
+report_offsets "as routed"
+
+# Try each number of spine steps and keep the one that leaves the smallest offset
+# Only later arrivals can be had without new wires, so the partitions move toward
+# the latest top pins and the early top pins move up to them.
+set best_count 0
+set best_offset 1e9
+for {set count 0} {$count <= [llength $steps]} {incr count} {
+  set spine_swaps [delay_partitions $count]
+  set top_swaps [delay_top]
+  lassign [offsets $top_pins] low high
+  set offset [expr {max(-$low, $high)}]
+  puts [format "Clock tuning, %d spine steps: %d top cells, top pins %+.1f to %+.1f ps" \
+    $count [expr {[llength $top_swaps] / 3}] $low $high]
+  if {$offset < $best_offset - 0.05} {
+    set best_count $count
+    set best_offset $offset
+  }
+  undo $top_swaps
+  undo $spine_swaps
+}
+set swaps [concat [delay_partitions $best_count] [delay_top]]
+report_offsets "tuned with $best_count spine steps"
+
+# Write the swaps for the layout
+set result [open $out_dir/clock_swaps.tcl w]
+puts $result "# Generated by flow/clock_tune.tcl: clock cells that take the regular threshold flavour"
+foreach {original cell name} $swaps {
+  puts $result [list $name $cell]
+}
+close $result
+puts "Clock tuning: [expr {[llength $swaps] / 3}] cells swapped"
