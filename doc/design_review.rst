@@ -358,3 +358,29 @@ Known weaknesses of the tests for R17 to R20:
 * Two of the bad-RTL cases are caught by an earlier check than the one they
   target: a CORE_RESET that never sets fails the power-up read, and a SELECT
   write that is not held fails the wait check before the read-back.
+
+Surviving Mutants
+-----------------
+
+The function sign-off of the slice draws 30 mutants over all modules and 20
+in control logic, and the bench kills all but one of each (29 of 30 and 19
+of 20). Neither survivor changes an output in two-state simulation, for the
+reasons below, and no test can kill it. The sign-off's own proof did not
+finish on either, so both stay counted as survivors. The reasoning was not
+checked by a formal tool.
+
+* ``rtl/sxm_transposer.sv`` line 61, reset of ``orientation_q`` lost. The
+  orientation decides how a group of four rows is written into the corner
+  turn, and the same register, copied into ``drain_columns_q`` at the
+  group's last row, decides how it is drained. The bank address of a segment
+  is the same for either orientation (section Corner Turn and Bank Mapping
+  of the Specification). After ``rst_n`` the drain state is cleared and the
+  next group writes all 64 cells before it drains, so either start value
+  gives the same output. The two values differ only from an unknown power-up
+  state, which the two-state bench cannot show.
+* ``rtl/sxm_corner_turn.sv`` line 25, ``write_enable`` stuck at 1. The cells
+  then take ``row_data`` in every cycle at ``row_index``, also without a
+  valid row. While a group drains, the low bits of ``row_index`` count from 0
+  at most by one a cycle, so a cycle without a valid row writes only cells
+  that the drain has read, and the next group writes all of its cells before it drains. The
+  enable saves power and changes no output.
