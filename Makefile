@@ -214,7 +214,9 @@ own-checks:
 # Sign-off of every level from a clean checkout
 # Each step is its own make call, so that the partition's views come from its
 # final database once that exists. The slice is synthesized after them, because
-# synthesis times the partition by its slow view where one exists.
+# synthesis times the partition by its slow view where one exists. RECORD=1
+# renews runs/signoff.csv, and RELEASE=1 applies the release bars.
+SIGNOFF_FLAGS = $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)
 .PHONY: signoff handoff
 signoff:
 	$(MAKE) kit
@@ -223,8 +225,8 @@ signoff:
 	$(MAKE) views
 	$(MAKE) synth LEVEL=$(TOP)
 	$(MAKE) gds LEVEL=$(TOP)
-	signoff run signoff/$(PARTITION).toml -j $(THREADS) --out $(BUILD)/signoff/$(PARTITION)
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP)
+	signoff run signoff/$(PARTITION).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(PARTITION)
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
 	$(MAKE) own-checks
 	$(MAKE) slvt
 	$(MAKE) check-floorplan LEVEL=$(PARTITION)

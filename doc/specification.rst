@@ -894,7 +894,11 @@ on a separate macro tree, apart from the registers.
 * Register tree. It is built for the top's flops and clock gates from a
   ``BUFx12f_ASAP7_75t_L`` root with ``BUFx4f`` to ``BUFx12f`` buffers and a
   20 ps skew target. A gated clock that the builder leaves without a tree
-  is given a buffer.
+  is given a buffer. Before the tree is built, each clock gate whose
+  registers lie in more than one region (the south channel, the south and
+  north halves of the band, the north channel) is kept for its largest
+  region and cloned beside the registers of each other region, so that no
+  gated tree crosses a partition.
 * Pattern macro leaves. A macro's clock pin loads a leaf buffer like about 40
   register pins, so each macro gets a leaf buffer at its clock pin, driven
   from the same parent net as the nearest free-running leaf of the register
@@ -916,11 +920,19 @@ spine and the macro leaves are then fixed in place and kept from the
 repairs. The ``regclk`` tree is local to the band's south-west corner, where
 the register port logic sits.
 
+The balance rests on placement estimates, so the tree is tuned again once it
+is routed. Both levels are extracted and timed flat at SS and FF, and clock
+cells take the regular threshold flavour, which delays them without new
+wires. Spine cells come first, to move the partitions toward the latest top
+registers, and then the top's tree cells from the root down, wherever a
+register below is more than 7 ps early and none becomes more than 7 ps late.
+The final database takes these cells.
+
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Budget at the slow corner
+   * - Budget
      - Insertion
      - Nominal skew
    * - Top, ``clk`` pin to the partition clock pins
@@ -931,48 +943,63 @@ the register port logic sits.
      - 30 ps
    * - Top registers and macros
      - matched
-     - within 10 ps of the partitions' mean
+     - within 10 ps of the partitions' mean at SS, 15 ps at FF
    * - Slice, ``clk`` pin to any flop or macro
      - at most 595 ps
-     - 50 ps
+     - 50 ps at SS, 55 ps at FF
 
-The insertion budgets add up to 530 ps, which leaves 65 ps of the 595 ps
-limit. The skew budgets add up to 50 ps (30 + 10 + 10).
+The insertion budgets add up to 530 ps at SS, which leaves 65 ps of the
+595 ps limit. The skew budgets add up to 50 ps at SS (30 + 10 + 10) and 55 ps
+at FF (30 + 10 + 15).
+
+The budget of the top registers is wider at FF because the two levels' trees
+scale differently between the corners. From SS to FF the partitions' mean
+arrival falls to 0.575 of its value (284.4 to 163.4 ps) and the routed top
+registers' to 0.547 (277.5 to 151.9 ps), so a tree that is centred at SS has
+the top registers about 5 ps earlier at FF. The tuning can only delay cells,
+and the regular flavour delays them more at SS than at FF, so it cannot
+centre both corners. The routed tree gives 7.5 ps at SS and 14.1 ps at FF
+(run 12).
 
 The 5% derates widen the skew that setup and hold see by about a tenth of the
-unshared tree. Up to about 500 ps of a path can be unshared (a partition's own
-tree and the spine's last branches), which adds up to about 50 ps. The slice
-skew budget is therefore 50 ps nominal against the 100 ps limit. Skew and
-insertion are measured in flat timing at every corner, with and without the
-derates (the Design Review, finding R7).
+unshared tree. Up to about 500 ps of a path can be unshared at SS (a
+partition's own tree and the spine's last branches), which adds up to about
+50 ps, so the slice skew budget of 50 ps nominal meets the 100 ps limit. At
+FF the unshared tree is at most about 300 ps and adds 30 ps to the 55 ps
+budget. With the wider budget the partition-to-band crossings still hold by
+32.9 ps at FF (partition to top) and 41.5 ps (top to partition), and the
+stream inputs by 21.0 ps, in flat timing (run 12). Skew and insertion are
+measured in flat timing at every corner, with and without the derates (the
+Design Review, finding R7).
 
-The routed levels give these figures.
+The routed levels give these figures in flat timing across both levels,
+nominal unless marked.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 30 20
 
    * - Figure
-     - Value
+     - SS / FF
      - Run
-   * - Top registers, ``clk`` pin to clock pins
-     - 290.5 to 297.7 ps
-     - 07
-   * - Partition clock pins, spread
-     - within 4.4 ps
-     - 07
-   * - Pattern macro clock pins
-     - 317.5 to 322.4 ps
-     - 07
-   * - Slice insertion, ``clk`` pin to the latest partition flop
-     - 315 ps
-     - 07
+   * - Slice insertion, ``clk`` pin to flops and macros
+     - 267.1 to 299.2 / 149.5 to 181.1 ps
+     - 12
+   * - Slice insertion with derates
+     - 253.7 to 314.2 / 142.0 to 190.1 ps
+     - 12
+   * - Slice skew, nominal and with derates
+     - 32.1 and 60.4 / 31.6 and 48.1 ps
+     - 12
+   * - Top, ``clk`` pin to the partition clock pins
+     - 148.9 / 91.3 ps, spread 7.6 / 8.2 ps
+     - 12
    * - Partition, clock pin to flops and macros
-     - 152.0 ps, skew 12.5 ps
-     - 06
-
-The slice insertion adds the latest partition pin and the insertion of the
-partition's view. The flat measurement across both levels is given in run 11.
+     - 151.5 / 90.1 ps, skew 11.0 ps
+     - 12
+   * - Top registers and macros from the partitions' mean
+     - 7.5 / 14.1 ps
+     - 12
 
 
 Power

@@ -15,6 +15,13 @@ set budgets {
   slice_skew 50
 }
 
+# The two levels' trees scale differently between the corners, so the top registers
+# have a wider budget at FF.
+if {$corner eq "fast"} {
+  dict set budgets top_offset 15
+  dict set budgets slice_skew 55
+}
+
 # Find the clock pins of every flop, latch and macro
 # A staging bank has a read and a write clock, of which only one counts as a register
 # clock, so the macros' clock pins are taken from their Liberty.
