@@ -92,6 +92,13 @@ proc clock_region {iterm} {
   return band_north
 }
 
+set scan_leaves {}
+foreach inst [$block getInsts] {
+  if {[string match scan_en_leaf_* [$inst getName]]} {
+    lappend scan_leaves $inst
+  }
+}
+
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -106,6 +113,7 @@ foreach inst [$block getInsts] {
   if {[dict size $regions] < 2} {
     continue
   }
+
   # Keep the gate itself for its largest region
   set largest ""
   dict for {region iterms} $regions {
@@ -114,26 +122,9 @@ foreach inst [$block getInsts] {
     }
   }
   set base [string map {. _ \\ {} [ _ ] _} [$inst getName]]
+  lassign [inst_xy $inst] home_x home_y
+  set enable [[$inst findITerm ENA] getNet]
   dict for {region iterms} $regions {
-    if {$region eq $largest} {
-      set gate $inst
-    } else {
-      set gate [odb::dbInst_create $block [$inst getMaster] ${base}_$region]
-      foreach pin {CLK ENA SE} {
-        set input [[$inst findITerm $pin] getNet]
-        set kept [$input isDoNotTouch]
-        $input setDoNotTouch 0
-        [$gate findITerm $pin] connect $input
-        $input setDoNotTouch $kept
-      }
-      set net [odb::dbNet_create $block ${base}_$region]
-      $net setSigType CLOCK
-      [$gate findITerm GCLK] connect $net
-      foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $net
-      }
-    }
     set x 0
     set y 0
     foreach iterm $iterms {
@@ -141,10 +132,65 @@ foreach inst [$block getInsts] {
       set x [expr {$x + $sink_x}]
       set y [expr {$y + $sink_y}]
     }
-    $gate setLocation [expr {int($x / [llength $iterms])}] [expr {int($y / [llength $iterms])}]
+    set x [expr {int($x / [llength $iterms])}]
+    set y [expr {int($y / [llength $iterms])}]
+    if {$region eq $largest} {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block [$inst getMaster] ${base}_$region]
+      foreach pin {CLK ENA} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block ${base}_${region}_gated]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    $gate setLocation $x $y
     $gate setPlacementStatus PLACED
+
+    # Take the test enable from the nearest scan enable leaf
+    # The gate's own leaf lay up to 130 um from a clone, and its wire gave the
+    # clones' test enables up to 0.47 ns of slew.
+    set nearest ""
+    set nearest_distance 1e30
+    foreach leaf $scan_leaves {
+      lassign [inst_xy $leaf] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $nearest_distance} {
+        set nearest $leaf
+        set nearest_distance $distance
+      }
+    }
+    set test_enable [$gate findITerm SE]
+    set old_net [$test_enable getNet]
+    if {$old_net ne "NULL"} {
+      $old_net setDoNotTouch 0
+      $test_enable disconnect
+      $old_net setDoNotTouch 1
+    }
+    set leaf_net [[$nearest findITerm Y] getNet]
+    $leaf_net setDoNotTouch 0
+    $test_enable connect $leaf_net
+    $leaf_net setDoNotTouch 1
+
+    # Drive the enable from a buffer beside the gate
+    # Without it the enable reached the farthest gates with 0.34 ns of slew.
+    set gate_name [string map {. _ \\ {} [ _ ] _} [$gate getName]]
+    insert_buffer -load_pins [get_pins [string map {[ \\[ ] \\]} [$gate getName]]/ENA] \
+      -buffer_cell BUFx4f_ASAP7_75t_R -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${gate_name}_enable -net_name ${gate_name}_enable_net
     puts "Clock gate [$inst getName]: [llength $iterms] registers in the $region, gate [$gate getName]"
   }
+
+  # Repeat the enable where the gate stood
+  # The enable's own driver reached the gates' buffers with 0.36 ns of slew.
+  insert_buffer -net [$enable getName] -buffer_cell BUFx12f_ASAP7_75t_R \
+    -location [list [ord::dbu_to_microns $home_x] [ord::dbu_to_microns $home_y]] \
+    -buffer_name ${base}_enable_repeater -net_name ${base}_enable_repeated
 }
 detailed_placement
 
