@@ -3,12 +3,9 @@
 set_thread_count $::env(THREADS)
 set out_dir $::env(OUT_DIR)
 set partitions {u_group0 u_group1 u_group2 u_group3}
-set window $::env(CLOCK_WINDOW)
+set windows [dict create max $::env(CLOCK_WINDOW_SLOW) min $::env(CLOCK_WINDOW_FAST)]
 
-# Time the slow corner as late and the fast one as early
-# Both corners then come from one session, the slow arrivals as the latest and the
-# fast ones as the earliest. The clock tree has no reconvergence, so each is the
-# corner's only arrival.
+# Read both corners and both routed netlists
 set libraries {}
 foreach lib [concat $::env(LIBS_SLOW) $::env(LIBS_FAST)] {
   if {$lib ni $libraries} {
@@ -19,14 +16,14 @@ foreach lib [concat $::env(LIBS_SLOW) $::env(LIBS_FAST)] {
 read_verilog $::env(PARTITION_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design -hier sxm_slice
-define_scene corners -liberty_max $::env(LIBS_SLOW) -liberty_min $::env(LIBS_FAST)
+define_scene slow -liberty $::env(LIBS_SLOW)
+define_scene fast -liberty $::env(LIBS_FAST)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 foreach partition $partitions {
   read_spef -path $partition $::env(PARTITION_SPEF)
 }
 read_spef $::env(TOP_SPEF)
-unset_timing_derate
 
 # Sort the clock pins into the partitions' and the top's
 # Macro clock pins come from their Liberty, since a staging bank has two.
@@ -51,25 +48,37 @@ foreach macro [get_cells -hierarchical -filter "ref_name =~ fake*"] {
     }
   }
 }
-puts "Clock tuning: [llength $partition_pins] partition pins, [llength $top_pins] top pins, window +-$window ps"
+puts "Clock tuning: [llength $partition_pins] partition pins, [llength $top_pins] top pins, window +-[dict get $windows max] ps at SS and +-[dict get $windows min] ps at FF"
 
+# Arrivals at a set of pins, late at SS or early at FF
+# The latest arrival of all scenes is the slow one, and the earliest the fast one.
+# The clock tree has no reconvergence, so each is that corner's only arrival.
 proc arrivals {pins side} {
   return [lmap pin $pins {get_property $pin arrival_${side}_rise}]
+}
+
+# Keep hold at FF where the routed tree left it, or at the floor if that is lower
+# The flow repaired hold before this tuning, so a later clock on a register can
+# take margin from the paths into it.
+proc hold_kept {} {
+  return [expr {[worst_slack -min -scene fast] >= $::hold_floor - 0.05}]
 }
 
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Offsets of a set of top pins from the partitions' mean, lowest and highest over both corners
+# Offsets of a set of top pins from the partitions' mean, as shares of each corner's window
+# The lowest and the highest share over both corners are returned.
 proc offsets {pins} {
   set low 1e9
   set high -1e9
   foreach side {max min} {
     set center [mean [arrivals $::partition_pins $side]]
     set times [arrivals $pins $side]
-    set low [expr {min($low, [tcl::mathfunc::min {*}$times] - $center)}]
-    set high [expr {max($high, [tcl::mathfunc::max {*}$times] - $center)}]
+    set window [dict get $::windows $side]
+    set low [expr {min($low, ([tcl::mathfunc::min {*}$times] - $center) / $window)}]
+    set high [expr {max($high, ([tcl::mathfunc::max {*}$times] - $center) / $window)}]
   }
   return [list $low $high]
 }
@@ -173,6 +182,10 @@ proc delay_partitions {count} {
       }
     }
   }
+  if {![hold_kept]} {
+    undo $swaps
+    return ""
+  }
   return $swaps
 }
 
@@ -185,7 +198,7 @@ proc delay_top {} {
   set swaps {}
   foreach name $::nodes {
     set pins [dict get $::below $name]
-    if {[lindex [offsets $pins] 0] >= -$::window} {
+    if {[lindex [offsets $pins] 0] >= -1.0} {
       continue
     }
     set cell [slower_cell $name]
@@ -194,7 +207,7 @@ proc delay_top {} {
     }
     set original [get_property [get_cells [escaped $name]] ref_name]
     swap $name $cell
-    if {[lindex [offsets $pins] 1] > $::window} {
+    if {[lindex [offsets $pins] 1] > 1.0 || ![hold_kept]} {
       swap $name $original
     } else {
       lappend swaps $original $cell $name
@@ -203,6 +216,9 @@ proc delay_top {} {
   return $swaps
 }
 
+set hold_floor [expr {min([worst_slack -min -scene fast], $::env(CLOCK_HOLD_FLOOR))}]
+puts [format "Clock tuning: hold at FF %.1f ps as routed, kept at %.1f ps or more" \
+  [worst_slack -min -scene fast] $hold_floor]
 report_offsets "as routed"
 
 # Try each number of spine steps and keep the one that leaves the smallest offset
@@ -212,10 +228,14 @@ set best_count 0
 set best_offset 1e9
 for {set count 0} {$count <= [llength $steps]} {incr count} {
   set spine_swaps [delay_partitions $count]
+  if {$count > 0 && $spine_swaps eq ""} {
+    puts "Clock tuning, $count spine steps: hold at FF would fall below the floor"
+    continue
+  }
   set top_swaps [delay_top]
   lassign [offsets $top_pins] low high
   set offset [expr {max(-$low, $high)}]
-  puts [format "Clock tuning, %d spine steps: %d top cells, top pins %+.1f to %+.1f ps" \
+  puts [format "Clock tuning, %d spine steps: %d top cells, top pins %+.2f to %+.2f windows" \
     $count [expr {[llength $top_swaps] / 3}] $low $high]
   if {$offset < $best_offset - 0.05} {
     set best_count $count
@@ -226,6 +246,8 @@ for {set count 0} {$count <= [llength $steps]} {incr count} {
 }
 set swaps [concat [delay_partitions $best_count] [delay_top]]
 report_offsets "tuned with $best_count spine steps"
+puts [format "Clock tuning: hold at FF %.1f ps, setup at SS %.1f ps" \
+  [worst_slack -min -scene fast] [worst_slack -max -scene slow]]
 
 # Write the swaps for the layout
 set result [open $out_dir/clock_swaps.tcl w]

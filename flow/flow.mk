@@ -153,7 +153,9 @@ GDS_LEFS_$(TOP) = $(PARTITION_LEF)
 STAGE_SCRIPTS = flow/setup.tcl $(wildcard tools/pnr_hooks.tcl)
 
 # The slice's final stage takes its clock cells' flavours from a tuning on the routes
-CLOCK_WINDOW = 7
+CLOCK_WINDOW_SLOW = 7
+CLOCK_WINDOW_FAST = 12
+CLOCK_HOLD_FLOOR = 10
 TOP_ECO = $(BUILD)/$(TOP)/eco
 FINAL_INPUTS_$(TOP) = $(TOP_ECO)/clock_swaps.tcl
 FINAL_SETTINGS_$(TOP) = CLOCK_SWAPS=$(TOP_ECO)/clock_swaps.tcl
@@ -211,7 +213,7 @@ $(TOP_ECO)/clock_swaps.tcl: $(BUILD)/$(TOP)/route/route.odb $(BUILD)/$(PARTITION
 	  { tail -20 $(@D)/partition/route_views.log; exit 1; }
 	LEVEL=$(TOP) DESIGN_DB=$< OUT_DIR=$(@D) $(PNR) flow/route_views.tcl > $(@D)/route_views.log 2>&1 || \
 	  { tail -20 $(@D)/route_views.log; exit 1; }
-	OUT_DIR=$(@D) CLOCK_WINDOW=$(CLOCK_WINDOW) SDC_FILE=$(SDC_$(TOP)) \
+	OUT_DIR=$(@D) CLOCK_WINDOW_SLOW=$(CLOCK_WINDOW_SLOW) CLOCK_WINDOW_FAST=$(CLOCK_WINDOW_FAST) CLOCK_HOLD_FLOOR=$(CLOCK_HOLD_FLOOR) SDC_FILE=$(SDC_$(TOP)) \
 	  PARTITION_NETLIST=$(@D)/partition/route.v PARTITION_SPEF=$(@D)/partition/route.spef \
 	  TOP_NETLIST=$(@D)/route.v TOP_SPEF=$(@D)/route.spef \
 	  $(PNR) flow/clock_tune.tcl > $(@D)/clock_tune.log 2>&1 || { tail -20 $(@D)/clock_tune.log; exit 1; }
