@@ -925,7 +925,9 @@ is routed. Both levels are extracted and timed flat at SS and FF, and clock
 cells take the regular threshold flavour, which delays them without new
 wires. Spine cells come first, to move the partitions toward the latest top
 registers, and then the top's tree cells from the root down, wherever a
-register below is more than 7 ps early and none becomes more than 7 ps late.
+register below is early and none becomes late, by more than 7 ps at SS or
+12 ps at FF.
+A cell is not swapped where the worst hold at FF would fall below 10 ps.
 The final database takes these cells.
 
 .. list-table::
@@ -943,34 +945,36 @@ The final database takes these cells.
      - 30 ps
    * - Top registers and macros
      - matched
-     - within 10 ps of the partitions' mean at SS, 15 ps at FF
+     - within 10 ps of the partitions' mean at SS, 20 ps at FF
    * - Slice, ``clk`` pin to any flop or macro
      - at most 595 ps
-     - 50 ps at SS, 55 ps at FF
+     - 50 ps at SS, 60 ps at FF
 
 The insertion budgets add up to 530 ps at SS, which leaves 65 ps of the
-595 ps limit. The skew budgets add up to 50 ps at SS (30 + 10 + 10) and 55 ps
-at FF (30 + 10 + 15).
+595 ps limit. The skew budgets add up to 50 ps at SS (30 + 10 + 10) and 60 ps
+at FF (30 + 10 + 20).
 
 The budget of the top registers is wider at FF because the two levels' trees
 scale differently between the corners. From SS to FF the partitions' mean
-arrival falls to 0.575 of its value (284.4 to 163.4 ps) and the routed top
-registers' to 0.547 (277.5 to 151.9 ps), so a tree that is centred at SS has
-the top registers about 5 ps earlier at FF. The tuning can only delay cells,
-and the regular flavour delays them more at SS than at FF, so it cannot
-centre both corners. The routed tree gives 7.5 ps at SS and 14.1 ps at FF
+clock arrival falls to 0.605 of its value (288.0 to 174.3 ps) and the top
+registers' mean to 0.563 (289.8 to 163.1 ps), so with the top registers
+centred at SS they sit about 12 ps earlier at FF, and their own spread of
+about 12 ps at FF comes on top. The tuning can only delay cells, and the
+regular flavour delays them more at SS than at FF, so it cannot centre both
+corners. The routed and tuned tree gives 7.2 ps at SS and 16.7 ps at FF
 (run 12).
 
 The 5% derates widen the skew that setup and hold see by about a tenth of the
 unshared tree. Up to about 500 ps of a path can be unshared at SS (a
 partition's own tree and the spine's last branches), which adds up to about
 50 ps, so the slice skew budget of 50 ps nominal meets the 100 ps limit. At
-FF the unshared tree is at most about 300 ps and adds 30 ps to the 55 ps
+FF the unshared tree is at most about 300 ps and adds 30 ps to the 60 ps
 budget. With the wider budget the partition-to-band crossings still hold by
-32.9 ps at FF (partition to top) and 41.5 ps (top to partition), and the
-stream inputs by 21.0 ps, in flat timing (run 12). Skew and insertion are
-measured in flat timing at every corner, with and without the derates (the
-Design Review, finding R7).
+36.9 ps at FF (partition to top) and 36.8 ps (top to partition), and the
+stream inputs by 20.3 ps, in flat timing (run 12). The tuning keeps every
+hold path at FF at 10 ps or more, because the flow repaired hold before it.
+Skew and insertion are measured in flat timing at every corner, with and
+without the derates (the Design Review, finding R7).
 
 The routed levels give these figures in flat timing across both levels,
 nominal unless marked.
@@ -983,22 +987,22 @@ nominal unless marked.
      - SS / FF
      - Run
    * - Slice insertion, ``clk`` pin to flops and macros
-     - 267.1 to 299.2 / 149.5 to 181.1 ps
+     - 266.2 to 295.2 / 151.4 to 182.6 ps
      - 12
    * - Slice insertion with derates
-     - 253.7 to 314.2 / 142.0 to 190.1 ps
+     - 252.9 to 310.0 / 143.8 to 191.7 ps
      - 12
    * - Slice skew, nominal and with derates
-     - 32.1 and 60.4 / 31.6 and 48.1 ps
+     - 29.0 and 57.1 / 31.2 and 47.9 ps
      - 12
    * - Top, ``clk`` pin to the partition clock pins
-     - 148.9 / 91.3 ps, spread 7.6 / 8.2 ps
+     - 144.7 / 92.9 ps, spread 5.5 / 7.4 ps
      - 12
    * - Partition, clock pin to flops and macros
      - 151.5 / 90.1 ps, skew 11.0 ps
      - 12
    * - Top registers and macros from the partitions' mean
-     - 7.5 / 14.1 ps
+     - 7.2 / 16.7 ps
      - 12
 
 

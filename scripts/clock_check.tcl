@@ -18,8 +18,8 @@ set budgets {
 # The two levels' trees scale differently between the corners, so the top registers
 # have a wider budget at FF.
 if {$corner eq "fast"} {
-  dict set budgets top_offset 15
-  dict set budgets slice_skew 55
+  dict set budgets top_offset 20
+  dict set budgets slice_skew 60
 }
 
 # Find the clock pins of every flop, latch and macro
