@@ -150,6 +150,16 @@ wires.
      - 0
      - 30,220
      - ``0ed2ed3``
+   * - 12
+     - top (depth 64)
+     - cloned clock gates, clock tuning, stream hold margin: SIGNOFF PASS
+     - +150.2
+     - 0
+     - +9.6
+     - all free
+     - 0
+     - 30,613
+     - ``d51455f``
 
 Records:
 
@@ -166,3 +176,4 @@ Records:
    09_slice_ir
    10_signoff_both_levels
    11_clock_balance
+   12_clock_offset
