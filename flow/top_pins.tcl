@@ -35,11 +35,12 @@ foreach name $partitions y $partition_y group {0 1 2 3} {
 }
 
 # Valid bits
-# stream_out_valid comes from u_group0 and leaves below lane 0. stream_in_valid
-# feeds all four partitions and enters at the band beside the clock.
+# stream_in_valid feeds all four partitions and enters at the band beside the clock.
+# stream_out_valid leaves at the same height on the east edge, so that it meets the
+# east neighbour's stream_in_valid where the slices abut, although u_group0 drives it.
 set band_center [expr {($band_bottom + $band_top) / 2}]
-place_pin -pin_name stream_out_valid -layer M4 \
-  -location [list $width [expr {$strip_width + $side_start - $side_pitch}]] -force_to_die_boundary
+place_pin -pin_name stream_out_valid -layer M4 -location [list $width [expr {$band_center - 1.0}]] \
+  -force_to_die_boundary
 place_pin -pin_name stream_in_valid -layer M4 -location [list 0 [expr {$band_center - 1.0}]] -force_to_die_boundary
 
 # Clock on the band's centre line
