@@ -543,10 +543,12 @@ set_input_delay {*}$clk_outside -min [expr {-$::env(STREAM_HOLD_EXTRA)}] $stream
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_input_delay {*}$clk_outside -min 0 $stream_inputs
 
-# Buffer ports that meet logic
+# Buffer ports that meet logic or a far buffer
 # Sign-off wants nothing but buffers or inverters on a switching port's net, and
-# most stream inputs run straight into a partition. The buffers are kept from
-# later repairs.
+# most stream inputs run straight into a partition. A port whose hold buffer
+# stood 44 um inside showed the sending slice up to 12.8 fF, against the 4 fF that
+# the constraints give it, so a buffer more than 5 um from the pin counts as far.
+# The buffers are kept from later repairs.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -554,15 +556,21 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in {clk regclk scan_en}} {
     continue
   }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set bare 0
   foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+    lassign [inst_xy [$iterm getInst]] load_x load_y
+    set distance [ord::dbu_to_microns [expr {abs($load_x - $pin_x) + abs($load_y - $pin_y)}]]
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]] || $distance > 5.0} {
       set bare 1
     }
   }
   if {$bare} {
     set base [string map {[ _ ] {}} $name]
     insert_buffer -net [$net getName] -buffer_cell BUFx4f_ASAP7_75t_R \
+      -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
       -buffer_name ${base}_port_buffer -net_name ${base}_port
     set_dont_touch [get_cells ${base}_port_buffer*]
     $net setDoNotTouch 1
