@@ -221,6 +221,42 @@ puts [format "Clock tuning: hold at FF %.1f ps as routed, kept at %.1f ps or mor
   [worst_slack -min -scene fast] $hold_floor]
 report_offsets "as routed"
 
+# Even out the partition clock pins
+# A partition driver takes the slower flavour where its pin is the earliest and
+# the spread of the four pins at SS and FF then shrinks.
+set partition_clock_pins [lmap name $partitions {get_pins $name/clk}]
+
+proc pin_spread {} {
+  set spread 0.0
+  foreach side {max min} {
+    set times [arrivals $::partition_clock_pins $side]
+    set spread [expr {max($spread, [tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times])}]
+  }
+  return $spread
+}
+
+set driver_swaps {}
+foreach round {1 2 3} {
+  set times [arrivals $partition_clock_pins max]
+  set earliest [lindex $partitions [lsearch -exact $times [tcl::mathfunc::min {*}$times]]]
+  set name clk_${earliest}_driver
+  set cell [slower_cell $name]
+  if {$cell eq ""} {
+    break
+  }
+  set before [pin_spread]
+  set original [get_property [get_cells $name] ref_name]
+  swap $name $cell
+  if {[pin_spread] < $before - 0.05 && [hold_kept]} {
+    lappend driver_swaps $original $cell $name
+  } else {
+    swap $name $original
+    break
+  }
+}
+puts [format "Clock tuning: partition clock pins spread %.1f ps after %d driver swaps" [pin_spread] \
+  [expr {[llength $driver_swaps] / 3}]]
+
 # Try each number of spine steps and keep the one that leaves the smallest offset
 # Only later arrivals can be had without new wires, so the partitions move toward
 # the latest top pins and the early top pins move up to them.
@@ -244,7 +280,7 @@ for {set count 0} {$count <= [llength $steps]} {incr count} {
   undo $top_swaps
   undo $spine_swaps
 }
-set swaps [concat [delay_partitions $best_count] [delay_top]]
+set swaps [concat $driver_swaps [delay_partitions $best_count] [delay_top]]
 report_offsets "tuned with $best_count spine steps"
 puts [format "Clock tuning: hold at FF %.1f ps, setup at SS %.1f ps" \
   [worst_slack -min -scene fast] [worst_slack -max -scene slow]]
