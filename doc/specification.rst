@@ -844,8 +844,9 @@ edge, on M4 in lane order with lane 0 at the south. Each lane group stands
 level with its partition's stream pins. The mirrored partitions reverse their
 lane order, so the strips beside ``u_group2`` and ``u_group3`` re-order those
 wires. ``clk`` and ``stream_in_valid`` enter on the west edge at the band's
-centre line, and ``stream_out_valid`` leaves on the east edge just below lane
-0.
+centre line, and ``stream_out_valid`` leaves on the east edge at the height of
+``stream_in_valid``, so that it meets the east neighbour's ``stream_in_valid``
+where the slices abut.
 
 The other ports are on the south edge. The instruction port, ``rst_n`` and
 ``scan_en`` enter under the west strip, straight below their registers. The
@@ -853,9 +854,10 @@ register port with ``regclk`` and ``reg_rst_n`` follows east of them under
 ``u_group0``, with chain 8 beside it. The scan pins of chains 0 to 7 stand
 straight below the ``scan_out`` pins of ``u_group0``, which end those chains.
 
-Every switching port whose net reaches logic gets a port buffer
-(``BUFx4f_ASAP7_75t_R``) beside its pin, so that its net holds nothing but
-the pin and one buffer. Most stream inputs would otherwise run straight into
+Every switching port whose net reaches logic, or a buffer more than 5 um
+away, gets a port buffer (``BUFx4f_ASAP7_75t_R``) beside its pin, so that its
+net holds nothing but the pin and one near buffer, and a sending slice sees
+little more than one buffer's input. Most stream inputs would otherwise run straight into
 a partition. ``scan_en`` is left out of the repairs because it is held by
 case analysis, so its pin drives a ``BUFx12f_ASAP7_75t_R`` at the south edge
 and a second one halfway to the three buffers of its trunk, which stand 210
@@ -923,8 +925,9 @@ the register port logic sits.
 The balance rests on placement estimates, so the tree is tuned again once it
 is routed. Both levels are extracted and timed flat at SS and FF, and clock
 cells take the regular threshold flavour, which delays them without new
-wires. Spine cells come first, to move the partitions toward the latest top
-registers, and then the top's tree cells from the root down, wherever a
+wires. The driver of the earliest partition clock pin comes first, while
+that narrows the four pins' spread. Spine cells come next, to move the
+partitions toward the latest top registers, and then the top's tree cells from the root down, wherever a
 register below is early and none becomes late, by more than 7 ps at SS or
 12 ps at FF.
 A cell is not swapped where the worst hold at FF would fall below 10 ps.
@@ -955,14 +958,15 @@ The insertion budgets add up to 530 ps at SS, which leaves 65 ps of the
 at FF (30 + 10 + 20).
 
 The budget of the top registers is wider at FF because the two levels' trees
-scale differently between the corners. From SS to FF the partitions' mean
-clock arrival falls to 0.605 of its value (288.0 to 174.3 ps) and the top
-registers' mean to 0.563 (289.8 to 163.1 ps), so with the top registers
-centred at SS they sit about 12 ps earlier at FF, and their own spread of
-about 12 ps at FF comes on top. The tuning can only delay cells, and the
-regular flavour delays them more at SS than at FF, so it cannot centre both
-corners. The routed and tuned tree gives 7.2 ps at SS and 16.7 ps at FF
-(run 12).
+scale differently between the corners, and the tuning, which can only delay
+cells, delays them more at SS than at FF. It centres the top registers at SS,
+and FF then follows from the tree. On the final tree the partitions' mean
+clock arrival falls from 307.6 ps at SS to 177.2 ps at FF (0.576) and the top
+registers' from 307.7 to 182.6 ps (0.593), so the top registers sit about
+5 ps late at FF, and they spread 19 ps there against 13 ps at SS. The final
+tree gives 7.1 ps at SS and 17.8 ps at FF. On the earlier trees of run 12 the
+figure at FF lay between 14.1 and 19.0 ps, with the top registers early or
+late, so the budget at FF is 20 ps.
 
 The 5% derates widen the skew that setup and hold see by about a tenth of the
 unshared tree. Up to about 500 ps of a path can be unshared at SS (a
@@ -970,8 +974,8 @@ partition's own tree and the spine's last branches), which adds up to about
 50 ps, so the slice skew budget of 50 ps nominal meets the 100 ps limit. At
 FF the unshared tree is at most about 300 ps and adds 30 ps to the 60 ps
 budget. With the wider budget the partition-to-band crossings still hold by
-36.9 ps at FF (partition to top) and 36.8 ps (top to partition), and the
-stream inputs by 20.3 ps, in flat timing (run 12). The tuning keeps every
+43.2 ps at FF (partition to top) and 47.6 ps (top to partition), and the
+stream inputs by 32.4 ps, in flat timing (run 12). The tuning keeps every
 hold path at FF at 10 ps or more, because the flow repaired hold before it.
 Skew and insertion are measured in flat timing at every corner, with and
 without the derates (the Design Review, finding R7).
@@ -987,22 +991,22 @@ nominal unless marked.
      - SS / FF
      - Run
    * - Slice insertion, ``clk`` pin to flops and macros
-     - 266.2 to 295.2 / 151.4 to 182.6 ps
+     - 284.4 to 314.7 / 161.0 to 195.0 ps
      - 12
    * - Slice insertion with derates
-     - 252.9 to 310.0 / 143.8 to 191.7 ps
+     - 270.2 to 330.5 / 152.9 to 204.8 ps
      - 12
    * - Slice skew, nominal and with derates
-     - 29.0 and 57.1 / 31.2 and 47.9 ps
+     - 30.3 and 60.3 / 34.0 and 51.8 ps
      - 12
    * - Top, ``clk`` pin to the partition clock pins
-     - 144.7 / 92.9 ps, spread 5.5 / 7.4 ps
+     - 164.4 / 96.2 ps, spread 4.4 / 7.2 ps
      - 12
    * - Partition, clock pin to flops and macros
-     - 151.5 / 90.1 ps, skew 11.0 ps
+     - 150.9 / 89.9 ps, skew 11.0 ps
      - 12
    * - Top registers and macros from the partitions' mean
-     - 7.2 / 16.7 ps
+     - 7.1 / 17.8 ps
      - 12
 
 
