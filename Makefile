@@ -232,18 +232,47 @@ signoff:
 	$(MAKE) check-floorplan LEVEL=$(PARTITION)
 	$(MAKE) check-floorplan LEVEL=$(TOP)
 
-# Hand-off views of both levels, after make signoff
+# Hand-off views of both levels, from the layouts that make signoff judged
+# The parasitics are the sign-off run's. Where it left a corner out, the flow
+# extracts that corner from the same database (see the parasitics rule above).
 HANDOFF = $(BUILD)/handoff
-handoff:
+HANDOFF_VIEWS = $(PARTITION_LEF) $(PARTITION_LIBS) $(TOP_LEF) $(TOP_LIBS)
+HANDOFF_SPEFS = $(PARTITION_SPEF_slow) $(PARTITION_SPEF_fast) $(TOP_SPEF_slow) $(TOP_SPEF_fast)
+
+# Stop unless each level's layout is current and passed a sign-off run made after it
+.PHONY: handoff-check
+handoff-check:
+	@for level in $(PARTITION) $(TOP); do \
+	  gds=$(BUILD)/$$level/final/final.gds; report=$(BUILD)/signoff/$$level/report.json; \
+	  if ! $(MAKE) -q --no-print-directory $$gds; then \
+	    echo "handoff: the layout of $$level is older than its inputs; run make signoff"; exit 1; fi; \
+	  if [ ! -f $$report ] || [ $$report -ot $$gds ]; then \
+	    echo "handoff: no sign-off of $$level after its layout; run make signoff"; exit 1; fi; \
+	  verdict=$$(grep -o '"verdict": *"[A-Z]*"' $$report | head -1 | grep -o '[A-Z]*"$$' | tr -d '"'); \
+	  if [ "$$verdict" != PASS ]; then \
+	    echo "handoff: the sign-off of $$level says $${verdict:-nothing}, not PASS"; exit 1; fi; \
+	  echo "handoff: $$level passed its sign-off"; \
+	done
+
+# The views and parasitics are made in a second make call, so that nothing is
+# built for a layout that the check refuses.
+.PHONY: handoff-files
+handoff: handoff-check
+	$(MAKE) --no-print-directory handoff-files
+
+handoff-files: $(HANDOFF_VIEWS) $(HANDOFF_SPEFS)
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/$(PARTITION) $(HANDOFF)/$(TOP)
-	cp $(BUILD)/$(PARTITION)/final/final.gds $(HANDOFF)/$(PARTITION)/$(PARTITION).gds
-	cp $(BUILD)/$(PARTITION)/final/final.v $(HANDOFF)/$(PARTITION)/$(PARTITION).v
+	@for level in $(PARTITION) $(TOP); do \
+	  cp $(BUILD)/$$level/final/final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $(BUILD)/$$level/final/final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
+	done
 	cp $(PARTITION_LEF) $(PARTITION_LIBS) $(HANDOFF)/$(PARTITION)/
-	cp $(BUILD)/signoff/$(PARTITION)/parasitics/*.spef $(HANDOFF)/$(PARTITION)/
-	cp constraints/$(PARTITION)_*.sdc $(HANDOFF)/$(PARTITION)/
-	cp $(BUILD)/$(TOP)/final/final.gds $(HANDOFF)/$(TOP)/$(TOP).gds
+	cp $(PARTITION_SPEF_slow) $(HANDOFF)/$(PARTITION)/$(PARTITION)_slow.spef
+	cp $(PARTITION_SPEF_fast) $(HANDOFF)/$(PARTITION)/$(PARTITION)_fast.spef
+	cp $(TOP_LEF) $(TOP_LIBS) $(HANDOFF)/$(TOP)/
 	cp $(BUILD)/$(TOP)/final/final.def $(HANDOFF)/$(TOP)/$(TOP).def
-	cp $(BUILD)/$(TOP)/final/final.v $(HANDOFF)/$(TOP)/$(TOP).v
-	cp $(BUILD)/signoff/$(TOP)/parasitics/*.spef $(HANDOFF)/$(TOP)/
-	cp constraints/$(TOP)_*.sdc $(HANDOFF)/$(TOP)/
+	cp $(TOP_SPEF_slow) $(HANDOFF)/$(TOP)/$(TOP)_slow.spef
+	cp $(TOP_SPEF_fast) $(HANDOFF)/$(TOP)/$(TOP)_fast.spef
 	@ls -l $(HANDOFF)/$(PARTITION) $(HANDOFF)/$(TOP)

@@ -93,12 +93,50 @@ $(PARTITION_VIEWS)/$(PARTITION)_%.lib: $(PARTITION_VIEW_DB) flow/partition_views
 	LEVEL=$(PARTITION) DESIGN_DB=$< SDC_FILE=$(SDC_$(PARTITION)) OUT_DIR=$(PARTITION_VIEWS) \
 	  VIEW=liberty CORNER=$* $(PNR) flow/partition_views.tcl > $(PARTITION_VIEWS)/$*.log 2>&1
 
+# Abstract views of the routed slice, one corner a session
+# The LEF keeps the supply straps on M8 and M9 open for the column's grid, and is
+# checked against the routed DEF.
+TOP_VIEWS = $(BUILD)/$(TOP)/views
+TOP_LEF = $(TOP_VIEWS)/$(TOP).lef
+TOP_LIBS = $(foreach corner,$(CORNERS),$(TOP_VIEWS)/$(TOP)_$(corner).lib)
+TOP_VIEW_DB = $(BUILD)/$(TOP)/final/final.odb
+TOP_VIEW_DEF = $(BUILD)/$(TOP)/final/final.def
+
+$(TOP_LEF): $(TOP_VIEW_DB) $(TOP_VIEW_DEF) flow/slice_views.tcl scripts/check_abstract.py $(PARTITION_LEF)
+	mkdir -p $(TOP_VIEWS)
+	LEVEL=$(TOP) DESIGN_DB=$< OUT_DIR=$(TOP_VIEWS) VIEW=lef \
+	  $(PNR) flow/slice_views.tcl > $(TOP_VIEWS)/lef.log 2>&1 || { tail -20 $(TOP_VIEWS)/lef.log; exit 1; }
+	@$(PYTHON_EXE) scripts/check_abstract.py $@ $(TOP_VIEW_DEF) --supply-layers M8,M9 --blocked M1,M2,M3,M4,M5,M6,M7 \
+	  > $(TOP_VIEWS)/check_abstract.log 2>&1; status=$$?; cat $(TOP_VIEWS)/check_abstract.log; \
+	  if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
+
+$(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_VIEW_DB) $(SDC_$(TOP)) flow/slice_views.tcl $(PARTITION_LEF) $(PARTITION_VIEWS)/$(PARTITION)_%.lib
+	mkdir -p $(TOP_VIEWS)
+	LEVEL=$(TOP) DESIGN_DB=$< SDC_FILE=$(SDC_$(TOP)) OUT_DIR=$(TOP_VIEWS) VIEW=liberty CORNER=$* \
+	  $(PNR) flow/slice_views.tcl > $(TOP_VIEWS)/$*.log 2>&1 || { tail -20 $(TOP_VIEWS)/$*.log; exit 1; }
+
+# Show that the abstract check fails on a damaged slice LEF
+DAMAGED_LEF = $(TOP_VIEWS)/damaged/$(TOP).lef
+.PHONY: check-abstract-bad
+check-abstract-bad: $(TOP_LEF)
+	mkdir -p $(dir $(DAMAGED_LEF))
+	tclsh tests/cases/abstract_damage.tcl $< $(DAMAGED_LEF)
+	@$(PYTHON_EXE) scripts/check_abstract.py $(DAMAGED_LEF) $(TOP_VIEW_DEF) --supply-layers M8,M9 \
+	  --blocked M1,M2,M3,M4,M5,M6,M7 > $(dir $(DAMAGED_LEF))check_abstract.log 2>&1; status=$$?; \
+	  grep FAIL $(dir $(DAMAGED_LEF))check_abstract.log; \
+	  test $$status -ne 0 && \
+	  grep -q '^check_abstract: FAIL: 2 signal pins with other shapes than in the DEF' $(dir $(DAMAGED_LEF))check_abstract.log && \
+	  grep -q '^check_abstract: FAIL: M7 is not blocked' $(dir $(DAMAGED_LEF))check_abstract.log && \
+	  grep -q '^check_abstract: FAIL: VDD: ' $(dir $(DAMAGED_LEF))check_abstract.log && \
+	  echo "check_abstract fails on the damaged slice LEF, as it must"
+
 LEVEL_DIR = $(BUILD)/$(LEVEL)
 
-.PHONY: floorplan place views check-floorplan check-floorplan-bad check-floorplan-bad-top
+.PHONY: floorplan place views top-views check-floorplan check-floorplan-bad check-floorplan-bad-top
 floorplan: $(LEVEL_DIR)/floorplan/floorplan.odb
 place: $(LEVEL_DIR)/place/place.odb $(LEVEL_DIR)/place/layout.png
 views: $(PARTITION_LEF) $(PARTITION_LIBS)
+top-views: $(TOP_LEF) $(TOP_LIBS)
 
 # Hold the placement to the floorplan and scan targets
 check-floorplan: $(LEVEL_DIR)/place/place.odb
