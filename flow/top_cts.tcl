@@ -92,10 +92,10 @@ proc clock_region {iterm} {
   return band_north
 }
 
-set scan_leaves {}
+set scan_branches {}
 foreach inst [$block getInsts] {
-  if {[string match scan_en_leaf_* [$inst getName]]} {
-    lappend scan_leaves $inst
+  if {[string match scan_en_branch_* [$inst getName]]} {
+    lappend scan_branches $inst
   }
 }
 
@@ -152,12 +152,13 @@ foreach inst [$block getInsts] {
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
 
-    # Take the test enable from the nearest scan enable leaf
+    # Take the test enable from the nearest scan enable branch
     # The gate's own leaf lay up to 130 um from a clone, and its wire gave the
-    # clones' test enables up to 0.47 ns of slew.
+    # clones' test enables up to 0.47 ns of slew. A leaf already drives up to 24
+    # flops, and one more load there took a flop's test enable to 0.334 ns.
     set nearest ""
     set nearest_distance 1e30
-    foreach leaf $scan_leaves {
+    foreach leaf $scan_branches {
       lassign [inst_xy $leaf] leaf_x leaf_y
       set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
       if {$distance < $nearest_distance} {
@@ -536,7 +537,7 @@ read_sdc $::env(SDC_FILE)
 # partitions' input registers about 6 ps worse than their views do, and routing took
 # another 5 ps, which left +3.4 ps at FF (run 11). Their minimum input delay is
 # lowered by the extra margin for the repair alone.
-repair_design
+repair_design -slew_margin 20
 repair_timing -setup
 set stream_inputs [get_ports {stream_in_valid stream_in_data[*]}]
 set_input_delay {*}$clk_outside -min [expr {-$::env(STREAM_HOLD_EXTRA)}] $stream_inputs
@@ -622,6 +623,118 @@ foreach inst [list $port_buffer $channel_repeater $repeater] {
   [[$inst findITerm Y] getNet] setDoNotTouch 1
 }
 $scan_net setDoNotTouch 1
+
+# Take each flop's test enable from a near scan enable leaf
+# The leaves were formed at the first global placement, and since then a flop could
+# move up to 150 um from its leaf, which gave its test enable 0.34 ns of slew. A
+# flop more than 30 um from its leaf moves to the nearest leaf.
+set scan_leaves {}
+foreach inst [$block getInsts] {
+  if {[string match scan_en_leaf_* [$inst getName]]} {
+    lappend scan_leaves $inst
+  }
+}
+set moved 0
+foreach leaf $scan_leaves {
+  set leaf_net [[$leaf findITerm Y] getNet]
+  lassign [inst_xy $leaf] leaf_x leaf_y
+  foreach iterm [$leaf_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [inst_xy [$iterm getInst]] load_x load_y
+    if {[ord::dbu_to_microns [expr {abs($load_x - $leaf_x) + abs($load_y - $leaf_y)}]] <= 30.0} {
+      continue
+    }
+    set nearest $leaf
+    set nearest_distance 1e30
+    foreach other $scan_leaves {
+      lassign [inst_xy $other] other_x other_y
+      set distance [expr {abs($load_x - $other_x) + abs($load_y - $other_y)}]
+      if {$distance < $nearest_distance} {
+        set nearest $other
+        set nearest_distance $distance
+      }
+    }
+    if {$nearest eq $leaf} {
+      continue
+    }
+    set new_net [[$nearest findITerm Y] getNet]
+    $leaf_net setDoNotTouch 0
+    $new_net setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $new_net
+    $leaf_net setDoNotTouch 1
+    $new_net setDoNotTouch 1
+    incr moved
+  }
+}
+set emptied {}
+foreach leaf $scan_leaves {
+  set loads 0
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    lappend emptied [$leaf getName]
+  }
+}
+foreach name $emptied {
+  set leaf [$block findInst $name]
+  set leaf_net [[$leaf findITerm Y] getNet]
+  set input_net [[$leaf findITerm A] getNet]
+  $input_net setDoNotTouch 0
+  $leaf setDoNotTouch 0
+  $leaf_net setDoNotTouch 0
+  odb::dbInst_destroy $leaf
+  odb::dbNet_destroy $leaf_net
+  $input_net setDoNotTouch 1
+}
+puts "Scan enable: $moved flops moved to a nearer leaf, [llength $emptied] empty leaves removed"
+
+# Give the east branches of each scan enable trunk a repeater of their own
+# A trunk buffer at the west strip drove 15 branch buffers over the whole band and
+# both channels, and once the port buffers filled the strips its routed wire gave
+# the east branches 0.47 ns of slew.
+set die_middle [expr {[[$block getDieArea] xMax] / 2}]
+foreach inst [$block getInsts] {
+  if {![string match scan_en_trunk_* [$inst getName]]} {
+    continue
+  }
+  set east_pins {}
+  set east_x 0
+  set east_y 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [inst_xy [$iterm getInst]] load_x load_y
+    if {$load_x > $die_middle} {
+      lappend east_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set east_x [expr {$east_x + $load_x}]
+      set east_y [expr {$east_y + $load_y}]
+    }
+  }
+  if {[llength $east_pins] < 2} {
+    continue
+  }
+  set trunk_net [[$inst findITerm Y] getNet]
+  set branches [get_cells [lmap pin $east_pins {file dirname $pin}]]
+  $trunk_net setDoNotTouch 0
+  unset_dont_touch $branches
+  insert_buffer -load_pins [get_pins $east_pins] -buffer_cell BUFx12f_ASAP7_75t_R \
+    -location [list [ord::dbu_to_microns [expr {$east_x / [llength $east_pins]}]] \
+      [ord::dbu_to_microns [expr {$east_y / [llength $east_pins]}]]] \
+    -buffer_name [$inst getName]_east -net_name [$inst getName]_east_net
+  $trunk_net setDoNotTouch 1
+  set_dont_touch $branches
+  set east_repeater [get_cells [$inst getName]_east*]
+  set_dont_touch $east_repeater
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $east_repeater -filter "direction == output"]]
+  puts "Scan enable [$inst getName]: repeater for [llength $east_pins] east branches"
+}
 
 detailed_placement
 check_placement
