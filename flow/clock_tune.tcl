@@ -222,8 +222,8 @@ puts [format "Clock tuning: hold at FF %.1f ps as routed, kept at %.1f ps or mor
 report_offsets "as routed"
 
 # Even out the partition clock pins
-# A partition driver takes the slower flavour where its pin is the earliest and
-# the spread of the four pins at SS and FF then shrinks.
+# The driver of the earliest pin, or the split of its half, takes the slower
+# flavour where that narrows the spread of the four pins at SS and FF.
 set partition_clock_pins [lmap name $partitions {get_pins $name/clk}]
 
 proc pin_spread {} {
@@ -236,23 +236,38 @@ proc pin_spread {} {
 }
 
 set driver_swaps {}
-foreach round {1 2 3} {
+foreach round {1 2 3 4 5 6} {
   set times [arrivals $partition_clock_pins max]
-  set earliest [lindex $partitions [lsearch -exact $times [tcl::mathfunc::min {*}$times]]]
-  set name clk_${earliest}_driver
-  set cell [slower_cell $name]
-  if {$cell eq ""} {
-    break
+  set earliest ""
+  foreach name $partitions time $times {
+    if {$earliest eq "" || $time < $earliest_time} {
+      set earliest $name
+      set earliest_time $time
+    }
   }
+  set half [expr {$earliest in {u_group0 u_group1} ? "south" : "north"}]
   set before [pin_spread]
-  set original [get_property [get_cells $name] ref_name]
-  swap $name $cell
-  if {[pin_spread] < $before - 0.05 && [hold_kept]} {
-    lappend driver_swaps $original $cell $name
-  } else {
+  set best ""
+  set best_spread $before
+  foreach name [list clk_${earliest}_driver clk_spine_${half}_split] {
+    set cell [slower_cell $name]
+    if {$cell eq ""} {
+      continue
+    }
+    set original [get_property [get_cells $name] ref_name]
+    swap $name $cell
+    if {[pin_spread] < $best_spread - 0.05 && [hold_kept]} {
+      set best [list $original $cell $name]
+      set best_spread [pin_spread]
+    }
     swap $name $original
+  }
+  if {$best eq ""} {
     break
   }
+  lassign $best original cell name
+  swap $name $cell
+  lappend driver_swaps $original $cell $name
 }
 puts [format "Clock tuning: partition clock pins spread %.1f ps after %d driver swaps" [pin_spread] \
   [expr {[llength $driver_swaps] / 3}]]
