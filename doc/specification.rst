@@ -961,12 +961,20 @@ The budget of the top registers is wider at FF because the two levels' trees
 scale differently between the corners, and the tuning, which can only delay
 cells, delays them more at SS than at FF. It centres the top registers at SS,
 and FF then follows from the tree. On the final tree the partitions' mean
-clock arrival falls from 307.6 ps at SS to 177.2 ps at FF (0.576) and the top
-registers' from 307.7 to 182.6 ps (0.593), so the top registers sit about
-5 ps late at FF, and they spread 19 ps there against 13 ps at SS. The final
-tree gives 7.1 ps at SS and 17.8 ps at FF. On the earlier trees of run 12 the
-figure at FF lay between 14.1 and 19.0 ps, with the top registers early or
-late, so the budget at FF is 20 ps.
+clock arrival falls from 314.7 ps at SS to 186.9 ps at FF (0.594) and the top
+registers' from 314.6 to 184.0 ps (0.585), so the top registers sit about
+3 ps early at FF, and they spread 19.1 ps there against 12.3 ps at SS. The
+final tree gives 6.5 ps at SS and 10.3 ps at FF. Over the trees built in
+run 12 the figure at FF lay between 10.3 and 19.0 ps, with the top registers
+early or late, so the budget at FF is 20 ps.
+
+The partition clock pins of the final tree spread 10.7 ps at SS and 15.9 ps
+at FF, over their budget of 10 ps. The spine's north split reaches its
+drivers 11.5 ps (SS) earlier than the south split reaches its own, once
+routed. The tuning gives the earliest driver the slower flavour, but a slower
+north split would take hold at FF below 10 ps, so it stays as it is. This
+item is open (signoff/pending, row ``clock_pin_skew``). The slice skew,
+which contains it, stays within its budget.
 
 The 5% derates widen the skew that setup and hold see by about a tenth of the
 unshared tree. Up to about 500 ps of a path can be unshared at SS (a
@@ -974,8 +982,8 @@ partition's own tree and the spine's last branches), which adds up to about
 50 ps, so the slice skew budget of 50 ps nominal meets the 100 ps limit. At
 FF the unshared tree is at most about 300 ps and adds 30 ps to the 60 ps
 budget. With the wider budget the partition-to-band crossings still hold by
-43.2 ps at FF (partition to top) and 47.6 ps (top to partition), and the
-stream inputs by 32.4 ps, in flat timing (run 12). The tuning keeps every
+33.9 ps at FF (partition to top) and 34.2 ps (top to partition), and the
+stream inputs by 23.2 ps, in flat timing (run 12). The tuning keeps every
 hold path at FF at 10 ps or more, because the flow repaired hold before it.
 Skew and insertion are measured in flat timing at every corner, with and
 without the derates (the Design Review, finding R7).
@@ -991,22 +999,22 @@ nominal unless marked.
      - SS / FF
      - Run
    * - Slice insertion, ``clk`` pin to flops and macros
-     - 284.4 to 314.7 / 161.0 to 195.0 ps
+     - 291.0 to 326.1 / 166.2 to 199.8 ps
      - 12
    * - Slice insertion with derates
-     - 270.2 to 330.5 / 152.9 to 204.8 ps
+     - 276.5 to 342.4 / 157.9 to 209.8 ps
      - 12
    * - Slice skew, nominal and with derates
-     - 30.3 and 60.3 / 34.0 and 51.8 ps
+     - 35.1 and 65.9 / 33.7 and 52.0 ps
      - 12
    * - Top, ``clk`` pin to the partition clock pins
-     - 164.4 / 96.2 ps, spread 4.4 / 7.2 ps
+     - 175.9 / 110.1 ps, spread 10.7 / 15.9 ps
      - 12
    * - Partition, clock pin to flops and macros
      - 150.9 / 89.9 ps, skew 11.0 ps
      - 12
    * - Top registers and macros from the partitions' mean
-     - 7.1 / 17.8 ps
+     - 6.5 / 10.3 ps
      - 12
 
 
