@@ -964,16 +964,16 @@ and FF then follows from the tree. On the final tree the partitions' mean
 clock arrival falls from 314.7 ps at SS to 186.9 ps at FF (0.594) and the top
 registers' from 314.6 to 184.0 ps (0.585), so the top registers sit about
 3 ps early at FF, and they spread 19.1 ps there against 12.3 ps at SS. The
-final tree gives 6.5 ps at SS and 10.3 ps at FF. Over the trees built in
-run 12 the figure at FF lay between 10.3 and 19.0 ps, with the top registers
-early or late, so the budget at FF is 20 ps.
+final tree gives 6.5 ps at SS and 10.3 ps at FF (run 13). Over the trees
+built in runs 12 and 13 the figure at FF lay between 10.3 and 19.0 ps, with
+the top registers early or late, so the budget at FF is 20 ps.
 
 The partition clock pins of the final tree spread 10.7 ps at SS and 15.9 ps
 at FF, over their budget of 10 ps. The spine's north split reaches its
 drivers 11.5 ps (SS) earlier than the south split reaches its own, once
 routed. The tuning gives the earliest driver the slower flavour, but a slower
 north split would take hold at FF below 10 ps, so it stays as it is. This
-item is open (signoff/pending, row ``clock_pin_skew``). The slice skew,
+item is open (signoff/pending, row ``clock_pin_skew``, run 13). The slice skew,
 which contains it, stays within its budget.
 
 The 5% derates widen the skew that setup and hold see by about a tenth of the
@@ -983,7 +983,7 @@ partition's own tree and the spine's last branches), which adds up to about
 FF the unshared tree is at most about 300 ps and adds 30 ps to the 60 ps
 budget. With the wider budget the partition-to-band crossings still hold by
 33.9 ps at FF (partition to top) and 34.2 ps (top to partition), and the
-stream inputs by 23.2 ps, in flat timing (run 12). The tuning keeps every
+stream inputs by 23.2 ps, in flat timing (run 13). The tuning keeps every
 hold path at FF at 10 ps or more, because the flow repaired hold before it.
 Skew and insertion are measured in flat timing at every corner, with and
 without the derates (the Design Review, finding R7).
@@ -1000,22 +1000,22 @@ nominal unless marked.
      - Run
    * - Slice insertion, ``clk`` pin to flops and macros
      - 291.0 to 326.1 / 166.2 to 199.8 ps
-     - 12
+     - 13
    * - Slice insertion with derates
      - 276.5 to 342.4 / 157.9 to 209.8 ps
-     - 12
+     - 13
    * - Slice skew, nominal and with derates
      - 35.1 and 65.9 / 33.7 and 52.0 ps
-     - 12
+     - 13
    * - Top, ``clk`` pin to the partition clock pins
      - 175.9 / 110.1 ps, spread 10.7 / 15.9 ps
-     - 12
+     - 13
    * - Partition, clock pin to flops and macros
      - 150.9 / 89.9 ps, skew 11.0 ps
-     - 12
+     - 13
    * - Top registers and macros from the partitions' mean
      - 6.5 / 10.3 ps
-     - 12
+     - 13
 
 
 Power

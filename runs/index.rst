@@ -160,6 +160,16 @@ wires.
      - 0
      - 30,613
      - ``d51455f``
+   * - 13
+     - both (depth 64)
+     - hand-off fixes, clean make signoff: SIGNOFF PASS on both levels
+     - +149.1
+     - 0
+     - +12.1
+     - all free
+     - 0
+     - 31,947
+     - ``5aeb805``
 
 Records:
 
@@ -177,3 +187,4 @@ Records:
    10_signoff_both_levels
    11_clock_balance
    12_clock_offset
+   13_clean_rebuild
