@@ -170,6 +170,16 @@ wires.
      - 0
      - 31,947
      - ``5aeb805``
+   * - 14
+     - both (depth 64)
+     - release 1.0, make signoff RELEASE=1 and make handoff: SIGNOFF PASS
+     - +149.1
+     - 0
+     - +12.1
+     - all free
+     - 0
+     - 31,947
+     - ``c8238b2``
 
 Records:
 
@@ -188,3 +198,4 @@ Records:
    11_clock_balance
    12_clock_offset
    13_clean_rebuild
+   14_release_1_0
