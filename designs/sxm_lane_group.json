@@ -40,7 +40,8 @@
     "seconds": 40,
     "instance": "dut.u_group0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=crossbar"
     ]
   },
   "spec": "doc/specification.rst",

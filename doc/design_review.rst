@@ -362,12 +362,42 @@ Known weaknesses of the tests for R17 to R20:
 Surviving Mutants
 -----------------
 
-The function sign-off of the slice draws 30 mutants over all modules and 20
-in control logic, and the bench kills all but one of each (29 of 30 and 19
-of 20). Neither survivor changes an output in two-state simulation, for the
-reasons below, and no test can kill it. The sign-off's own proof did not
-finish on either, so both stay counted as survivors. The reasoning was not
-checked by a formal tool.
+The function sign-off draws 30 mutants over all modules and 20 in control
+logic at each level, from each level's own RTL. Both levels run the slice
+testbench, with the partition's mutants placed in ``u_group0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+     - Survivors
+   * - Slice
+     - 29 of 30
+     - 19 of 20
+     - ``sxm_transposer.sv`` line 61, ``sxm_corner_turn.sv`` line 25
+   * - Partition
+     - 29 of 30
+     - 20 of 20
+     - ``sxm_lane_group.sv`` line 157
+
+The partition's draw also held a survivor at ``rtl/sxm_byte_crossbar.sv``
+line 26, bit 81 of the ingress crossbar's input bytes stuck at 1. The
+workload run never routed that bit's byte to an output while the bit was 0.
+The run ``test=crossbar`` now kills it. It streams 32 patterns in which every
+ingress and egress output takes every input byte in turn, with lane numbers,
+walking ones and their complements, so that every bit of every byte reaches
+every output at both values. The slice's ``test=permute`` run ends with the
+same sweep, because the slice already has twelve runs. The bad-RTL case
+``bench_crossbar_stuck_bit`` shows that the sweep fails on a stuck bit that
+``test=workload`` misses.
+
+No survivor below changes an output of the slice in two-state simulation,
+for the reasons given, so no slice test can kill it. The sign-off's own
+proof did not finish on the two slice survivors, and it cannot remove the
+partition's, which is seen at the partition's own ports. All three stay
+counted as survivors. The reasoning was not checked by a formal tool.
 
 * ``rtl/sxm_transposer.sv`` line 61, reset of ``orientation_q`` lost. The
   orientation decides how a group of four rows is written into the corner
@@ -384,3 +414,21 @@ checked by a formal tool.
   at most by one a cycle, so a cycle without a valid row writes only cells
   that the drain has read, and the next group writes all of its cells before it drains. The
   enable saves power and changes no output.
+* ``rtl/sxm_lane_group.sv`` line 157, ``egr_start_q`` stuck at 1. The
+  register only enables the fill mask's clock gate. Stuck at 1, the fill
+  mask takes the staged mask at every edge rather than at the edge after
+  ``egr_start``. The staged mask loads only when ``egr_start`` is high, and
+  ``egr_start_q`` is ``egr_start`` one cycle later whenever the partition's
+  ``rst_q`` is high, so the fill mask takes the same value at the same edge,
+  and loading it again changes nothing. The two differ only when
+  ``egr_start`` is high at an edge where the partition's ``rst_q`` is low.
+  In the slice, ``egr_start`` is the top's ``stage_token[6]``, which the
+  top's ``rst_q`` clears, and the partition's ``rst_q`` follows the top's
+  one cycle later, so ``egr_start`` is low whenever the partition's
+  ``rst_q`` is. At the partition's own ports the two inputs are independent,
+  and the mutant can be seen there, but no testbench drives the partition
+  alone. The run ``test=crossbar`` checks the first vector after ``rst_n``
+  and after an idle gap under a new mask (latency 7, masked lanes filled).
+  With this mutant it passed from zero and from four random start states.
+  The bad-RTL case ``bench_fill_mask_unstaged``, which loads the mask a
+  cycle early, fails it.

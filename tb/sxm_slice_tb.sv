@@ -562,6 +562,114 @@ module sxm_slice_tb;
     settle();
     drv.expect_read(ADDR_MODE, 32'h3c);
     drv.expect_read(ADDR_ERROR, 0);
+
+    // The slice has twelve runs, the most that sign-off takes, so the permute run also
+    // sweeps the crossbars
+    test_crossbar();
+  endtask
+
+  // Crossbar sweep
+  // Pattern turn t sets I[p][o] = E[q][o] = o + t (mod 32) and M[m][q] = q + t (mod 4), so over
+  // t = 0 to 31 every crossbar output takes every input byte, and each output of an ingress
+  // crossbar reaches exactly one port lane.
+  localparam int SWEEP_TURNS = 32;
+  localparam int MASKED_FIRST = HALF_DEPTH + 2;
+  localparam int MASKED_SECOND = HALF_DEPTH + 3;
+
+  function automatic pattern_t turned_pattern(int turn);
+    pattern_t p = '0;
+    for (int g = 0; g < GROUPS; g++)
+      for (int lane = 0; lane < GROUP_LANES; lane++) begin
+        p[(32*g + lane)*5 +: 5] = 5'(lane + turn);
+        p[1024 + 192*g + 5*lane +: 5] = 5'(lane + turn);
+      end
+    for (int m = 0; m < MIDDLES; m++)
+      for (int g = 0; g < GROUPS; g++) p[768 + (4*m + g)*2 +: 2] = 2'(g + turn);
+    return p;
+  endfunction
+
+  function automatic pattern_t masked_pattern(int turn, int phase);
+    pattern_t p = turned_pattern(turn);
+    for (int g = 0; g < GROUPS; g++)
+      for (int lane = 0; lane < GROUP_LANES; lane++)
+        p[1024 + 192*g + 160 + lane] = ((lane + g + phase) % 3 == 0);
+    return p;
+  endfunction
+
+  function automatic vector_t lane_numbers();
+    vector_t v;
+    for (int lane = 0; lane < LANES; lane++) v[8*lane +: 8] = 8'(lane);
+    return v;
+  endfunction
+
+  function automatic vector_t walking_ones(int turn);
+    vector_t v;
+    for (int lane = 0; lane < LANES; lane++) v[8*lane +: 8] = 8'h01 << ((lane + turn) % 8);
+    return v;
+  endfunction
+
+  // Arm the probe for a vector pushed next, and check its latency once it has left
+  task automatic probe_first_vector(pattern_t p, vector_t data, logic [7:0] fill, string what);
+    probe_value = permute_vector(p, data, fill);
+    probe_latency = -1;
+    probe_input_cycle = -1;
+    probe_armed = 1;
+    drv.push(1, data, 1);
+    drv.vectors(6);
+    settle();
+    if (probe_armed) fail($sformatf("%s: first vector never seen", what));
+    if (probe_latency != PERMUTE_LATENCY) fail($sformatf("%s: latency %0d", what, probe_latency));
+  endtask
+
+  task automatic test_crossbar();
+    int permuted_before;
+
+    step($sformatf("load %0d turned patterns and two masked ones", SWEEP_TURNS));
+    for (int turn = 0; turn < SWEEP_TURNS; turn++) drv.write_entry(turn, turned_pattern(turn));
+    drv.write_entry(MASKED_FIRST, masked_pattern(9, 0));
+    drv.write_entry(MASKED_SECOND, masked_pattern(21, 1));
+    drv.wait_not_pending();
+
+    // Each instruction goes out three cycles ahead of its first vector
+    step("stream lane numbers, walking ones and their complements under every turn");
+    permuted_before = model.permuted_out;
+    drv.issue(OP_PERMUTE, 0);
+    drv.gap(3);
+    for (int turn = 0; turn < SWEEP_TURNS; turn++) begin
+      drv.push(1, lane_numbers());
+      if (turn + 1 < SWEEP_TURNS) drv.issue(OP_PERMUTE, turn + 1);
+      drv.push(1, ~lane_numbers());
+      drv.push(1, walking_ones(turn));
+      drv.push(1, ~walking_ones(turn));
+    end
+    drv.gap(1);
+    settle();
+    if (model.permuted_out - permuted_before != 4 * SWEEP_TURNS)
+      fail($sformatf("%0d permuted vectors, expected %0d", model.permuted_out - permuted_before, 4 * SWEEP_TURNS));
+    drv.expect_read(ADDR_ERROR, 0);
+
+    // MODE is cleared by rst_n, so the masked lanes carry 00 and the data has no zero byte
+    step("first vector after rst_n, under a masked pattern");
+    drv.issue(OP_PERMUTE, 5);
+    drv.vectors(10);
+    drv.push_reset(4);
+    drv.push(0, '0);
+    drv.issue(OP_PERMUTE, MASKED_FIRST);
+    drv.gap(3);
+    probe_first_vector(masked_pattern(9, 0), ~lane_numbers(), 8'h00, "after rst_n");
+    drv.clear_core_reset();
+
+    step("first vector after an idle gap, under a new mask and fill byte");
+    drv.reg_write_word(ADDR_MODE, 32'h5c);
+    drv.issue(OP_PERMUTE, MASKED_FIRST);
+    drv.vectors(5);
+    drv.issue(OP_IDLE, 0);
+    drv.vectors(4);
+    drv.gap(8);
+    drv.issue(OP_PERMUTE, MASKED_SECOND);
+    drv.gap(3);
+    probe_first_vector(masked_pattern(21, 1), lane_numbers(), 8'h5c, "after an idle gap");
+    drv.expect_read(ADDR_ERROR, 0);
   endtask
 
   // Tile rows whose 16-bit elements are all different
@@ -1755,6 +1863,7 @@ module sxm_slice_tb;
       "reset_core":  test_reset_core();
       "reset_reg":   test_reset_reg();
       "workload":    test_workload();
+      "crossbar":    test_crossbar();
       "random":      test_random();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
