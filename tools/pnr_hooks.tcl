@@ -21,15 +21,9 @@ switch $::flow_stage {
     set_effort normal
     set_extraction_rules_file $::platform_dir/rcx_patterns.rules
   }
-  final {
-    set_extraction_rules_file $::platform_dir/rcx_patterns.rules
-  }
   final_report {
     report_failing_paths -format tsv -max_count 200 -file $::out_dir/failing_paths.tsv
     report_failing_paths -format tsv -slack_max 1176 -max_count 20 -file $::out_dir/worst_paths.tsv
-  }
-  views {
-    set_extraction_rules_file $::platform_dir/rcx_patterns.rules
   }
   place_report {
     report_failing_paths -format tsv -max_count 200 -file $::out_dir/failing_paths.tsv
