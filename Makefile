@@ -121,9 +121,10 @@ $(SPEF_ROOT)/%/final/slow.spef $(SPEF_ROOT)/%/final/fast.spef &: spef-status
 	@database=$(BUILD)/$*/final/final.odb; \
 	if [ ! -f $$database ]; then echo "extract_spef: no routed database $$database"; exit 1; fi; \
 	if [ -f $(@D)/slow.spef ] && [ -f $(@D)/fast.spef ] && [ $(@D)/slow.spef -nt $$database ] && \
-	   [ $(@D)/slow.spef -nt scripts/extract_spef.tcl ]; then exit 0; fi; \
+	   [ $(@D)/slow.spef -nt scripts/extract_spef.tcl ] && [ $(@D)/slow.spef -nt flow/extraction.tcl ] && \
+	   [ $(@D)/slow.spef -nt flow/extract_def.tcl ]; then exit 0; fi; \
 	echo "extract_spef: $$database"; mkdir -p $(@D); \
-	DESIGN_DB=$$database OUT_DIR=$(@D) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules THREADS=$(THREADS) \
+	LEVEL=$* DESIGN_DB=$$database OUT_DIR=$(@D) THREADS=$(THREADS) \
 	  $(PNR) scripts/extract_spef.tcl > $(@D)/extract_spef.log 2>&1 || { tail -10 $(@D)/extract_spef.log; exit 1; }; \
 	grep '^extract_spef' $(@D)/extract_spef.log
 spef-status:
@@ -171,6 +172,11 @@ endef
 .PHONY: clock-check flat-timing
 clock-check: $(FLAT_SPEFS)
 	$(call flat_sessions,clock_check,func)
+	@for key in $$(sed -n 's/^\(clock_[a-z_]*\)[[:space:]].*/\1/p' $${PENDING_FILE:-signoff/pending} 2>/dev/null); do \
+	  if ! grep -q "over, pending $$key" $(FLAT_DIR)/clock_check_slow_func.log $(FLAT_DIR)/clock_check_fast_func.log; then \
+	    echo "clock_check: FAIL: the pending list names $$key, which is within its budget at both corners"; exit 1; \
+	  fi; \
+	done
 
 flat-timing: $(FLAT_SPEFS)
 	$(call flat_sessions,flat_timing,func shift)
@@ -190,6 +196,27 @@ flat-checks-bad: $(FLAT_SPEFS)
 	@grep -q '^clock_check: FAIL: slow corner: skew, latest late less earliest early' $(FLAT_BAD_DIR)/clock-check.log && \
 	  grep -q '^flat_timing: FAIL: fast corner, func mode: hold WNS -' $(FLAT_BAD_DIR)/flat-timing.log && \
 	  echo "clock-check and flat-timing fail on the late clock root, as they must"
+
+# Show that both flat checks fail on a plan budget missed and not listed as pending
+BUDGET_BAD_DIR = $(OWN_DIR)/budget_bad
+.PHONY: budget-checks-bad
+budget-checks-bad: $(FLAT_SPEFS)
+	@mkdir -p $(BUDGET_BAD_DIR)
+	@for check in clock-check:tests/cases/flat_late_spine_driver.tcl flat-timing:tests/cases/flat_early_stream_inputs.tcl; do \
+	  target=$${check%%:*}; extra=$${check#*:}; \
+	  if PENDING_FILE=/dev/null $(MAKE) --no-print-directory $$target FLAT_DIR=$(BUDGET_BAD_DIR) \
+	       FLAT_EXTRA=$$extra > $(BUDGET_BAD_DIR)/$$target.log 2>&1; then \
+	    echo "budget-checks-bad: $$target passed with $$extra"; exit 1; \
+	  fi; \
+	  grep -E 'Damage|FAIL' $(BUDGET_BAD_DIR)/$$target.log | awk '!seen[$$0]++'; \
+	done
+	@grep -q '^clock_check: FAIL: slow corner: skew between partition clock pins [0-9.]* ps over the plan budget of 10 ps' \
+	    $(BUDGET_BAD_DIR)/clock-check.log && \
+	  ! grep -q '^clock_check: FAIL: .*over the limit' $(BUDGET_BAD_DIR)/clock-check.log && \
+	  grep -q '^flat_timing: FAIL: fast corner, func mode: stream input hold [0-9.]* ps under the plan floor of 10 ps' \
+	    $(BUDGET_BAD_DIR)/flat-timing.log && \
+	  ! grep -q '^flat_timing: FAIL: .*WNS' $(BUDGET_BAD_DIR)/flat-timing.log && \
+	  echo "clock-check and flat-timing fail on a missed plan budget with no pending row, as they must"
 
 # Every own check, on past a failure, with a count at the end
 OWN_CHECKS = scan-shift/$(PARTITION) scan-shift/$(TOP) clock-check flat-timing four-state

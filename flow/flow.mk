@@ -17,6 +17,7 @@ KIT ?= $(BUILD)/kit
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_DIR = $(CURDIR)/flow
+STAGE_SCRIPTS = flow/setup.tcl flow/extraction.tcl flow/extract_def.tcl $(wildcard tools/pnr_hooks.tcl)
 
 # Physical and timing views of the kit
 -include $(KIT)/kit.mk
@@ -83,12 +84,12 @@ pictures:
 # Abstract views of the partition, one corner a session
 # They come from the final database once it exists, and from the placement until then.
 PARTITION_VIEW_DB = $(firstword $(wildcard $(BUILD)/$(PARTITION)/final/final.odb) $(BUILD)/$(PARTITION)/place/place.odb)
-$(PARTITION_LEF): $(PARTITION_VIEW_DB) flow/partition_views.tcl
+$(PARTITION_LEF): $(PARTITION_VIEW_DB) flow/partition_views.tcl $(STAGE_SCRIPTS)
 	mkdir -p $(PARTITION_VIEWS)
 	LEVEL=$(PARTITION) DESIGN_DB=$< SDC_FILE=$(SDC_$(PARTITION)) OUT_DIR=$(PARTITION_VIEWS) \
 	  VIEW=lef $(PNR) flow/partition_views.tcl > $(PARTITION_VIEWS)/lef.log 2>&1
 
-$(PARTITION_VIEWS)/$(PARTITION)_%.lib: $(PARTITION_VIEW_DB) flow/partition_views.tcl
+$(PARTITION_VIEWS)/$(PARTITION)_%.lib: $(PARTITION_VIEW_DB) flow/partition_views.tcl $(STAGE_SCRIPTS)
 	mkdir -p $(PARTITION_VIEWS)
 	LEVEL=$(PARTITION) DESIGN_DB=$< SDC_FILE=$(SDC_$(PARTITION)) OUT_DIR=$(PARTITION_VIEWS) \
 	  VIEW=liberty CORNER=$* $(PNR) flow/partition_views.tcl > $(PARTITION_VIEWS)/$*.log 2>&1
@@ -188,7 +189,6 @@ GDS_BLACK_BOXES = fakeram7_* fakeregfile_*
 CELL_GDS_$(PARTITION) = $(KIT_GDS)
 CELL_GDS_$(TOP) = $(KIT_GDS) $(BUILD)/$(PARTITION)/final/final.gds
 GDS_LEFS_$(TOP) = $(PARTITION_LEF)
-STAGE_SCRIPTS = flow/setup.tcl $(wildcard tools/pnr_hooks.tcl)
 
 # The slice's final stage takes its clock cells' flavours from a tuning on the routes
 CLOCK_WINDOW_SLOW = 7

@@ -43,7 +43,7 @@ if {$::env(VIEW) eq "lef"} {
   source $platform_dir/setRC.tcl
   run_hooks views
   if {$routed} {
-    extract_parasitics -for_timing
+    extract_routed_wires $out_dir/sxm_lane_group_$corner.spef
   } else {
     estimate_parasitics -placement
   }

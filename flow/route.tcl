@@ -117,7 +117,7 @@ if {$::env(ROUTE_STAGE) eq "route"} {
   write_verilog -remove_cells $physical_only $out_dir/final.v
 
   # Report both corners on extracted wires
-  extract_parasitics -for_timing
+  extract_routed_wires $out_dir/final.spef
   report_design_area
   foreach scene {slow fast} {
     puts "Timing at $scene:"

@@ -5,8 +5,7 @@ read_db $::env(DESIGN_DB)
 set block [ord::get_db_block]
 
 # Extract the routed wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/route.spef
+extract_routed_wires $out_dir/route.spef
 
 # Write the netlist without fill and taps
 # The taps have no Liberty view, so the masters are found by their LEF class.

@@ -42,6 +42,8 @@ while {[gets $dont_use_list line] >= 0} {
 }
 close $dont_use_list
 
+source $::env(FLOW_DIR)/extraction.tcl
+
 # Run the tool's own settings for a stage
 proc run_hooks {stage} {
   set ::flow_stage $stage

@@ -133,7 +133,7 @@ if {$::env(VIEW) eq "lef"} {
   read_sdc $view_sdc
   source $platform_dir/setRC.tcl
   run_hooks views
-  extract_parasitics -for_timing
+  extract_routed_wires $out_dir/sxm_slice_$corner.spef
 
   # Report the registers' mean clock arrival
   # The model's arcs count from the clock port, and the port budgets from this arrival.

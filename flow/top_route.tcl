@@ -212,7 +212,7 @@ if {$::env(ROUTE_STAGE) eq "route"} {
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
 
   # Report both corners on extracted wires
-  extract_parasitics -for_timing
+  extract_routed_wires $out_dir/final.spef
   report_design_area
   foreach scene {slow fast} {
     puts "Timing at $scene:"

@@ -154,6 +154,10 @@ foreach {key label limit} [list \
 }
 
 # Report against the plan's budgets, at nominal
+# A figure over its budget fails unless signoff/pending (or PENDING_FILE) lists its
+# key, clock_ and the budget's name. A listed figure within its budget is reported,
+# so that the row can be removed.
+set pending [pending_keys clock_]
 foreach {key label} {
   top_insertion "top, clk pin to partition clock pins"
   pin_skew "skew between partition clock pins"
@@ -164,8 +168,16 @@ foreach {key label} {
 } {
   set value [dict get $nominal $key]
   set budget [dict get $budgets $key]
-  puts [format "%-14s %-46s %7.1f budget %4d %s" $check_name $label $value $budget \
-          [expr {$value > $budget ? "over" : "within"}]]
+  set listed [expr {"clock_$key" in $pending}]
+  if {$value > $budget} {
+    set verdict [expr {$listed ? "over, pending clock_$key" : "over"}]
+    if {!$listed} {
+      lappend failures "$label [format %.1f $value] ps over the plan budget of $budget ps (key clock_$key)"
+    }
+  } else {
+    set verdict [expr {$listed ? "within, pending clock_$key" : "within"}]
+  }
+  puts [format "%-14s %-46s %7.1f budget %4d %s" $check_name $label $value $budget $verdict]
 }
 
 # Report the register-port clock

@@ -10,6 +10,25 @@ proc flat_fail {message} {
   exit 1
 }
 
+# Keys of the project's own rows in signoff/pending, or in PENDING_FILE, that start with a prefix
+proc pending_keys {prefix} {
+  set path signoff/pending
+  if {[info exists ::env(PENDING_FILE)] && $::env(PENDING_FILE) ne ""} {
+    set path $::env(PENDING_FILE)
+  }
+  set keys {}
+  if {[file exists $path]} {
+    set pending_file [open $path]
+    while {[gets $pending_file line] >= 0} {
+      if {[regexp {^\s*(\w+)\s} $line -> key] && [string match ${prefix}* $key]} {
+        lappend keys $key
+      }
+    }
+    close $pending_file
+  }
+  return $keys
+}
+
 # Print a report into a string
 proc report_text {args} {
   sta::redirect_string_begin
