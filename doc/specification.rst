@@ -906,24 +906,38 @@ on a separate macro tree, apart from the registers.
   from the same parent net as the nearest free-running leaf of the register
   tree. Each leaf is sized so that the macro's arrival comes nearest the
   partitions' mean.
-* Spine. A root buffer at the ``clk`` pin drives a centre buffer in the band
-  at the x of the partition clock pins, which feeds a north and a south
-  split. Each split drives two partition drivers, one for the near partition
-  at the band's edge and one for the far partition in the channel beside its
-  clock pin. The wire to the far partition passes over the near one. The
-  splits and the four drivers are sized so that the four pins spread least.
+* Spine. A root buffer at the ``clk`` pin drives a centre buffer at the
+  band's middle, at the x of the partition clock pins, which feeds a north
+  and a south split. Each split drives two partition drivers, one for the
+  near partition at the band's edge and one for the far partition in the
+  channel beside its clock pin. The north half is the mirror image of the
+  south half: its cells stand on the rows that mirror the south half's about
+  the centre buffer's row, as the partitions' pins do. Both halves use the
+  same cells. The splits, the near drivers and the far drivers are sized in
+  pairs, so that the four pins spread least.
+* Spine wires. The trunks are drawn on M7 before routing, on the track
+  nearest the die's centre line, between the two supply straps that
+  straddle that line. The middle trunk runs from split to split past the
+  centre buffer, and each half trunk from the near driver to the far driver,
+  over the near partition. They are 0.16 um wide, the next width that M7
+  allows, and every spine net has a rule of double spacing. The router then
+  only connects the pins to the trunks, so both halves get the same wire.
 
 The spine is balanced against the register tree. A partition pin's arrival
-plus the partition's insertion, read from its slow Liberty view, must
-equal the mean arrival of the top's registers. Delay buffers are added ahead
-of the centre buffer where the partitions come early, or ahead of the
-register tree where they come late, until the two agree within 5 ps. The
-spine and the macro leaves are then fixed in place and kept from the
-repairs. The ``regclk`` tree is local to the band's south-west corner, where
-the register port logic sits.
+plus the partition's insertion, read from its slow Liberty view, is aimed
+2 ps before the estimated mean arrival of the top's registers. Routed, this
+puts the partitions near the late end of the top's registers, because the
+estimate reads the register tree late against the extracted wires, and the
+tuning below can only delay cells. Delay buffers are added ahead of the
+centre buffer where the partitions come early, or ahead of the register tree
+where they come late, until the two agree within 5 ps. The spine and the
+macro leaves are then fixed in place and kept from the repairs. The
+``regclk`` tree is local to the band's south-west corner, where the register
+port logic sits.
 
 The balance rests on placement estimates, so the tree is tuned again once it
-is routed. Both levels are extracted and timed flat at SS and FF, and clock
+is routed. Both levels are extracted as at sign-off and timed flat at SS and
+FF, and clock
 cells take the regular threshold flavour, which delays them without new
 wires. The driver of the earliest partition clock pin comes first, while
 that narrows the four pins' spread. Spine cells come next, to move the

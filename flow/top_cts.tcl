@@ -308,11 +308,14 @@ if {[llength $bounds] == 2} {
 
 # Aim the balance at the routed tree
 # This step's estimate reads the register tree late and the partitions early
-# against the extracted wires. Balanced on the estimate, the registers' mean came
-# 30.4 ps before the partitions' (run 10). Aimed 29.8 ps later, they came 7.9 ps
-# after, so the balance now holds the estimated register mean 21.9 ps after the
-# partitions' (flat clock check, run 11).
-set register_bias 21.9
+# against the extracted wires. With the drawn spine and sign-off's extraction, an
+# estimated register mean 21.9 ps after the partitions' came out 9.9 ps after them
+# at SS once routed, the top registers from 1.5 to 26.8 ps after the partitions'
+# mean. The tuning after routing can only delay cells, so it needs the partitions
+# at the late end of the top registers. Aimed at 2.0 ps, the top registers came
+# out from 26.5 to 1.5 ps before the partitions' mean, and the tuning brought
+# them within 6.6 ps (run 16).
+set register_bias 2.0
 
 proc register_target {} {
   return [expr {[register_mean] - $::register_bias}]
@@ -341,10 +344,20 @@ proc spine_net {name} {
   return $net
 }
 
-proc spine_buffer {name master x y input output} {
+# Place a spine cell on a row, in the row's orientation, and fix it there
+proc spine_buffer {name master x row input output} {
   set inst [odb::dbInst_create $::block $master $name]
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $inst setPlacementStatus PLACED
+  set row_y [expr {$::core_y + $row * $::row_height}]
+  set orient R0
+  foreach candidate [$::block getRows] {
+    if {[lindex [$candidate getOrigin] 1] == $row_y} {
+      set orient [$candidate getOrient]
+      break
+    }
+  }
+  $inst setOrient $orient
+  $inst setLocation $x $row_y
+  $inst setPlacementStatus FIRM
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
   lappend ::spine_cells $name
@@ -358,24 +371,51 @@ foreach iterm $partition_clocks {
   dict set pin_x [[$iterm getInst] getName] [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   dict set pin_y [[$iterm getInst] getName] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-set spine_x [expr {[dict get $pin_x u_group0] - 0.5}]
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set port_y [ord::dbu_to_microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+
+# Mirror the spine's rows about the band's middle
+# The north half takes the rows that mirror the south half's about the centre
+# buffer's row, so that both halves get the same wire lengths. The partitions are
+# mirrored about the same line, so their pins stand at mirrored heights too.
+set first_row [lindex [$block getRows] 0]
+set core_y [lindex [$first_row getOrigin] 1]
+set row_height [[$first_row getSite] getHeight]
+set site_width [[$first_row getSite] getWidth]
+set core_x [lindex [$first_row getOrigin] 0]
+proc row_of {y} {
+  return [expr {int(floor(([ord::microns_to_dbu $y] - $::core_y) / double($::row_height)))}]
+}
+set spine_x [expr {$core_x + int(round(([ord::microns_to_dbu [dict get $pin_x u_group0]] - 500 - $core_x) / double($site_width))) * $site_width}]
+set middle_row [row_of [expr {([dict get $pin_y u_group1] + [dict get $pin_y u_group2]) / 2}]]
+set near_row [row_of [expr {[dict get $pin_y u_group1] + 1.0}]]
+set split_row [expr {$near_row + 3}]
+set far_row [row_of [expr {[dict get $pin_y u_group0] + 1.0}]]
+proc mirrored {row} {
+  return [expr {2 * $::middle_row - $row}]
+}
 
 set west [spine_net clk_spine_west]
 set middle [spine_net clk_spine]
 set south [spine_net clk_spine_south]
 set north [spine_net clk_spine_north]
-spine_buffer clk_spine_root $buffer_master 1.0 $port_y $clock_net $west
-spine_buffer clk_spine_center $buffer_master $spine_x $port_y $west $middle
-spine_buffer clk_spine_south_split $buffer_master $spine_x [expr {[dict get $pin_y u_group1] + 1.5}] $middle $south
-spine_buffer clk_spine_north_split $buffer_master $spine_x [expr {[dict get $pin_y u_group2] - 2.5}] $middle $north
-foreach name {u_group0 u_group1 u_group2 u_group3} trunk [list $south $south $north $north] side {1 1 -1 -1} {
+set root [odb::dbInst_create $block $buffer_master clk_spine_root]
+$root setLocation [ord::microns_to_dbu 1.0] [ord::microns_to_dbu $port_y]
+$root setPlacementStatus PLACED
+[$root findITerm A] connect $clock_net
+[$root findITerm Y] connect $west
+lappend spine_cells clk_spine_root
+spine_buffer clk_spine_center $buffer_master $spine_x $middle_row $west $middle
+spine_buffer clk_spine_south_split $buffer_master $spine_x $split_row $middle $south
+spine_buffer clk_spine_north_split $buffer_master $spine_x [mirrored $split_row] $middle $north
+foreach name {u_group0 u_group1 u_group2 u_group3} trunk [list $south $south $north $north] \
+    row [list $far_row $near_row [mirrored $near_row] [mirrored $far_row]] {
   set net [spine_net clk_${name}]
   [$block findITerm $name/clk] connect $net
-  spine_buffer clk_${name}_driver $buffer_master $spine_x \
-    [expr {[dict get $pin_y $name] + $side * 1.0 - ($side < 0 ? 1.0 : 0.0)}] $trunk $net
+  spine_buffer clk_${name}_driver $buffer_master $spine_x $row $trunk $net
 }
+puts [format "Spine rows: centre %d, splits %d and %d, near drivers %d and %d, far drivers %d and %d" \
+  $middle_row $split_row [mirrored $split_row] $near_row [mirrored $near_row] $far_row [mirrored $far_row]]
 detailed_placement
 estimate_parasitics -placement
 
@@ -401,12 +441,14 @@ proc shortfall {} {
   return [expr {abs([register_target] - $::partition_insertion - [mean [spine_arrivals]])}]
 }
 
-proc best_size {name measure masters} {
-  set inst [$::block findInst $name]
-  set best [[$inst getMaster] getName]
+proc best_size {names measure masters} {
+  set insts [lmap name $names {$::block findInst $name}]
+  set best [[[lindex $insts 0] getMaster] getName]
   set best_value [$measure]
   foreach master $masters {
-    $inst swapMaster [[ord::get_db] findMaster $master]
+    foreach inst $insts {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
     estimate_parasitics -placement
     set value [$measure]
     if {$value < $best_value - 0.1} {
@@ -414,7 +456,9 @@ proc best_size {name measure masters} {
       set best_value $value
     }
   }
-  $inst swapMaster [[ord::get_db] findMaster $best]
+  foreach inst $insts {
+    $inst swapMaster [[ord::get_db] findMaster $best]
+  }
   estimate_parasitics -placement
 }
 
@@ -436,7 +480,7 @@ while {$steps < 40 && abs($shortfall) > 5.0} {
   if {$shortfall > 0} {
     set name clk_spine_delay_$steps
     insert_buffer -net clk_spine_west -buffer_cell BUFx4f_ASAP7_75t_L \
-      -location [list [expr {$spine_x - 2.0 - 0.5 * $steps}] $port_y] -buffer_name $name -net_name $name
+      -location [list [expr {[ord::dbu_to_microns $spine_x] - 2.0 - 0.5 * $steps}] $port_y] -buffer_name $name -net_name $name
   } else {
     set name clk_register_delay_$steps
     insert_buffer -load_pins [get_pins $register_root] -buffer_cell BUFx4f_ASAP7_75t_L \
@@ -466,12 +510,12 @@ while {$steps < 40 && abs($shortfall) > 5.0} {
 }
 
 # Even out the spine by cell size
-# The splits and the partition drivers take, one at a time, the size that spreads
-# the four pins least. The centre buffer then takes the size that brings their mean
-# nearest its target.
-foreach name {clk_spine_south_split clk_spine_north_split clk_u_group0_driver clk_u_group1_driver \
-    clk_u_group2_driver clk_u_group3_driver} {
-  best_size $name spread $spine_masters
+# Both halves keep the same cells. The splits, the near drivers and the far drivers
+# take, a pair at a time, the size that spreads the four pins least. The centre
+# buffer then takes the size that brings their mean nearest its target.
+foreach pair {{clk_spine_south_split clk_spine_north_split} {clk_u_group1_driver clk_u_group2_driver} \
+    {clk_u_group0_driver clk_u_group3_driver}} {
+  best_size $pair spread $spine_masters
 }
 best_size clk_spine_center shortfall $spine_masters
 detailed_placement
@@ -738,6 +782,58 @@ foreach inst [$block getInsts] {
 
 detailed_placement
 check_placement
+
+# Draw the spine's trunks on M7
+# Routed freely, the spine's south half went round other M7 wires in the band and
+# came out 58 um longer than the north half, so the partition clock pins spread
+# 11.5 ps (run 14). Each trunk is drawn here, and the router connects the pins to
+# it. It runs on the M7 track nearest the die's centre line, between the pair of
+# supply straps that straddle that line, at 0.16 um, the next width that M7 allows.
+# The half trunks end at the near drivers, three rows from the splits, so that the
+# middle trunk can end at the splits on the same track.
+create_ndr -name clock_spine -width {M7 0.16} -spacing *2
+foreach net {clk_spine_west clk_spine clk_spine_south clk_spine_north clk_u_group0 clk_u_group1 \
+    clk_u_group2 clk_u_group3} {
+  assign_ndr -ndr clock_spine -net $net
+}
+set m7 [[ord::get_db_tech] findLayer M7]
+set spine_rule [[$block findNonDefaultRule clock_spine] getLayerRule $m7]
+set die_middle_x [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set trunk_x ""
+foreach x [[$block findTrackGrid $m7] getGridX] {
+  if {$trunk_x eq "" || abs($x - $die_middle_x) < abs($trunk_x - $die_middle_x)} {
+    set trunk_x $x
+  }
+}
+
+proc pin_height {inst pin} {
+  set box [[[$::block findInst $inst] findITerm $pin] getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc draw_trunk {net_name from to} {
+  set net [$::block findNet $net_name]
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  $encoder newPath $::m7 FIXED $::spine_rule
+  $encoder addPoint $::trunk_x $from
+  $encoder addPoint $::trunk_x $to
+  $encoder end
+  puts [format "Spine trunk %s: M7 at x %.3f um from y %.3f to %.3f um" $net_name \
+    [ord::dbu_to_microns $::trunk_x] [ord::dbu_to_microns $from] [ord::dbu_to_microns $to]]
+  return [expr {abs($to - $from)}]
+}
+
+draw_trunk clk_spine [pin_height clk_spine_south_split A] [pin_height clk_spine_north_split A]
+set lengths [list \
+  [expr {[pin_height clk_spine_center Y] - [pin_height clk_spine_south_split A]}] \
+  [expr {[pin_height clk_spine_north_split A] - [pin_height clk_spine_center Y]}] \
+  [draw_trunk clk_spine_south [pin_height clk_u_group0_driver A] [pin_height clk_u_group1_driver A]] \
+  [draw_trunk clk_spine_north [pin_height clk_u_group2_driver A] [pin_height clk_u_group3_driver A]]]
+if {[lindex $lengths 0] != [lindex $lengths 1] || [lindex $lengths 2] != [lindex $lengths 3]} {
+  flow_fail "the spine's halves differ: [lmap length $lengths {ord::dbu_to_microns $length}] um"
+}
 
 # Save the tree
 write_db $out_dir/cts.odb
