@@ -180,6 +180,26 @@ wires.
      - 0
      - 31,947
      - ``c8238b2``
+   * - 15
+     - both (depth 64)
+     - flow extraction against sign-off's, flat clock check
+     - +149.1
+     - 0
+     - +12.1
+     - all free
+     - 0
+     - 31,947
+     - ``dd63ca8``
+   * - 16
+     - top (depth 64)
+     - symmetric clock spine drawn on M7, sign-off slack, electrical, parasitics, routing
+     - +133.0
+     - 0
+     - +11.3
+     - all free
+     - 0
+     - 32,358
+     - ``ccbfc94``
 
 Records:
 
@@ -199,3 +219,5 @@ Records:
    12_clock_offset
    13_clean_rebuild
    14_release_1_0
+   15_extraction_correlation
+   16_clock_spine

@@ -25,16 +25,16 @@ sxm_slice,bench_cycles,20330
 sxm_slice,bench_permute_latency_cycles,7
 sxm_slice,bench_transpose_latency_cycles,20
 sxm_slice,bench_vectors_per_cycle,1
-sxm_slice,cell_area_um2,4330.9
+sxm_slice,cell_area_um2,4201.07
 sxm_slice,core_area_um2,64933.4
 sxm_slice,die_area_um2,65551.7
 sxm_slice,excepted_endpoints,1420
 sxm_slice,exceptions,10
-sxm_slice,hold_slack_ns,0.012111
+sxm_slice,hold_slack_ns,0.011932
 sxm_slice,max_delays_ns,1.176
 sxm_slice,period_ns,1.176
-sxm_slice,power_mw,185.695
-sxm_slice,setup_slack_ns,0.149097
-sxm_slice,synth_cells,12970
+sxm_slice,power_mw,185.158
+sxm_slice,setup_slack_ns,0.127707
+sxm_slice,synth_cells,12969
 sxm_slice,timed_endpoints,30654
-sxm_slice,wire_length_um,860685
+sxm_slice,wire_length_um,857316
