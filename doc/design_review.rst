@@ -122,10 +122,12 @@ reads "not yet recorded", or "planned" where the check does not exist yet.
        pins, measured in flat timing with and without derates.
      - Clock tree check ``scripts/clock_check.tcl`` on the flat routed
        slice, at every corner.
-     - Run 11. Insertion 257.7 to 300.2 ps nominal and skew 70.4 ps with
-       derates at SS, within 595 and 100 ps, and slice skew 42.5 ps nominal.
-       One plan budget is missed: the top's registers and macros are up to
-       17.3 ps from the partitions' mean (10 ps).
+     - Run 17, in ``make signoff`` on sign-off's parasitics. Insertion 284.6
+       to 312.4 ps nominal and skew 57.7 ps with derates at SS, within 595
+       and 100 ps, and slice skew 27.8 ps nominal. Every plan budget is met:
+       partition clock pins 1.9 ps apart, top registers and macros 6.8 ps
+       (SS) and 9.0 ps (FF) from the partitions' mean. The check fails on a
+       missed budget that signoff/pending does not list.
    * - R8
      - serious
      - With the staging banks in one abutted row, two banks had their pin
@@ -215,8 +217,8 @@ reads "not yet recorded", or "planned" where the check does not exist yet.
        and timing of the placed top in both modes.
      - Chain order passed the floorplan check on the placement of commit
        ``44e7874``, top setup WNS +115.2 ps at the slow corner in the
-       functional mode. Shift mode in run 11: flat setup +272.6 ps at SS and
-       hold +3.4 ps at FF, and the scan shift simulation flushes all nine
+       functional mode. Shift mode in run 17: flat setup +331.8 ps at SS and
+       hold +11.9 ps at FF, and the scan shift simulation flushes all nine
        chains of the routed slice.
 
    * - R15
@@ -333,6 +335,34 @@ reads "not yet recorded", or "planned" where the check does not exist yet.
      - Run 10. The slice's sign-off bench passes all twelve runs,
        ``test=reset_core`` among them, and a bad-RTL case that keeps the
        bit at 0 is caught.
+   * - R21
+     - serious
+     - The flow's own extraction read 13% more capacitance than sign-off's
+       and ignored cut resistances, so the clock tuning balanced a tree that
+       sign-off does not see. On sign-off's parasitics the top registers
+       sat 10.6 ps from the partitions' mean (budget 10 ps), where the
+       flow's figure was 6.4 ps, and the check printed "over" and passed.
+     - Every extraction of the flow runs OpenROAD on the DEF with
+       sign-off's rules and cut resistances. The flat checks fail on a
+       missed plan budget unless signoff/pending lists it.
+     - Net-by-net comparison of the parasitics, the flat clock check on
+       both extractions, and ``make budget-checks-bad``.
+     - Run 15. Resistance and capacitance ratios 1.000 on every net of both
+       levels, and the flat clock check gives sign-off's figures. Both
+       checks fail on their bad inputs.
+   * - R22
+     - serious
+     - Routed like any other net, the spine's south half went round the
+       band's M7 wires and came out about 58 um longer than the north half,
+       so the partition clock pins spread 12.5 ps at SS and 17.5 ps at FF
+       against the 10 ps budget.
+     - Spine cells on rows mirrored about the band's middle, the same cells
+       in both halves, and trunks drawn on M7 before routing, 0.16 um wide
+       between the centre supply straps, with double spacing on every spine
+       net.
+     - Flat clock check in ``make signoff`` at SS and FF.
+     - Run 17. Partition clock pins 1.9 ps apart at SS and FF, top
+       registers 6.8 ps and 9.0 ps from the partitions' mean.
 
 The review found these parts sound: the Clos bit count (1,664 = 4 x 352 +
 256) and a non-blocking setting for every permutation and for broadcast, the

@@ -11,9 +11,9 @@ to its east neighbour, and each hop between slices takes one cycle. The
 pattern table has the default depth of 64 entries, and the slice contains 23
 macros.
 
-Figures marked run 13 come from the routed databases and sign-off of both
+Figures marked run 17 come from the routed databases and sign-off of both
 levels that the views are built from, rebuilt from a clean checkout by
-``make signoff``.
+``make signoff RELEASE=1`` for release 1.1.
 
 
 Outline and Abutment
@@ -47,7 +47,7 @@ section Floorplan.
      - 10.368, 345.616
      - MX
 
-The origins are those of the routed DEF (run 13).
+The origins are those of the routed DEF (run 17).
 
 Streams enter on the west edge and leave on the east edge. Every bit of
 ``stream_out_data`` leaves at exactly the height at which the same bit of
@@ -66,7 +66,7 @@ Pins
 ====
 
 Every signal pin is on the outline. Positions are pin centres in um from the
-south-west corner, read from the routed DEF (run 13).
+south-west corner, read from the routed DEF (run 17).
 
 .. list-table::
    :header-rows: 1
@@ -194,8 +194,8 @@ Drivers, Loads and Budgets
 
 Inside the slice every switching port meets only a buffer, a
 ``BUFx4f_ASAP7_75t_R`` within 5 um of its pin, and ``scan_en`` drives a
-``BUFx12f_ASAP7_75t_R``. A stream input shows a sending slice 1.0 to 1.14 fF
-in the slice's slow Liberty view (run 13). The constraints assume these drivers and loads
+``BUFx12f_ASAP7_75t_R``. A stream input shows a sending slice 1.01 to 1.12 fF
+in the slice's slow Liberty view (run 17). The constraints assume these drivers and loads
 outside the slice.
 
 .. list-table::
@@ -279,34 +279,43 @@ tree. The flat clock check of both levels gives these figures.
      - SS / FF
      - Run
    * - Insertion, ``clk`` pin to flops and macros
-     - 291.0 to 326.1 / 166.2 to 199.8 ps
-     - 13
+     - 284.6 to 312.4 / 162.9 to 184.4 ps
+     - 17
    * - Insertion with derates
-     - 276.5 to 342.4 / 157.9 to 209.8 ps
-     - 13
+     - 270.3 to 328.0 / 154.8 to 193.6 ps
+     - 17
    * - Skew, nominal and with derates
-     - 35.1 and 65.9 / 33.7 and 52.0 ps
-     - 13
+     - 27.8 and 57.7 / 21.5 and 38.9 ps
+     - 17
    * - ``clk`` pin to the partition clock pins
-     - 175.9 / 110.1 ps, spread 10.7 / 15.9 ps
-     - 13
+     - 161.6 / 94.7 ps, spread 1.9 / 1.9 ps
+     - 17
    * - Partition, clock pin to flops and macros
-     - 150.9 / 89.9 ps, skew 11.0 ps
-     - 13
+     - 150.3 / 89.8 ps, skew 11.0 ps
+     - 17
    * - Top registers and macros from the partitions' mean
-     - 6.5 / 10.3 ps
-     - 13
+     - 6.8 / 9.0 ps
+     - 17
 
-The limits are 595 ps of insertion and 100 ps of skew. ``regclk`` reaches its
-82 flops in 152.0 to 163.5 ps at SS and 93.3 to 104.2 ps at FF (run 13,
-nominal). In flat timing of both levels the stream inputs hold by 23.2 ps at
-FF (run 13).
+The limits are 595 ps of insertion and 100 ps of skew. The figures are those
+of the flat clock check in ``make signoff``, on sign-off's parasitics, and
+they count from the ``clk`` source through the ``BUFx8_ASAP7_75t_R`` that
+the constraints put at the pin. That driver takes 15.0 ps at SS and 5.6 ps at
+FF to the pin, where the transition is 52.8 ps and 24.1 ps. ``regclk``
+reaches its 82 flops in 156.9 to 160.4 ps at SS and 98.0 to 102.7 ps at FF
+(run 17, nominal). In flat timing of both levels the stream inputs hold by
+34.7 ps at FF (run 17).
 
 The slice's Liberty view gives the insertion of ``clk`` as its clock tree
-path, from 289.5 ps (shortest) to 332.7 ps (longest) at SS and from 167.0 ps
-to 210.4 ps at FF (run 13). These are the figures that your timing of the
-column sees. The port budgets count from the mean arrival at the slice's
-registers instead, 296.7 ps at SS and 175.5 ps at FF after the ``clk`` pin,
+path, a table over the transition at the ``clk`` pin, counted from the pin.
+At the transitions above it reads 272.0 ps (shortest) to 299.1 ps (longest)
+at SS and 157.5 to 179.9 ps at FF (run 17). The flat figures less the
+driver's delay are 269.6 to 297.4 ps at SS and 157.3 to 178.8 ps at FF, so
+the view lies up to 2.3 ps above flat timing. The view times each partition
+by its own Liberty view, which is where that difference comes from. The
+table's first entry, at no transition, reads 259.8 to 286.7 ps at SS. The
+port budgets count from the mean arrival at the slice's registers instead,
+273.6 ps at SS and 164.5 ps at FF after the ``clk`` pin at no transition,
 which the log of each view gives.
 
 
@@ -325,7 +334,7 @@ joins them through M7. The M8 and M9 straps cover the whole outline.
      - Direction
      - Width
      - Pitch of a net
-     - Position (um, run 13)
+     - Position (um, run 17)
    * - M9
      - vertical
      - 1.6 um
@@ -384,23 +393,23 @@ levels add.
      - Value
      - Run
    * - Slice power, the partitions included
-     - 185.7 mW
-     - 13
+     - 185.2 mW
+     - 17
    * - Slice current
      - about 265 mA
-     - 13
+     - 17
    * - Partition power, each
      - 31.3 mW, 26.8 mW of it in the staging banks
-     - 13
+     - 17
    * - Partition current, each
      - about 45 mA
-     - 13
+     - 17
    * - Slice IR drop, ``VDD`` / ``VSS``
      - 1.02% (7.17 mV) / 1.32% (9.25 mV)
-     - 13
+     - 17
    * - Partition IR drop, ``VDD`` / ``VSS``
      - 0.37% (2.59 mV) / 0.36% (2.52 mV)
-     - 13
+     - 17
 
 Each current is the power divided by 0.7 V. Every power figure contains the
 macros' estimates (section Estimates).
@@ -506,7 +515,7 @@ alone.
      - 82
      - none
 
-The lengths are those of the scan stitching of both levels (run 13). A lockup
+The lengths are those of the scan stitching of both levels (run 17). A lockup
 latch launches on the falling edge, so the hop that starts at it has half a
 cycle, and in this order every such hop is short. No chain mixes the two
 clocks and no chain ends on the first stage of a synchronizer.
@@ -515,8 +524,8 @@ In the ``shift`` mode both clocks run at 10 ns (100 MHz), so one load of the
 longest chain takes 1,912 cycles or about 19 us. The budget outside the slice
 is 4 ns for each scan input and output in that mode. In the ``func`` mode the
 scan ports carry nothing and have 100 ps outside. In flat timing of both
-levels the ``shift`` mode holds setup by 301.4 ps at SS and hold by 12.0 ps
-at FF (run 13).
+levels the ``shift`` mode holds setup by 331.8 ps at SS and hold by 11.9 ps
+at FF (run 17).
 
 ``scan_en`` is also the test enable of every clock gate, so the gated select
 registers shift with the rest. Both modes hold it by case analysis, at 0 in
@@ -530,7 +539,7 @@ Hand-off Views
 ``make handoff`` builds the views of both levels after ``make signoff`` and
 writes them to ``build/handoff/LEVEL/``. It stops unless each level's layout
 is up to date and passed a sign-off run made after it. The views are not
-committed. The views described here come from run 13.
+committed. The views described here come from run 17.
 
 .. list-table::
    :header-rows: 1
@@ -559,7 +568,7 @@ committed. The views described here come from run 13.
      - SS (0.63 V, 100 C) and FF (0.77 V, 0 C), and a typical view (0.7 V,
        25 C). Each is written in a session of its own corner, from the
        ``func`` SDC without its driving cells, on the built tree and the
-       extracted wires. The arcs count from the clock pin, so they hold the
+       wires extracted as sign-off extracts them. The arcs count from the clock pin, so they hold the
        clock insertion. ``scan_en`` is 0 in that mode, so no scan arc is
        given.
    * - Verilog netlist
@@ -608,7 +617,7 @@ Threshold Voltage Mix
 =====================
 
 Only RVT and LVT cells are used. The counts are those of each level's routed
-netlist (run 13), without macros, fill and tap cells.
+netlist (run 17), without macros, fill and tap cells.
 
 .. list-table::
    :header-rows: 1
@@ -625,15 +634,15 @@ netlist (run 13), without macros, fill and tap cells.
      - 0
      - 23,195
    * - ``sxm_slice``, top alone
-     - 30,595
-     - 1,352
+     - 29,168
+     - 1,420
      - 0
-     - 31,947
+     - 30,588
    * - Slice with four partitions
-     - 119,539
-     - 5,188
+     - 118,112
+     - 5,256
      - 0
-     - 124,727
+     - 123,368
 
 
 Estimates
@@ -673,14 +682,14 @@ on estimates.
      - 23
      - 60 mW
 
-In the partition's sign-off (run 13) each staging bank counts 4.71 mW from its
+In the partition's sign-off (run 17) each staging bank counts 4.71 mW from its
 Liberty plus the 2 mW estimate.
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out.
 
 DRC and LVS. The sign-off command runs the DRC deck on a sample of the die's
-windows, 36 of the partition's 90 and 140 of the slice's 697 (run 13).
+windows, 36 of the partition's 90 and 140 of the slice's 697 (run 17).
 Markers of the rules that the kit's own cells break too are not judged. The
 macros have no layout, so DRC and LVS take them as their LEF pins. The kit has
 no LVS deck, so LVS traces the metal and vias of the GDS to the cells' pins
@@ -691,44 +700,52 @@ windows that the sample left out.
 Status
 ======
 
-Both levels pass the whole sign-off, rebuilt from a clean checkout by
-``make signoff`` (run 13). The slice's sign-off times each partition through
-its Liberty views.
+Both levels pass the whole sign-off under the release bars, rebuilt from a
+clean checkout by ``make signoff RELEASE=1`` (run 17). The slice's sign-off
+times each partition through its Liberty views.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
    * - Figure
-     - Partition (run 13)
-     - Slice top (run 13)
+     - Partition (run 17)
+     - Slice top (run 17)
    * - Verdict
-     - SIGNOFF PASS, 28 checks
-     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, release bars
+     - SIGNOFF PASS, release bars
    * - Outline
      - 141.12 x 58.32 um, four instances
      - 161.856 x 405.0 um
    * - Setup slack, SS
      - +164.3 ps
-     - +149.1 ps
+     - +127.7 ps
    * - Hold slack, FF
      - +12.9 ps
-     - +12.1 ps
+     - +11.9 ps
    * - IR drop, worst rail
      - 0.37% (2.59 mV), share 1.0%
      - 1.32% (9.25 mV), share 2.0%
    * - Power, workload at the typical corner
      - 31.3 mW, 26.8 mW of it in the staging banks (estimate)
-     - 185.7 mW, the partitions included
+     - 185.2 mW, the partitions included
    * - Placed cells
      - 23,195
-     - 31,947
+     - 30,588
    * - DRC
      - 0, on 36 of the die's 90 windows
      - 0, on 140 of the die's 697 windows
+   * - Antennas
+     - not applicable
+     - not applicable
 
-Flat timing across both levels (run 13) gives setup +150.5 ps at SS and hold
-+12.0 ps at FF in the ``func`` mode. One plan budget is open: the four
-partition clock pins spread 10.7 ps at SS and 15.9 ps at FF, against 10 ps
-(the Vector Switch Slice Specification, section Clocking). The slice's skew
-and insertion stay within their limits.
+Sign-off reports the antenna check as not applicable at both levels, because
+the ASAP7 technology LEF states no antenna rules, and no other antenna check
+was made. Nets that cross the slice's edge or a partition's edge were
+therefore never checked for antennas, and your check of the column must
+cover them if your rules ask for it.
+
+Flat timing across both levels (run 17) gives setup +126.1 ps at SS and hold
++11.9 ps at FF in the ``func`` mode. Every clock figure is within the plan's
+budgets (the Vector Switch Slice Specification, section Clocking), and no
+item of the plan is open.

@@ -657,9 +657,9 @@ and east strips flank the partitions, and the band spans the full width. The
 floorplan scripts derive every size from the synthesized netlists and the
 macros' LEF (section Sizes and Margins).
 
-The slice figures in this section and in section Sizes and Margins are those
-of the routed slice at the default depth of 64 (run 07, commit ``5f54fcb``).
-The partition's figures do not depend on the depth.
+The slice figures in this section are those of the routed slice at the
+default depth of 64 (run 07, commit ``5f54fcb``), whose floorplan the later
+runs keep. The partition's figures do not depend on the depth.
 
 .. list-table::
    :header-rows: 1
@@ -974,36 +974,33 @@ at FF (30 + 10 + 20).
 The budget of the top registers is wider at FF because the two levels' trees
 scale differently between the corners, and the tuning, which can only delay
 cells, delays them more at SS than at FF. It centres the top registers at SS,
-and FF then follows from the tree. On the final tree the partitions' mean
-clock arrival falls from 314.7 ps at SS to 186.9 ps at FF (0.594) and the top
-registers' from 314.6 to 184.0 ps (0.585), so the top registers sit about
-3 ps early at FF, and they spread 19.1 ps there against 12.3 ps at SS. The
-final tree gives 6.5 ps at SS and 10.3 ps at FF (run 13). Over the trees
-built in runs 12 and 13 the figure at FF lay between 10.3 and 19.0 ps, with
-the top registers early or late, so the budget at FF is 20 ps.
+and FF then follows from the tree. The release tree gives 6.8 ps at SS and
+9.0 ps at FF on sign-off's parasitics (run 17), and the trial tree of run 16
+gave 12.2 ps at FF. Over the trees of runs 12 and 13, on the flow's former
+extraction, the figure at FF lay between 10.3 and 19.0 ps, so the budget at
+FF stays at 20 ps.
 
-The partition clock pins of the final tree spread 10.7 ps at SS and 15.9 ps
-at FF, over their budget of 10 ps. The spine's north split reaches its
-drivers 11.5 ps (SS) earlier than the south split reaches its own, once
-routed. The tuning gives the earliest driver the slower flavour, but a slower
-north split would take hold at FF below 10 ps, so it stays as it is. This
-item is open (signoff/pending, row ``clock_pin_skew``, run 13). The slice skew,
-which contains it, stays within its budget.
+The partition clock pins of the release tree spread 1.9 ps at SS and at FF
+(run 17), within their budget of 10 ps. Routed like any other net, the
+spine's south half went round other M7 wires in the band, about 58 um longer
+than the north half, and the pins spread 12.5 ps at SS and 17.5 ps at FF on
+sign-off's parasitics (run 15). The drawn trunks give both halves the same
+wire (run 16).
 
 The 5% derates widen the skew that setup and hold see by about a tenth of the
 unshared tree. Up to about 500 ps of a path can be unshared at SS (a
 partition's own tree and the spine's last branches), which adds up to about
 50 ps, so the slice skew budget of 50 ps nominal meets the 100 ps limit. At
 FF the unshared tree is at most about 300 ps and adds 30 ps to the 60 ps
-budget. With the wider budget the partition-to-band crossings still hold by
-33.9 ps at FF (partition to top) and 34.2 ps (top to partition), and the
-stream inputs by 23.2 ps, in flat timing (run 13). The tuning keeps every
+budget. With the wider budget every path holds by 11.9 ps at FF in flat
+timing, and the stream inputs by 34.7 ps (run 17). The tuning keeps every
 hold path at FF at 10 ps or more, because the flow repaired hold before it.
 Skew and insertion are measured in flat timing at every corner, with and
 without the derates (the Design Review, finding R7).
 
-The routed levels give these figures in flat timing across both levels,
-nominal unless marked.
+The routed levels give these figures in the flat clock check of
+``make signoff``, on sign-off's parasitics, nominal unless marked. A figure
+over its budget fails the check unless signoff/pending lists it.
 
 .. list-table::
    :header-rows: 1
@@ -1013,24 +1010,23 @@ nominal unless marked.
      - SS / FF
      - Run
    * - Slice insertion, ``clk`` pin to flops and macros
-     - 291.0 to 326.1 / 166.2 to 199.8 ps
-     - 13
+     - 284.6 to 312.4 / 162.9 to 184.4 ps
+     - 17
    * - Slice insertion with derates
-     - 276.5 to 342.4 / 157.9 to 209.8 ps
-     - 13
+     - 270.3 to 328.0 / 154.8 to 193.6 ps
+     - 17
    * - Slice skew, nominal and with derates
-     - 35.1 and 65.9 / 33.7 and 52.0 ps
-     - 13
+     - 27.8 and 57.7 / 21.5 and 38.9 ps
+     - 17
    * - Top, ``clk`` pin to the partition clock pins
-     - 175.9 / 110.1 ps, spread 10.7 / 15.9 ps
-     - 13
+     - 161.6 / 94.7 ps, spread 1.9 / 1.9 ps
+     - 17
    * - Partition, clock pin to flops and macros
-     - 150.9 / 89.9 ps, skew 11.0 ps
-     - 13
+     - 150.3 / 89.8 ps, skew 11.0 ps
+     - 17
    * - Top registers and macros from the partitions' mean
-     - 6.5 / 10.3 ps
-     - 13
-
+     - 6.8 / 9.0 ps
+     - 17
 
 Power
 =====
@@ -1189,8 +1185,8 @@ Sizes and Margins
 The floorplan scripts derive the sizes below from the synthesized netlists,
 the macros' LEF and the kit's rows and tracks. Synthesis and placement
 figures come from the first synthesis (run 01) and the first placement (run
-02). Cell counts of the routed levels come from the partition's sign-off
-(run 06) and the routed slice at depth 64 (run 07). Figures marked as
+02). Cell counts of the routed levels come from the release build of both
+levels (run 17). Figures marked as
 estimates come from the plan. The macros' Liberty holds one typical view,
 which every corner uses, so every figure that rests on macro timing is an
 estimate.
@@ -1305,7 +1301,7 @@ Area
      - run 02
    * - Partition cells at sign-off
      - 23,195 at 53.2% utilization, hold repair included
-     - run 06
+     - run 17
    * - Band
      - 161.856 x 144.64 um = 23,411 um²
      - floorplan script
@@ -1319,10 +1315,10 @@ Area
      - 25,627 (in an earlier floorplan of 158.24 x 395.82 um)
      - run 02
    * - Top cells routed
-     - 29,689 without fill and taps, 16,717 of them buffers
-     - run 07
+     - 30,588 without fill and taps, 17,613 of them buffers
+     - run 17
    * - Slice cells routed
-     - 4 x 23,195 + 29,689 = 122,469, against 126,000 planned
+     - 4 x 23,195 + 30,588 = 123,368, against 126,000 planned
      - sum of the two
 
 The partition holds 2,735 flops. As scan flops they take 997 um², about a

@@ -142,6 +142,18 @@ it must:
    clock_check: FAIL: slow corner: top registers and macros from partition mean 10.6 ps
    over the plan budget of 10 ps (key clock_top_offset)
 
+``make budget-checks-bad`` shows both checks failing on a bad input with an
+empty pending list: a spine driver held 15 ps slow for the clock check, and
+the stream inputs moved earlier for the flat timing check (29.7 ps at FF),
+so that their hold is left at 5 ps. On the run 17 build it gave:
+
+.. code-block:: text
+
+   clock_check: FAIL: slow corner: skew between partition clock pins 18.5 ps over the plan budget of 10 ps (key clock_pin_skew)
+   clock_check: FAIL: fast corner: skew between partition clock pins 16.5 ps over the plan budget of 10 ps (key clock_pin_skew)
+   flat_timing: FAIL: fast corner, func mode: stream input hold 5.0 ps under the plan floor of 10 ps (key flat_stream_hold)
+   clock-check and flat-timing fail on a missed plan budget with no pending row, as they must
+
 The figures of the flow as it was are those that runs 13 and 14 recorded, and
 the sign-off figures are those of the clean rebuild of release 1.0, so this
 database stands for both. Run 16 tunes the tree again on this extraction and

@@ -46,8 +46,13 @@ Fix
 Results
 -------
 
-Flat clock check on the flow's extraction, which equals sign-off's (trial
-build of commit ``ccbfc94``'s flow, nominal unless marked):
+Flat clock check on the flow's extraction, which equals sign-off's, nominal
+unless marked. The build is a trial of the flow committed as ``ccbfc94``,
+with the partition's timing views still written from the former extraction.
+Run 17 rebuilt everything from a clean checkout and gave the figures of the
+README.
+
+
 
 .. list-table::
    :header-rows: 1

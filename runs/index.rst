@@ -200,6 +200,16 @@ wires.
      - 0
      - 32,358
      - ``ccbfc94``
+   * - 17
+     - both (depth 64)
+     - release 1.1, make signoff RELEASE=1 and make handoff: SIGNOFF PASS
+     - +127.7
+     - 0
+     - +11.9
+     - all free
+     - 0
+     - 30,588
+     - ``fa754fd``
 
 Records:
 
@@ -221,3 +231,4 @@ Records:
    14_release_1_0
    15_extraction_correlation
    16_clock_spine
+   17_release_1_1
