@@ -242,10 +242,13 @@ own-checks:
 # Each step is its own make call, so that the partition's views come from its
 # final database once that exists. The slice is synthesized after them, because
 # synthesis times the partition by its slow view where one exists. RECORD=1
-# renews runs/signoff.csv, and RELEASE=1 applies the release bars.
+# renews runs/signoff.csv, and RELEASE=1 applies the release bars and compares
+# with that record, so the two go in runs of their own.
 SIGNOFF_FLAGS = $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)
 .PHONY: signoff handoff
 signoff:
+	@if [ "$(RECORD)" = 1 ] && [ "$(RELEASE)" = 1 ]; then \
+	  echo "signoff: a release run compares with the record, so write the record in a run of its own"; exit 1; fi
 	$(MAKE) kit
 	$(MAKE) synth LEVEL=$(PARTITION)
 	$(MAKE) gds LEVEL=$(PARTITION)
