@@ -5,11 +5,13 @@ if {$level ni {sxm_lane_group sxm_slice}} {
     error "usage: gatesyn tools/synth.tcl sxm_lane_group|sxm_slice"
 }
 set threads [expr {[info exists env(THREADS)] ? $env(THREADS) : 4}]
-set out build/$level/synth
+# Output folder, constraints and partition view of the speed grade, from the make file
+set out [expr {[info exists env(SYNTH_DIR)] ? $env(SYNTH_DIR) : "build/$level/synth"}]
+set sdc [expr {[info exists env(SYNTH_SDC)] ? $env(SYNTH_SDC) : "constraints/${level}_func.sdc"}]
 file mkdir $out
 file delete -force $out/stages
 set_thread_count $threads
-puts "synthesis of $level with $threads threads into $out"
+puts "synthesis of $level with $threads threads into $out, constrained by $sdc"
 
 # Read the slow corner, RVT and LVT, then the macros, whose ns and pF must not set the units
 source build/kit/kit.tcl
@@ -17,7 +19,8 @@ read_liberty {*}$kit_lib(SS)
 read_liberty {*}$kit_macro_lib
 
 # Time the partition by its slow view once the layout has written one
-set partition_view build/sxm_lane_group/views/sxm_lane_group_slow.lib
+set partition_view [expr {[info exists env(PARTITION_SLOW_VIEW)] ? $env(PARTITION_SLOW_VIEW) : \
+    "build/sxm_lane_group/views/sxm_lane_group_slow.lib"}]
 if {$level eq "sxm_slice" && [file exists $partition_view]} {
     puts "partition timed by $partition_view"
     read_liberty $partition_view
@@ -52,7 +55,7 @@ set_register_policy keep
 set_keep_registers
 
 # Constrain with the functional mode
-read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
+read_sdc -read_dir /opt/signoff $sdc
 
 # Keep the clock gates that the RTL instantiates
 set_dont_touch [get_cells -hierarchical *u_icg]
