@@ -4,8 +4,8 @@ include tools/tools.mk
 include flow/flow.mk
 
 LEVEL ?= sxm_lane_group
-NETLIST ?= build/$(LEVEL)/synth/netlist.v
-SYNTH_DIR = build/$(LEVEL)/synth
+NETLIST ?= $(BUILD)/$(LEVEL)$(G)/synth/netlist.v
+SYNTH_DIR = $(BUILD)/$(LEVEL)$(G)/synth
 
 .PHONY: kit synth equiv slvt
 
@@ -21,7 +21,8 @@ synth: build/kit/kit.tcl
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	@start=$$(date +%s); \
-	THREADS=$(THREADS) $(SYNTH_RUN) $(LEVEL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }; \
+	THREADS=$(THREADS) SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(SDC_$(LEVEL)) PARTITION_SLOW_VIEW=$(PARTITION_VIEWS)/$(PARTITION)_slow.lib \
+	  $(SYNTH_RUN) $(LEVEL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }; \
 	echo "run_time_s $$(( $$(date +%s) - start ))" >> $(SYNTH_DIR)/summary.txt
 	@grep -E '^Note: \[FLOW-04[0-2]\]' $(SYNTH_DIR)/synth.log || true
 	@cat $(SYNTH_DIR)/summary.txt
@@ -33,7 +34,7 @@ equiv:
 
 # Vt mix of every netlist of the levels
 slvt:
-	tclsh scripts/count_slvt.tcl $$(find build/sxm_lane_group build/sxm_slice -name '*.v' -not -path '*/stages/*' 2>/dev/null | sort)
+	tclsh scripts/count_slvt.tcl $$(find $(BUILD)/$(PARTITION)$(G) $(BUILD)/$(TOP)$(G) -name '*.v' -not -path '*/stages/*' 2>/dev/null | sort)
 
 # Continuous integration: sign-off of sources and bench, the partition through
 # global placement, equivalence, constraints of every level and the Vt count
@@ -45,9 +46,9 @@ ci:
 # Their outputs go to OWN_DIR. Each prints its progress and ends non-zero on a failure
 # or on anything that it could not run.
 
-OWN_DIR ?= $(BUILD)/own
-FINAL_NETLIST_$(PARTITION) ?= $(BUILD)/$(PARTITION)/final/final.v
-FINAL_NETLIST_$(TOP) ?= $(BUILD)/$(TOP)/final/final.v
+OWN_DIR ?= $(BUILD)/own$(G)
+FINAL_NETLIST_$(PARTITION) ?= $(BUILD)/$(PARTITION)$(G)/final/final.v
+FINAL_NETLIST_$(TOP) ?= $(BUILD)/$(TOP)$(G)/final/final.v
 SCAN_NETLISTS_$(PARTITION) = $(FINAL_NETLIST_$(PARTITION))
 SCAN_NETLISTS_$(TOP) = $(FINAL_NETLIST_$(PARTITION)) $(FINAL_NETLIST_$(TOP))
 CELL_MODELS = $(OWN_DIR)/cells/asap7_cells.v
@@ -118,25 +119,25 @@ four-state-bad:
 SPEF_ROOT ?= $(BUILD)
 .PHONY: spef-status
 $(SPEF_ROOT)/%/final/slow.spef $(SPEF_ROOT)/%/final/fast.spef &: spef-status
-	@database=$(BUILD)/$*/final/final.odb; \
+	@database=$(BUILD)/$*/final/final.odb; level=$$(echo $* | sed 's/_1ghz$$//'); \
 	if [ ! -f $$database ]; then echo "extract_spef: no routed database $$database"; exit 1; fi; \
 	if [ -f $(@D)/slow.spef ] && [ -f $(@D)/fast.spef ] && [ $(@D)/slow.spef -nt $$database ] && \
 	   [ $(@D)/slow.spef -nt scripts/extract_spef.tcl ] && [ $(@D)/slow.spef -nt flow/extraction.tcl ] && \
 	   [ $(@D)/slow.spef -nt flow/extract_def.tcl ]; then exit 0; fi; \
 	echo "extract_spef: $$database"; mkdir -p $(@D); \
-	LEVEL=$* DESIGN_DB=$$database OUT_DIR=$(@D) THREADS=$(THREADS) \
+	LEVEL=$$level DESIGN_DB=$$database OUT_DIR=$(@D) THREADS=$(THREADS) \
 	  $(PNR) scripts/extract_spef.tcl > $(@D)/extract_spef.log 2>&1 || { tail -10 $(@D)/extract_spef.log; exit 1; }; \
 	grep '^extract_spef' $(@D)/extract_spef.log
 spef-status:
 
 # Parasitics of each level and corner: the sign-off run's where they are newer than the
 # routed database, else an extraction of our own
-signoff_spef = $(shell spef=$(BUILD)/signoff/$(1)/parasitics/$(2).spef; \
-  test -f $$spef && test $$spef -nt $(BUILD)/$(1)/final/final.odb && echo $$spef)
-PARTITION_SPEF_slow ?= $(or $(call signoff_spef,$(PARTITION),SS),$(SPEF_ROOT)/$(PARTITION)/final/slow.spef)
-PARTITION_SPEF_fast ?= $(or $(call signoff_spef,$(PARTITION),FF),$(SPEF_ROOT)/$(PARTITION)/final/fast.spef)
-TOP_SPEF_slow ?= $(or $(call signoff_spef,$(TOP),SS),$(SPEF_ROOT)/$(TOP)/final/slow.spef)
-TOP_SPEF_fast ?= $(or $(call signoff_spef,$(TOP),FF),$(SPEF_ROOT)/$(TOP)/final/fast.spef)
+signoff_spef = $(shell spef=$(BUILD)/signoff/$(1)$(G)/parasitics/$(2).spef; \
+  test -f $$spef && test $$spef -nt $(BUILD)/$(1)$(G)/final/final.odb && echo $$spef)
+PARTITION_SPEF_slow ?= $(or $(call signoff_spef,$(PARTITION),SS),$(SPEF_ROOT)/$(PARTITION)$(G)/final/slow.spef)
+PARTITION_SPEF_fast ?= $(or $(call signoff_spef,$(PARTITION),FF),$(SPEF_ROOT)/$(PARTITION)$(G)/final/fast.spef)
+TOP_SPEF_slow ?= $(or $(call signoff_spef,$(TOP),SS),$(SPEF_ROOT)/$(TOP)$(G)/final/slow.spef)
+TOP_SPEF_fast ?= $(or $(call signoff_spef,$(TOP),FF),$(SPEF_ROOT)/$(TOP)$(G)/final/fast.spef)
 
 # Flat sessions of the slice, one corner and mode a session
 FLAT_DIR ?= $(OWN_DIR)/flat
@@ -155,7 +156,7 @@ define flat_sessions
 	    echo "$(1): $$corner corner, $$mode mode"; \
 	    if [ $$corner = slow ]; then partition_spef=$(PARTITION_SPEF_slow); top_spef=$(TOP_SPEF_slow); \
 	    else partition_spef=$(PARTITION_SPEF_fast); top_spef=$(TOP_SPEF_fast); fi; \
-	    CORNER=$$corner MODE=$$mode SDC_FILE=constraints/$(TOP)_$$mode.sdc \
+	    CORNER=$$corner MODE=$$mode SDC_FILE=constraints/$(TOP)$(G)_$$mode.sdc \
 	      PARTITION_NETLIST=$(FINAL_NETLIST_$(PARTITION)) TOP_NETLIST=$(FINAL_NETLIST_$(TOP)) \
 	      PARTITION_SPEF=$$partition_spef TOP_SPEF=$$top_spef OUT_DIR=$(FLAT_DIR) FLAT_EXTRA=$(FLAT_EXTRA) \
 	      $(PNR) scripts/$(1).tcl > $$log 2>&1; status=$$?; \
@@ -169,7 +170,7 @@ define flat_sessions
 	test $$failed -eq 0
 endef
 
-.PHONY: clock-check flat-timing
+.PHONY: clock-check flat-timing flat-classes flat-budgets
 clock-check: $(FLAT_SPEFS)
 	$(call flat_sessions,clock_check,func)
 	@for key in $$(sed -n 's/^\(clock_[a-z_]*\)[[:space:]].*/\1/p' $${PENDING_FILE:-signoff/pending} 2>/dev/null); do \
@@ -181,12 +182,21 @@ clock-check: $(FLAT_SPEFS)
 flat-timing: $(FLAT_SPEFS)
 	$(call flat_sessions,flat_timing,func shift)
 
-# Show that both flat checks fail on a late clock root in one partition copy
+# Setup and hold of each class of path apart: inside a partition, partition to band and back,
+# inside the top, the pattern macros and each kind of port
+flat-classes: $(FLAT_SPEFS)
+	$(call flat_sessions,flat_classes,func shift)
+
+# The top's share of each partition port's crossing, from which the partition's budgets follow
+flat-budgets: $(FLAT_SPEFS)
+	$(call flat_sessions,flat_budgets,func)
+
+# Show that the flat checks fail on a late clock root in one partition copy
 FLAT_BAD_DIR = $(OWN_DIR)/flat_bad
 .PHONY: flat-checks-bad
 flat-checks-bad: $(FLAT_SPEFS)
 	@mkdir -p $(FLAT_BAD_DIR)
-	@for check in clock-check flat-timing; do \
+	@for check in clock-check flat-timing flat-classes; do \
 	  if $(MAKE) --no-print-directory $$check FLAT_DIR=$(FLAT_BAD_DIR) \
 	       FLAT_EXTRA=tests/cases/flat_late_partition_clock.tcl > $(FLAT_BAD_DIR)/$$check.log 2>&1; then \
 	    echo "flat-checks-bad: $$check passed the late clock root"; exit 1; \
@@ -195,7 +205,8 @@ flat-checks-bad: $(FLAT_SPEFS)
 	done
 	@grep -q '^clock_check: FAIL: slow corner: skew, latest late less earliest early' $(FLAT_BAD_DIR)/clock-check.log && \
 	  grep -q '^flat_timing: FAIL: fast corner, func mode: hold WNS -' $(FLAT_BAD_DIR)/flat-timing.log && \
-	  echo "clock-check and flat-timing fail on the late clock root, as they must"
+	  grep -q '^flat_classes: FAIL: fast corner, func mode: .*band_to_partition hold WNS -' $(FLAT_BAD_DIR)/flat-classes.log && \
+	  echo "clock-check, flat-timing and flat-classes fail on the late clock root, as they must"
 
 # Show that both flat checks fail on a plan budget missed and not listed as pending
 BUDGET_BAD_DIR = $(OWN_DIR)/budget_bad
@@ -219,7 +230,7 @@ budget-checks-bad: $(FLAT_SPEFS)
 	  echo "clock-check and flat-timing fail on a missed plan budget with no pending row, as they must"
 
 # Every own check, on past a failure, with a count at the end
-OWN_CHECKS = scan-shift/$(PARTITION) scan-shift/$(TOP) clock-check flat-timing four-state
+OWN_CHECKS = scan-shift/$(PARTITION) scan-shift/$(TOP) clock-check flat-timing flat-classes four-state
 .PHONY: own-checks
 own-checks:
 	@passed=0; failed=0; failures=""; \
@@ -255,8 +266,8 @@ signoff:
 	$(MAKE) views
 	$(MAKE) synth LEVEL=$(TOP)
 	$(MAKE) gds LEVEL=$(TOP)
-	signoff run signoff/$(PARTITION).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(PARTITION)
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
+	signoff run signoff/$(PARTITION)$(G).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(PARTITION)$(G)
+	signoff run signoff/$(TOP)$(G).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)$(G)
 	$(MAKE) own-checks
 	$(MAKE) slvt
 	$(MAKE) check-floorplan LEVEL=$(PARTITION)
@@ -265,7 +276,7 @@ signoff:
 # Hand-off views of both levels, from the layouts that make signoff judged
 # The parasitics are the sign-off run's. Where it left a corner out, the flow
 # extracts that corner from the same database (see the parasitics rule above).
-HANDOFF = $(BUILD)/handoff
+HANDOFF = $(BUILD)/handoff$(G)
 HANDOFF_VIEWS = $(PARTITION_LEF) $(PARTITION_LIBS) $(TOP_LEF) $(TOP_LIBS)
 HANDOFF_SPEFS = $(PARTITION_SPEF_slow) $(PARTITION_SPEF_fast) $(TOP_SPEF_slow) $(TOP_SPEF_fast)
 
@@ -273,7 +284,7 @@ HANDOFF_SPEFS = $(PARTITION_SPEF_slow) $(PARTITION_SPEF_fast) $(TOP_SPEF_slow) $
 .PHONY: handoff-check
 handoff-check:
 	@for level in $(PARTITION) $(TOP); do \
-	  gds=$(BUILD)/$$level/final/final.gds; report=$(BUILD)/signoff/$$level/report.json; \
+	  gds=$(BUILD)/$$level$(G)/final/final.gds; report=$(BUILD)/signoff/$$level$(G)/report.json; \
 	  if ! $(MAKE) -q --no-print-directory $$gds; then \
 	    echo "handoff: the layout of $$level is older than its inputs; run make signoff"; exit 1; fi; \
 	  if [ ! -f $$report ] || [ $$report -ot $$gds ]; then \
@@ -294,15 +305,15 @@ handoff-files: $(HANDOFF_VIEWS) $(HANDOFF_SPEFS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/$(PARTITION) $(HANDOFF)/$(TOP)
 	@for level in $(PARTITION) $(TOP); do \
-	  cp $(BUILD)/$$level/final/final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp $(BUILD)/$$level/final/final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
+	  cp $(BUILD)/$$level$(G)/final/final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $(BUILD)/$$level$(G)/final/final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp constraints/$${level}$(G)_func.sdc constraints/$${level}$(G)_shift.sdc $(HANDOFF)/$$level/; \
 	done
 	cp $(PARTITION_LEF) $(PARTITION_LIBS) $(HANDOFF)/$(PARTITION)/
 	cp $(PARTITION_SPEF_slow) $(HANDOFF)/$(PARTITION)/$(PARTITION)_slow.spef
 	cp $(PARTITION_SPEF_fast) $(HANDOFF)/$(PARTITION)/$(PARTITION)_fast.spef
 	cp $(TOP_LEF) $(TOP_LIBS) $(HANDOFF)/$(TOP)/
-	cp $(BUILD)/$(TOP)/final/final.def $(HANDOFF)/$(TOP)/$(TOP).def
+	cp $(BUILD)/$(TOP)$(G)/final/final.def $(HANDOFF)/$(TOP)/$(TOP).def
 	cp $(TOP_SPEF_slow) $(HANDOFF)/$(TOP)/$(TOP)_slow.spef
 	cp $(TOP_SPEF_fast) $(HANDOFF)/$(TOP)/$(TOP)_fast.spef
 	@ls -l $(HANDOFF)/$(PARTITION) $(HANDOFF)/$(TOP)

@@ -12,6 +12,15 @@ ifeq ($(filter 64 128,$(PATTERN_DEPTH)),)
   $(error PATTERN_DEPTH must be 64 or 128, not '$(PATTERN_DEPTH)')
 endif
 
+# Speed grade: empty for the 850 MHz grade, 1ghz for the 1 GHz grade. A grade has its own
+# constraints, sign-off configurations and build folders (build/LEVEL_1ghz); both share
+# the RTL, the floorplan, the pins and the kit set-up.
+GRADE ?=
+ifneq ($(filter-out 1ghz,$(GRADE)),)
+  $(error GRADE must be empty or 1ghz, not '$(GRADE)')
+endif
+G = $(if $(GRADE),_$(GRADE))
+
 BUILD ?= build
 KIT ?= $(BUILD)/kit
 FLOW_HOME ?= /opt/orfs/flow
@@ -29,7 +38,7 @@ LIBS_FAST = $(KIT_LIB_FF) $(KIT_MACRO_LIB)
 LIBS_TYPICAL = $(KIT_LIB_TT) $(KIT_MACRO_LIB)
 CORNERS = slow fast typical
 
-PARTITION_VIEWS = $(BUILD)/$(PARTITION)/views
+PARTITION_VIEWS = $(BUILD)/$(PARTITION)$(G)/views
 PARTITION_LEF = $(PARTITION_VIEWS)/$(PARTITION).lef
 PARTITION_LIBS = $(foreach corner,$(CORNERS),$(PARTITION_VIEWS)/$(PARTITION)_$(corner).lib)
 
@@ -40,10 +49,10 @@ PLACE_DENSITY_$(PARTITION) = 0.60
 PLACE_DENSITY_$(TOP) = 0.60
 
 # Inputs of each level
-NETLIST_$(PARTITION) ?= $(BUILD)/$(PARTITION)/synth/netlist.v
-NETLIST_$(TOP) ?= $(BUILD)/$(TOP)/synth/netlist.v
-SDC_$(PARTITION) ?= constraints/$(PARTITION)_func.sdc
-SDC_$(TOP) ?= constraints/$(TOP)_func.sdc
+NETLIST_$(PARTITION) ?= $(BUILD)/$(PARTITION)$(G)/synth/netlist.v
+NETLIST_$(TOP) ?= $(BUILD)/$(TOP)$(G)/synth/netlist.v
+SDC_$(PARTITION) ?= constraints/$(PARTITION)$(G)_func.sdc
+SDC_$(TOP) ?= constraints/$(TOP)$(G)_func.sdc
 
 # Stage scripts of each level
 FLOORPLAN_SCRIPTS_$(PARTITION) = flow/partition_floorplan.tcl flow/partition_pins.tcl flow/partition_pdn.tcl
@@ -52,38 +61,38 @@ FLOORPLAN_INPUTS_$(TOP) = $(PARTITION_LEF) $(PARTITION_LIBS)
 COMMON_SCRIPTS = $(KIT)/kit.mk flow/setup.tcl flow/slice_plan.tcl flow/scan_swap.tcl $(wildcard tools/pnr_hooks.tcl)
 
 define level_stages
-$(BUILD)/$(1)/floorplan/floorplan.odb: $$(NETLIST_$(1)) $$(SDC_$(1)) \
+$(BUILD)/$(1)$(G)/floorplan/floorplan.odb: $$(NETLIST_$(1)) $$(SDC_$(1)) \
     $$(FLOORPLAN_SCRIPTS_$(1)) $$(FLOORPLAN_INPUTS_$(1)) $(COMMON_SCRIPTS)
 	mkdir -p $$(@D)
 	LEVEL=$(1) NETLIST=$$< SDC_FILE=$$(SDC_$(1)) OUT_DIR=$$(@D) \
 	  $$(PNR) $$(word 1,$$(FLOORPLAN_SCRIPTS_$(1))) > $$(@D)/floorplan.log 2>&1 || (tail -20 $$(@D)/floorplan.log; exit 1)
 	@grep -E '^(Outline|Netlist|Scan swap|Design area)' $$(@D)/floorplan.log
 
-$(BUILD)/$(1)/place/place.odb: $(BUILD)/$(1)/floorplan/floorplan.odb $$(SDC_$(1)) flow/place.tcl flow/scan_stitch.tcl $(COMMON_SCRIPTS)
+$(BUILD)/$(1)$(G)/place/place.odb: $(BUILD)/$(1)$(G)/floorplan/floorplan.odb $$(SDC_$(1)) flow/place.tcl flow/scan_stitch.tcl $(COMMON_SCRIPTS)
 	mkdir -p $$(@D)
 	LEVEL=$(1) FLOORPLAN_DB=$$< SDC_FILE=$$(SDC_$(1)) OUT_DIR=$$(@D) \
 	  PLACE_DENSITY=$$(PLACE_DENSITY_$(1)) \
 	  $$(PNR) flow/place.tcl > $$(@D)/place.log 2>&1 || (tail -20 $$(@D)/place.log; exit 1)
 	@grep -E '^(Scan stitch|Design area|worst slack|tns)' $$(@D)/place.log
 
-$(BUILD)/$(1)/place/layout.png: $(BUILD)/$(1)/place/place.odb flow/layout_image.tcl
-	LEVEL=$(1) DEF_FILE=$(BUILD)/$(1)/place/place.def IMAGE=$$@ \
+$(BUILD)/$(1)$(G)/place/layout.png: $(BUILD)/$(1)$(G)/place/place.odb flow/layout_image.tcl
+	LEVEL=$(1) DEF_FILE=$(BUILD)/$(1)$(G)/place/place.def IMAGE=$$@ \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/layout_image.tcl \
-	  > $(BUILD)/$(1)/place/layout_image.log 2>&1
+	  > $(BUILD)/$(1)$(G)/place/layout_image.log 2>&1
 endef
 $(foreach level,$(PARTITION) $(TOP),$(eval $(call level_stages,$(level))))
 
 # Routed layout pictures of both levels for the run records
 .PHONY: pictures
 pictures:
-	LEVEL=$(PARTITION) DEF_FILE=$(BUILD)/$(PARTITION)/final/final.def IMAGE=runs/partition_layout.png IMAGE_WIDTH=800 \
+	LEVEL=$(PARTITION) DEF_FILE=$(BUILD)/$(PARTITION)$(G)/final/final.def IMAGE=runs/partition_layout$(G).png IMAGE_WIDTH=800 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/layout_image.tcl > $(BUILD)/pictures.log 2>&1
-	LEVEL=$(TOP) DEF_FILE=$(BUILD)/$(TOP)/final/final.def IMAGE=runs/slice_layout.png IMAGE_WIDTH=240 \
+	LEVEL=$(TOP) DEF_FILE=$(BUILD)/$(TOP)$(G)/final/final.def IMAGE=runs/slice_layout$(G).png IMAGE_WIDTH=240 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/layout_image.tcl >> $(BUILD)/pictures.log 2>&1
 
 # Abstract views of the partition, one corner a session
 # They come from the final database once it exists, and from the placement until then.
-PARTITION_VIEW_DB = $(firstword $(wildcard $(BUILD)/$(PARTITION)/final/final.odb) $(BUILD)/$(PARTITION)/place/place.odb)
+PARTITION_VIEW_DB = $(firstword $(wildcard $(BUILD)/$(PARTITION)$(G)/final/final.odb) $(BUILD)/$(PARTITION)$(G)/place/place.odb)
 $(PARTITION_LEF): $(PARTITION_VIEW_DB) flow/partition_views.tcl $(STAGE_SCRIPTS)
 	mkdir -p $(PARTITION_VIEWS)
 	LEVEL=$(PARTITION) DESIGN_DB=$< SDC_FILE=$(SDC_$(PARTITION)) OUT_DIR=$(PARTITION_VIEWS) \
@@ -97,11 +106,11 @@ $(PARTITION_VIEWS)/$(PARTITION)_%.lib: $(PARTITION_VIEW_DB) flow/partition_views
 # Abstract views of the routed slice, one corner a session
 # The LEF keeps the supply straps on M8 and M9 open for the column's grid, and is
 # checked against the routed DEF.
-TOP_VIEWS = $(BUILD)/$(TOP)/views
+TOP_VIEWS = $(BUILD)/$(TOP)$(G)/views
 TOP_LEF = $(TOP_VIEWS)/$(TOP).lef
 TOP_LIBS = $(foreach corner,$(CORNERS),$(TOP_VIEWS)/$(TOP)_$(corner).lib)
-TOP_VIEW_DB = $(BUILD)/$(TOP)/final/final.odb
-TOP_VIEW_DEF = $(BUILD)/$(TOP)/final/final.def
+TOP_VIEW_DB = $(BUILD)/$(TOP)$(G)/final/final.odb
+TOP_VIEW_DEF = $(BUILD)/$(TOP)$(G)/final/final.def
 
 $(TOP_LEF): $(TOP_VIEW_DB) $(TOP_VIEW_DEF) flow/slice_views.tcl scripts/check_abstract.py $(PARTITION_LEF)
 	mkdir -p $(TOP_VIEWS)
@@ -131,7 +140,7 @@ check-abstract-bad: $(TOP_LEF)
 	  grep -q '^check_abstract: FAIL: VDD: ' $(dir $(DAMAGED_LEF))check_abstract.log && \
 	  echo "check_abstract fails on the damaged slice LEF, as it must"
 
-LEVEL_DIR = $(BUILD)/$(LEVEL)
+LEVEL_DIR = $(BUILD)/$(LEVEL)$(G)
 
 .PHONY: floorplan place views top-views check-floorplan check-floorplan-bad check-floorplan-bad-top
 floorplan: $(LEVEL_DIR)/floorplan/floorplan.odb
@@ -148,8 +157,8 @@ check-floorplan: $(LEVEL_DIR)/place/place.odb
 	  tail -5 $(LEVEL_DIR)/place/check_floorplan.log; exit 1
 
 # Show that the check fails on a damaged partition placement
-DAMAGED = $(BUILD)/$(PARTITION)/place/damaged
-check-floorplan-bad: $(BUILD)/$(PARTITION)/place/place.odb
+DAMAGED = $(BUILD)/$(PARTITION)$(G)/place/damaged
+check-floorplan-bad: $(BUILD)/$(PARTITION)$(G)/place/place.odb
 	mkdir -p $(DAMAGED)
 	LEVEL=$(PARTITION) DESIGN_DB=$< OUT_DIR=$(DAMAGED) $(PNR) tests/cases/floorplan_damage.tcl > $(DAMAGED)/damage.log 2>&1
 	@grep '^Damage' $(DAMAGED)/damage.log
@@ -164,8 +173,8 @@ check-floorplan-bad: $(BUILD)/$(PARTITION)/place/place.odb
 	  echo "check_floorplan fails on the damaged placement, as it must"
 
 # Show that the check fails on a damaged slice placement
-DAMAGED_TOP = $(BUILD)/$(TOP)/place/damaged
-check-floorplan-bad-top: $(BUILD)/$(TOP)/place/place.odb
+DAMAGED_TOP = $(BUILD)/$(TOP)$(G)/place/damaged
+check-floorplan-bad-top: $(BUILD)/$(TOP)$(G)/place/place.odb
 	mkdir -p $(DAMAGED_TOP)
 	LEVEL=$(TOP) DESIGN_DB=$< OUT_DIR=$(DAMAGED_TOP) $(PNR) tests/cases/floorplan_damage_top.tcl > $(DAMAGED_TOP)/damage.log 2>&1
 	@grep '^Damage' $(DAMAGED_TOP)/damage.log
@@ -187,14 +196,14 @@ PYTHON_EXE ?= python3
 LAYER_MAP_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_BLACK_BOXES = fakeram7_* fakeregfile_*
 CELL_GDS_$(PARTITION) = $(KIT_GDS)
-CELL_GDS_$(TOP) = $(KIT_GDS) $(BUILD)/$(PARTITION)/final/final.gds
+CELL_GDS_$(TOP) = $(KIT_GDS) $(BUILD)/$(PARTITION)$(G)/final/final.gds
 GDS_LEFS_$(TOP) = $(PARTITION_LEF)
 
 # The slice's final stage takes its clock cells' flavours from a tuning on the routes
 CLOCK_WINDOW_SLOW = 7
 CLOCK_WINDOW_FAST = 12
 CLOCK_HOLD_FLOOR = 10
-TOP_ECO = $(BUILD)/$(TOP)/eco
+TOP_ECO = $(BUILD)/$(TOP)$(G)/eco
 FINAL_INPUTS_$(TOP) = $(TOP_ECO)/clock_swaps.tcl
 FINAL_SETTINGS_$(TOP) = CLOCK_SWAPS=$(TOP_ECO)/clock_swaps.tcl
 
@@ -207,7 +216,7 @@ ROUTE_SCRIPT_$(TOP) = flow/top_route.tcl
 export HOLD_MARGIN STREAM_HOLD_EXTRA LAYER_ADJUSTMENT ROUTE_TIME_LIMIT
 
 define level_closing
-$(BUILD)/$(1)/cts/cts.odb: $(BUILD)/$(1)/place/place.odb $$(SDC_$(1)) $$(CTS_SCRIPT_$(1)) $(STAGE_SCRIPTS)
+$(BUILD)/$(1)$(G)/cts/cts.odb: $(BUILD)/$(1)$(G)/place/place.odb $$(SDC_$(1)) $$(CTS_SCRIPT_$(1)) $(STAGE_SCRIPTS)
 	mkdir -p $$(@D)
 	@start=$$$$(date +%s); \
 	LEVEL=$(1) PLACE_DB=$$< SDC_FILE=$$(SDC_$(1)) OUT_DIR=$$(@D) \
@@ -215,7 +224,7 @@ $(BUILD)/$(1)/cts/cts.odb: $(BUILD)/$(1)/place/place.odb $$(SDC_$(1)) $$(CTS_SCR
 	echo "run_time_s $$$$(( $$$$(date +%s) - start ))" >> $$(@D)/cts.log
 	@grep -E '^(Gated clock|Design area|worst slack|tns|run_time_s)|CTS-0901' $$(@D)/cts.log
 
-$(BUILD)/$(1)/route/route.odb: $(BUILD)/$(1)/cts/cts.odb $$(SDC_$(1)) $$(ROUTE_SCRIPT_$(1)) $(STAGE_SCRIPTS)
+$(BUILD)/$(1)$(G)/route/route.odb: $(BUILD)/$(1)$(G)/cts/cts.odb $$(SDC_$(1)) $$(ROUTE_SCRIPT_$(1)) $(STAGE_SCRIPTS)
 	mkdir -p $$(@D)
 	@start=$$$$(date +%s); \
 	LEVEL=$(1) ROUTE_STAGE=route DESIGN_DB=$$< SDC_FILE=$$(SDC_$(1)) OUT_DIR=$$(@D) \
@@ -223,8 +232,8 @@ $(BUILD)/$(1)/route/route.odb: $(BUILD)/$(1)/cts/cts.odb $$(SDC_$(1)) $$(ROUTE_S
 	echo "run_time_s $$$$(( $$$$(date +%s) - start ))" >> $$(@D)/route.log
 	@grep -E '^(Router violations|run_time_s)|GRT-0018|GRT-9038' $$(@D)/route.log | tail -5
 
-$(BUILD)/$(1)/final/final.def $(BUILD)/$(1)/final/final.odb $(BUILD)/$(1)/final/final.v &: \
-    $(BUILD)/$(1)/route/route.odb $$(SDC_$(1)) $$(ROUTE_SCRIPT_$(1)) $(STAGE_SCRIPTS) $$(FINAL_INPUTS_$(1))
+$(BUILD)/$(1)$(G)/final/final.def $(BUILD)/$(1)$(G)/final/final.odb $(BUILD)/$(1)$(G)/final/final.v &: \
+    $(BUILD)/$(1)$(G)/route/route.odb $$(SDC_$(1)) $$(ROUTE_SCRIPT_$(1)) $(STAGE_SCRIPTS) $$(FINAL_INPUTS_$(1))
 	mkdir -p $$(@D)
 	@start=$$$$(date +%s); \
 	LEVEL=$(1) ROUTE_STAGE=final DESIGN_DB=$$< SDC_FILE=$$(SDC_$(1)) OUT_DIR=$$(@D) $$(FINAL_SETTINGS_$(1)) \
@@ -232,7 +241,7 @@ $(BUILD)/$(1)/final/final.def $(BUILD)/$(1)/final/final.odb $(BUILD)/$(1)/final/
 	echo "run_time_s $$$$(( $$$$(date +%s) - start ))" >> $$(@D)/final.log
 	@grep -E '^(Design area|worst slack|tns|run_time_s)' $$(@D)/final.log
 
-$(BUILD)/$(1)/final/final.gds: $(BUILD)/$(1)/final/final.def flow/gds_merge.py $$(CELL_GDS_$(1))
+$(BUILD)/$(1)$(G)/final/final.gds: $(BUILD)/$(1)$(G)/final/final.def flow/gds_merge.py $$(CELL_GDS_$(1))
 	DEF_FILE=$$< GDS_FILE=$$@ CELL_GDS="$$(CELL_GDS_$(1))" LAYER_MAP_FILE=$(LAYER_MAP_FILE) \
 	  MACRO_LEFS="$(MACRO_LEFS) $$(GDS_LEFS_$(1))" BLACK_BOXES="$(GDS_BLACK_BOXES)" \
 	  $(PYTHON_EXE) flow/gds_merge.py > $$(@D)/gds.log 2>&1 || { tail -20 $$(@D)/gds.log; exit 1; }
@@ -243,10 +252,10 @@ $(foreach level,$(PARTITION) $(TOP),$(eval $(call level_closing,$(level))))
 # Tune the slice's clock on the extracted routes
 # The top's cells may only get slower without new wires, so the tuning picks
 # clock cells for the regular threshold flavour, and the final stage swaps them.
-$(TOP_ECO)/clock_swaps.tcl: $(BUILD)/$(TOP)/route/route.odb $(BUILD)/$(PARTITION)/final/final.odb \
+$(TOP_ECO)/clock_swaps.tcl: $(BUILD)/$(TOP)$(G)/route/route.odb $(BUILD)/$(PARTITION)$(G)/final/final.odb \
     flow/route_views.tcl flow/clock_tune.tcl $(STAGE_SCRIPTS)
 	mkdir -p $(@D)/partition
-	LEVEL=$(PARTITION) DESIGN_DB=$(BUILD)/$(PARTITION)/final/final.odb OUT_DIR=$(@D)/partition \
+	LEVEL=$(PARTITION) DESIGN_DB=$(BUILD)/$(PARTITION)$(G)/final/final.odb OUT_DIR=$(@D)/partition \
 	  $(PNR) flow/route_views.tcl > $(@D)/partition/route_views.log 2>&1 || \
 	  { tail -20 $(@D)/partition/route_views.log; exit 1; }
 	LEVEL=$(TOP) DESIGN_DB=$< OUT_DIR=$(@D) $(PNR) flow/route_views.tcl > $(@D)/route_views.log 2>&1 || \
@@ -264,10 +273,10 @@ final: $(LEVEL_DIR)/final/final.def
 gds: $(LEVEL_DIR)/final/final.gds
 
 # Sign-off of the routed partition, one whole run on the machine at a time
-signoff-partition: $(BUILD)/$(PARTITION)/final/final.gds
-	signoff run signoff/$(PARTITION).toml -j 4 --out $(BUILD)/signoff/$(PARTITION)
+signoff-partition: $(BUILD)/$(PARTITION)$(G)/final/final.gds
+	signoff run signoff/$(PARTITION)$(G).toml -j 4 --out $(BUILD)/signoff/$(PARTITION)$(G)
 
 # Show that placement stops on each broken input
 .PHONY: check-flow-bad
-check-flow-bad: $(BUILD)/$(PARTITION)/floorplan/floorplan.odb $(BUILD)/$(TOP)/floorplan/floorplan.odb
+check-flow-bad: $(BUILD)/$(PARTITION)$(G)/floorplan/floorplan.odb $(BUILD)/$(TOP)$(G)/floorplan/floorplan.odb
 	PNR="$(PNR)" tests/cases/flow_bad_cases.sh
