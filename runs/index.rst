@@ -210,6 +210,16 @@ wires.
      - 0
      - 30,588
      - ``fa754fd``
+   * - 18
+     - both (depth 64), 1 GHz
+     - run 17's layout timed flat at 1.000 ns by path class
+     - +37.6
+     - 0
+     - +11.9
+     - not run
+     - not run
+     - 30,588
+     - ``d2396a3``
 
 Records:
 
@@ -232,3 +242,4 @@ Records:
    15_extraction_correlation
    16_clock_spine
    17_release_1_1
+   18_1ghz_starting_point

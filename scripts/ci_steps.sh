@@ -62,6 +62,16 @@ step four_state_bad_case make four-state-bad
 step partition_early signoff run signoff/sxm_lane_group.toml -j $jobs --early build/sxm_lane_group/place/place.def --out build/ci/partition_early
 step slice_early signoff run signoff/sxm_slice.toml -j $jobs --early build/sxm_slice/place/place.def --out build/ci/slice_early
 
+# The 1 GHz grade: both levels through placement on their own constraints, and its checks before routing
+step partition_synthesis_1ghz make synth LEVEL=sxm_lane_group GRADE=1ghz THREADS=$threads
+step partition_place_1ghz make place LEVEL=sxm_lane_group GRADE=1ghz THREADS=$threads
+step partition_views_1ghz make views GRADE=1ghz THREADS=$threads
+step slice_synthesis_1ghz make synth LEVEL=sxm_slice GRADE=1ghz THREADS=$threads
+step slice_place_1ghz make place LEVEL=sxm_slice GRADE=1ghz THREADS=$threads
+step vt_count_1ghz make slvt GRADE=1ghz
+step partition_early_1ghz signoff run signoff/sxm_lane_group_1ghz.toml -j $jobs --early build/sxm_lane_group_1ghz/place/place.def --out build/ci/partition_early_1ghz
+step slice_early_1ghz signoff run signoff/sxm_slice_1ghz.toml -j $jobs --early build/sxm_slice_1ghz/place/place.def --out build/ci/slice_early_1ghz
+
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
