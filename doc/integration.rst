@@ -612,6 +612,28 @@ port delays against the mean clock arrival at its registers with a procedure
 (``at_mean_arrival``) that the sign-off installation supplies, so you must
 read it where that procedure is defined.
 
+1 GHz Grade
+-----------
+
+The 1 GHz grade drops into the same site of the column as the 850 MHz grade.
+Its outline, pins, layers, supply straps and bump plan are the same, so its
+LEF shows the same abstract, and what this document gives on the outline,
+pins, supplies and bumps holds for it as written. ``clk`` runs at 1.000 ns,
+and ``regclk`` and the ``shift`` mode stay at 10 ns. The figures marked run
+17 are those of the 850 MHz grade.
+
+The grade has its own timing views (Liberty and SPEF), netlists and SDCs for
+the ``func`` and ``shift`` modes, and its own GDS and DEF from its layout.
+``make handoff GRADE=1ghz`` writes them to ``build/handoff_1ghz/LEVEL/``, and
+it stops unless both levels of the grade have passed ``make signoff
+GRADE=1ghz``. You time the column at 1.000 ns with these views.
+
+The budgets of section Drivers, Loads and Budgets do not change with the
+grade (530 ps for the stream ports, 640 ps for the instruction port and 4 ns
+each way on the register port). They are absolute, not a share of the
+period, so your logic outside the slice must still fit within them in the
+shorter cycle.
+
 
 Threshold Voltage Mix
 =====================

@@ -6,7 +6,8 @@ The vector switch slice takes one 1,024-bit vector of 128 byte lanes per cycle
 and returns one vector per cycle. It either permutes the lanes through a
 three-stage Clos network or transposes 16 x 16 tiles of 16-bit elements inside
 each 32-byte lane group. Both latencies are fixed and nothing stalls. The slice
-runs at 850 MHz in ASAP7 with RVT and LVT cells only.
+runs at 850 MHz in ASAP7 with RVT and LVT cells only. A second grade runs
+the same design at 1 GHz (section 1 GHz Grade).
 
 Lane l of a vector is bits [8l+7:8l]. Lanes 32p to 32p+31 form lane group p,
 which is handled by partition p. What you see at the ports and registers is
@@ -1177,6 +1178,161 @@ Only RVT and LVT cells are used. At set-up every SLVT cell is removed from the
 libraries, the LEF and the cell lists taken from the kit. No netlist may hold
 an SLVT instance, clock tree and hold buffers included. The mix of RVT and LVT
 is recorded per level. The clock gate cell ``ICGx1_ASAP7_75t_L`` is LVT.
+
+
+1 GHz Grade
+===========
+
+The slice also comes in a 1 GHz grade. It is built from the same RTL, in the
+same outline, with the same pins and partition boundary, and it passes the
+same testbench. The table below is this specification's requirement for the
+grade, given against the 850 MHz grade. The measured figures in the other
+sections are those of the 850 MHz grade.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 56 24
+
+   * - Item
+     - 1 GHz grade
+     - 850 MHz grade
+   * - ``clk`` in ``func``
+     - 1.000 ns at SS (0.63 V, 100 C), hold at FF, with the derates of the
+       850 MHz grade. Setup uncertainty 35 ps, hold uncertainty 8 ps.
+     - 1.176 ns, otherwise the same
+   * - ``regclk``, and every clock in ``shift``
+     - 10 ns each. ``regclk`` is asynchronous to ``clk``.
+     - Same
+   * - Port budgets in ``func``
+     - ``stream_in_*`` and ``stream_out_*`` 0.530 ns, ``instr_*``
+       0.640 ns, ``reg_*`` 4.0 ns each way on ``regclk``. The neighbours'
+       budgets are absolute, not a share of the period.
+     - Same
+   * - Clock tree
+     - Insertion at most 595 ps and skew within 100 ps. The budgets of
+       section Clocking hold as they are. The partition clock pins spread
+       10 ps at most, the top registers stay within 10 ps of the
+       partitions' mean at SS and 20 ps at FF, and the stream inputs hold by
+       at least 10 ps at FF.
+     - Same
+   * - Latency and throughput
+     - Permute 7 cycles and transpose 20 cycles, both fixed (limits 7 and
+       24). One vector per cycle.
+     - Same
+   * - Threshold voltage
+     - No SLVT instance in any netlist. The mix of RVT and LVT is recorded
+       per level.
+     - Same
+   * - Outline, pins and layers
+     - As release 1.1. Slice 161.856 x 405.0 um (die area at most
+       65,552 um²), partition die area at most 8,231 um², channels at most
+       10 um, pins on the same edges in lane order. Routing on M1 to M6 in
+       the partition and M1 to M7 in the top, the top's supply straps on M8
+       and M9.
+     - Same
+   * - IR drop
+     - 3% per rail, shared as 1.0% in the partition and 2.0% in the top
+     - Same
+   * - Macro power (estimate)
+     - 2.353 mW per staging bank and 4.706 mW per pattern macro, the
+       850 MHz estimates scaled with the clock
+     - 2.0 mW and 4.0 mW
+   * - Cells
+     - At most 56,000 in the partition and 28,000 in the top
+     - Same
+
+The period and the macro power are the only differences between the sign-off
+limits of the two grades. The grade's sign-off reads them from limits of its
+own, the 1 GHz grade's limits, and the 850 MHz grade's limits stay as
+released. A ``regclk``
+period of 10 ns is still longer than three ``clk`` periods, as the register
+port needs (section Clocks).
+
+Partition Port Budgets
+----------------------
+
+The slice's port budgets are absolute and do not change with the grade. The
+partition's budgets are not locked, and at 1 GHz they are set again. A
+crossing between a partition and the top, or between a partition and a
+neighbour slice, has the period less the setup uncertainty, 1,000 - 35 =
+965 ps.
+
+The 1 GHz budgets were derived from the top's timing as built. The layout of
+release 1.1 (run 17) was timed flat at 1.000 ns on sign-off's parasitics at
+SS. For each group of ports the share outside the partition is the latest
+arrival at the first cell inside a partition copy (inputs), or the earliest
+required time at the last cell inside it (outputs). Both count from that
+copy's mean register clock arrival. Each budget is set above its measured
+share, and the partition keeps the rest of the crossing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 14 14 20 20
+
+   * - Ports (ps)
+     - 850 MHz budget
+     - 1 GHz budget
+     - Measured outside (run 17 at 1.000 ns)
+     - Left to the partition
+   * - From top registers (``rst_n``, ``ing_*``, ``egr_*``, ``mid_data``,
+       ``fill``)
+     - 700
+     - 650
+     - 636
+     - 315
+   * - To top registers (``xbar_data``, ``collision``)
+     - 700
+     - 400
+     - 343
+     - 565
+   * - ``in_data``
+     - 580
+     - 670
+     - 654
+     - 295
+   * - ``in_valid``
+     - 700
+     - 760
+     - 743
+     - 205
+   * - ``out_valid``, ``out_data``
+     - 580
+     - 780
+     - 771
+     - 185
+
+From the top's registers the latest arrival is ``ing_op`` into ``u_group3``,
+which passes the top's hold buffers. ``rst_n`` arrives at 633 ps, ``fill`` at
+580 ps, ``egr_*`` at 524 ps and ``mid_data`` at 445 ps. The 315 ps left to
+the partition covers its clock gates' enables, about 280 ps with the gates
+clocked ahead of the registers. Toward the top's registers the top needs up
+to 343 ps after the partition's pin.
+
+The stream figures include the slice's own 530 ps. The inputs add the port
+buffer, the re-ordering wire beside the mirrored partitions and the top's
+hold buffers. ``in_valid`` leaves one slice pin for all four partitions, and
+the table gives its arrival at the farthest. The outputs add the top's wire
+and buffers to the stream pins.
+
+The 850 MHz budgets were derived from the plan, before layout, and the
+1 GHz budgets from the layout. The 1 GHz layout's own shares are measured
+again by the flat budget report (``make flat-budgets GRADE=1ghz``) and
+recorded in the run record of the 1 GHz build. The scan ports keep their
+token budget of 100 ps in ``func`` and the ``shift`` budgets of the 850 MHz
+grade.
+
+Building the Grade
+------------------
+
+Every make target takes ``GRADE=1ghz``, which selects the grade's
+constraints, sign-off configurations, design descriptions and build folders
+(``build/sxm_lane_group_1ghz`` and ``build/sxm_slice_1ghz``). Without it the
+850 MHz grade is built as released. ``make signoff GRADE=1ghz``
+builds both levels of the grade and signs them off against the 1 GHz grade's
+limits.
 
 
 Sizes and Margins
