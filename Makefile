@@ -229,6 +229,27 @@ budget-checks-bad: $(FLAT_SPEFS)
 	  ! grep -q '^flat_timing: FAIL: .*WNS' $(BUDGET_BAD_DIR)/flat-timing.log && \
 	  echo "clock-check and flat-timing fail on a missed plan budget with no pending row, as they must"
 
+# Same site for both grades: the 1 GHz grade's abstracts against the 850 MHz grade's
+# Each grade's views come from its own routed layouts, which this builds first where missing.
+.PHONY: site-check site-check-bad
+site-check:
+	$(MAKE) --no-print-directory top-views GRADE=
+	$(MAKE) --no-print-directory top-views GRADE=1ghz
+	@for level in $(PARTITION) $(TOP); do \
+	  $(PYTHON_EXE) scripts/site_check.py $(BUILD)/$$level/views/$$level.lef $(BUILD)/$${level}_1ghz/views/$$level.lef || exit 1; \
+	done
+
+# Show that it fails on a slice abstract with two lanes' pins swapped
+SITE_BAD_DIR = $(BUILD)/own/site_bad
+site-check-bad: site-check
+	@mkdir -p $(SITE_BAD_DIR)
+	tclsh tests/cases/abstract_damage.tcl $(BUILD)/$(TOP)_1ghz/views/$(TOP).lef $(SITE_BAD_DIR)/$(TOP).lef
+	@$(PYTHON_EXE) scripts/site_check.py $(BUILD)/$(TOP)/views/$(TOP).lef $(SITE_BAD_DIR)/$(TOP).lef \
+	  > $(SITE_BAD_DIR)/site_check.log 2>&1; status=$$?; grep FAIL $(SITE_BAD_DIR)/site_check.log; \
+	  test $$status -ne 0 && \
+	  grep -q '^site_check: FAIL: 3 pins differ in direction, use, layer or shape, first VDD' $(SITE_BAD_DIR)/site_check.log && \
+	  echo "site_check fails on the slice abstract with two lanes swapped, as it must"
+
 # Every own check, on past a failure, with a count at the end
 OWN_CHECKS = scan-shift/$(PARTITION) scan-shift/$(TOP) clock-check flat-timing flat-classes four-state
 .PHONY: own-checks

@@ -54,6 +54,13 @@ NETLIST_$(TOP) ?= $(BUILD)/$(TOP)$(G)/synth/netlist.v
 SDC_$(PARTITION) ?= constraints/$(PARTITION)$(G)_func.sdc
 SDC_$(TOP) ?= constraints/$(TOP)$(G)_func.sdc
 
+# Outline of the released site
+# The 1 GHz grade's partition netlist is smaller, and its area alone would give a narrower
+# partition and slice. The grade takes the 850 MHz grade's partition width, from which the
+# slice's outline and every pin position follow.
+RELEASED_PARTITION_WIDTH = 141.12
+FLOORPLAN_SETTINGS_1ghz = PARTITION_WIDTH=$(RELEASED_PARTITION_WIDTH)
+
 # Stage scripts of each level
 FLOORPLAN_SCRIPTS_$(PARTITION) = flow/partition_floorplan.tcl flow/partition_pins.tcl flow/partition_pdn.tcl
 FLOORPLAN_SCRIPTS_$(TOP) = flow/top_floorplan.tcl flow/top_pins.tcl flow/top_pdn.tcl
@@ -64,7 +71,7 @@ define level_stages
 $(BUILD)/$(1)$(G)/floorplan/floorplan.odb: $$(NETLIST_$(1)) $$(SDC_$(1)) \
     $$(FLOORPLAN_SCRIPTS_$(1)) $$(FLOORPLAN_INPUTS_$(1)) $(COMMON_SCRIPTS)
 	mkdir -p $$(@D)
-	LEVEL=$(1) NETLIST=$$< SDC_FILE=$$(SDC_$(1)) OUT_DIR=$$(@D) \
+	LEVEL=$(1) NETLIST=$$< SDC_FILE=$$(SDC_$(1)) OUT_DIR=$$(@D) $$(FLOORPLAN_SETTINGS_$(GRADE)) \
 	  $$(PNR) $$(word 1,$$(FLOORPLAN_SCRIPTS_$(1))) > $$(@D)/floorplan.log 2>&1 || (tail -20 $$(@D)/floorplan.log; exit 1)
 	@grep -E '^(Outline|Netlist|Scan swap|Design area)' $$(@D)/floorplan.log
 

@@ -43,7 +43,12 @@ set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
 set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
 set bank_gap 0.5
 set core_height [snap_up [expr {2 * $bank_height + $bank_gap + $macro_keepout}] [expr {2 * $row_height}]]
-set partition_width [snap_up [expr {$core_area / $core_height + 2 * $core_margin_x}] $track_grid]
+if {[info exists ::env(PARTITION_WIDTH)]} {
+  # Keep a released site's width, which a smaller netlist would narrow
+  set partition_width [snap_up $::env(PARTITION_WIDTH) $track_grid]
+} else {
+  set partition_width [snap_up [expr {$core_area / $core_height + 2 * $core_margin_x}] $track_grid]
+}
 set core_width [expr {floor(($partition_width - 2 * $core_margin_x) / $site_width) * $site_width}]
 set partition_height [expr {$core_height + 2 * $core_margin_y}]
 puts [format "Outline: %.3f x %.3f um, core %.3f x %.3f um" \
