@@ -61,6 +61,9 @@ SDC_$(TOP) ?= constraints/$(TOP)$(G)_func.sdc
 RELEASED_PARTITION_WIDTH = 141.12
 FLOORPLAN_SETTINGS_1ghz = PARTITION_WIDTH=$(RELEASED_PARTITION_WIDTH)
 
+# The 1 GHz grade's slice delays each clock gate by one buffer (see flow/top_cts.tcl)
+CTS_SETTINGS_1ghz = CLOCK_GATE_DELAY_CELL=BUFx12f_ASAP7_75t_L
+
 # Stage scripts of each level
 FLOORPLAN_SCRIPTS_$(PARTITION) = flow/partition_floorplan.tcl flow/partition_pins.tcl flow/partition_pdn.tcl
 FLOORPLAN_SCRIPTS_$(TOP) = flow/top_floorplan.tcl flow/top_pins.tcl flow/top_pdn.tcl
@@ -226,7 +229,7 @@ define level_closing
 $(BUILD)/$(1)$(G)/cts/cts.odb: $(BUILD)/$(1)$(G)/place/place.odb $$(SDC_$(1)) $$(CTS_SCRIPT_$(1)) $(STAGE_SCRIPTS)
 	mkdir -p $$(@D)
 	@start=$$$$(date +%s); \
-	LEVEL=$(1) PLACE_DB=$$< SDC_FILE=$$(SDC_$(1)) OUT_DIR=$$(@D) \
+	LEVEL=$(1) PLACE_DB=$$< SDC_FILE=$$(SDC_$(1)) OUT_DIR=$$(@D) $$(CTS_SETTINGS_$(GRADE)) \
 	  $$(PNR) $$(CTS_SCRIPT_$(1)) > $$(@D)/cts.log 2>&1 || { tail -20 $$(@D)/cts.log; exit 1; }; \
 	echo "run_time_s $$$$(( $$$$(date +%s) - start ))" >> $$(@D)/cts.log
 	@grep -E '^(Gated clock|Design area|worst slack|tns|run_time_s)|CTS-0901' $$(@D)/cts.log

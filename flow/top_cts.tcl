@@ -221,6 +221,28 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Delay each clock gate by one buffer, where the grade asks for it
+# At 1 GHz the gated trees came out up to 38.8 ps ahead of the partitions' mean once
+# routed, and the free-running leaves up to 9.4 ps and a pattern macro 3.9 ps after
+# it, where this step's estimate saw them balanced. The tuning after routing could
+# not bring that within 10 ps. A BUFx2 ahead of each gate moved the gated trees about
+# 35 ps later, past the free leaves; a BUFx12f about half as far, after which the
+# tuning brought every top register within 9.4 ps. The repairs below see the buffer.
+if {[info exists ::env(CLOCK_GATE_DELAY_CELL)]} {
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [string map {. _ \\ {} [ _ ] _} [$inst getName]]
+    lassign [inst_xy $inst] x y
+    insert_buffer -load_pins [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/CLK] \
+      -buffer_cell $::env(CLOCK_GATE_DELAY_CELL) -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+    puts "Clock gate [$inst getName]: delayed by $::env(CLOCK_GATE_DELAY_CELL)"
+  }
+  detailed_placement
+}
+
 # Find the free-running leaves of the core tree
 # A leaf qualifies when buffers alone lie between it and the clk port.
 proc free_leaf {net} {
