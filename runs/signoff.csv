@@ -18,6 +18,25 @@ sxm_lane_group,setup_slack_ns,0.164284
 sxm_lane_group,synth_cells,18978
 sxm_lane_group,timed_endpoints,12614
 sxm_lane_group,wire_length_um,273280
+sxm_lane_group_1ghz,bench_busy_cycles,2081
+sxm_lane_group_1ghz,bench_busy_end_ns,23377
+sxm_lane_group_1ghz,bench_busy_start_ns,21297
+sxm_lane_group_1ghz,bench_cycles,23522
+sxm_lane_group_1ghz,bench_permute_latency_cycles,7
+sxm_lane_group_1ghz,bench_transpose_latency_cycles,20
+sxm_lane_group_1ghz,bench_vectors_per_cycle,1
+sxm_lane_group_1ghz,cell_area_um2,3330.01
+sxm_lane_group_1ghz,core_area_um2,8014.86
+sxm_lane_group_1ghz,die_area_um2,8230.12
+sxm_lane_group_1ghz,excepted_endpoints,0
+sxm_lane_group_1ghz,exceptions,2
+sxm_lane_group_1ghz,hold_slack_ns,0.014201
+sxm_lane_group_1ghz,period_ns,1
+sxm_lane_group_1ghz,power_mw,36.6685
+sxm_lane_group_1ghz,setup_slack_ns,0.047431
+sxm_lane_group_1ghz,synth_cells,18475
+sxm_lane_group_1ghz,timed_endpoints,12614
+sxm_lane_group_1ghz,wire_length_um,280496
 sxm_slice,bench_busy_cycles,2081
 sxm_slice,bench_busy_end_ns,23747
 sxm_slice,bench_busy_start_ns,21300.9
