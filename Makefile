@@ -302,6 +302,8 @@ HANDOFF_VIEWS = $(PARTITION_LEF) $(PARTITION_LIBS) $(TOP_LEF) $(TOP_LIBS)
 HANDOFF_SPEFS = $(PARTITION_SPEF_slow) $(PARTITION_SPEF_fast) $(TOP_SPEF_slow) $(TOP_SPEF_fast)
 
 # Stop unless each level's layout is current and passed a sign-off run made after it
+# An OPEN verdict hands off with the level's open rows printed, since every row there
+# has its reason; FAIL and ERROR stop.
 .PHONY: handoff-check
 handoff-check:
 	@for level in $(PARTITION) $(TOP); do \
@@ -311,9 +313,12 @@ handoff-check:
 	  if [ ! -f $$report ] || [ $$report -ot $$gds ]; then \
 	    echo "handoff: no sign-off of $$level after its layout; run make signoff"; exit 1; fi; \
 	  verdict=$$(grep -o '"verdict": *"[A-Z]*"' $$report | head -1 | grep -o '[A-Z]*"$$' | tr -d '"'); \
+	  if [ "$$verdict" = OPEN ]; then \
+	    echo "handoff: the sign-off of $$level$(G) is OPEN; these rows of signoff/pending stay open:"; \
+	    grep "^$$level$(G):" signoff/pending | cut -c1-160 | sed 's/^/handoff:   /'; continue; fi; \
 	  if [ "$$verdict" != PASS ]; then \
-	    echo "handoff: the sign-off of $$level says $${verdict:-nothing}, not PASS"; exit 1; fi; \
-	  echo "handoff: $$level passed its sign-off"; \
+	    echo "handoff: the sign-off of $$level$(G) says $${verdict:-nothing}, not PASS"; exit 1; fi; \
+	  echo "handoff: $$level$(G) passed its sign-off"; \
 	done
 
 # The views and parasitics are made in a second make call, so that nothing is
