@@ -98,10 +98,13 @@ scan-shift-bad: $(CELL_MODELS)
 	  echo "scan-shift fails on the cut chain and on the stuck flop, as it must"
 
 # Four-state simulation of the RTL: no control output unknown after reset
+# The bench runs clk at 1.176 ns unless a grade gives its own period.
 FOUR_STATE_DIR = $(OWN_DIR)/four_state
+FOUR_STATE_PLUSARGS_1ghz = +period_ns=1.000
 .PHONY: four-state four-state-bad
 four-state:
-	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/four_state.sh $(FOUR_STATE_DIR)/rtl
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" FOUR_STATE_PLUSARGS="$(FOUR_STATE_PLUSARGS_$(GRADE))" \
+	  scripts/four_state.sh $(FOUR_STATE_DIR)/rtl
 
 # Show that it fails on RTL with a reset removed
 four-state-bad:

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Four-state simulation of the slice RTL
 # Usage: scripts/four_state.sh WORK_DIR [PATCH]
-# FOUR_STATE_SIM gives the simulator's command, FOUR_STATE_TESTS the tests to run.
+# FOUR_STATE_SIM gives the simulator's command, FOUR_STATE_TESTS the tests to run and
+# FOUR_STATE_PLUSARGS further plusargs, such as the grade's clock period.
 set -uo pipefail
 
 work=${1:?usage: scripts/four_state.sh WORK_DIR [PATCH]}
@@ -30,7 +31,7 @@ for test in $tests; do
     log=$work/$test.log
     start=$(date +%s)
     echo "four_state: running $test from X"
-    (cd "$work" && timeout 600 $FOUR_STATE_SIM "$root/scripts/four_state_monitor.sv" +test=$test) > "$log" 2>&1
+    (cd "$work" && timeout 600 $FOUR_STATE_SIM "$root/scripts/four_state_monitor.sv" +test=$test ${FOUR_STATE_PLUSARGS:-}) > "$log" 2>&1
     status=$?
     grep -E '^four_state:|FAIL' "$log" | head -12
     summary=$(grep -E '^four_state: [0-9]+ clk and [0-9]+ regclk samples after reset, [0-9]+ unknown' "$log" | tail -1)
