@@ -220,6 +220,16 @@ wires.
      - not run
      - 30,588
      - ``d2396a3``
+   * - 19
+     - both (depth 64), 1 GHz
+     - 1 GHz grade: partition SIGNOFF PASS; slice open on the locked bench's ``test=errors``
+     - +47.4 / +59.5
+     - 0
+     - +14.2 / +10.1
+     - all free
+     - 0
+     - 31,638
+     - ``098b855``
 
 Records:
 
@@ -243,3 +253,4 @@ Records:
    16_clock_spine
    17_release_1_1
    18_1ghz_starting_point
+   19_1ghz_closure
