@@ -57,3 +57,23 @@ sxm_slice,setup_slack_ns,0.127707
 sxm_slice,synth_cells,12969
 sxm_slice,timed_endpoints,30654
 sxm_slice,wire_length_um,857316
+sxm_slice_1ghz,bench_busy_cycles,2081
+sxm_slice_1ghz,bench_busy_end_ns,23377
+sxm_slice_1ghz,bench_busy_start_ns,21297
+sxm_slice_1ghz,bench_cycles,23522
+sxm_slice_1ghz,bench_permute_latency_cycles,7
+sxm_slice_1ghz,bench_transpose_latency_cycles,20
+sxm_slice_1ghz,bench_vectors_per_cycle,1
+sxm_slice_1ghz,cell_area_um2,4442.34
+sxm_slice_1ghz,core_area_um2,64933.4
+sxm_slice_1ghz,die_area_um2,65551.7
+sxm_slice_1ghz,excepted_endpoints,1420
+sxm_slice_1ghz,exceptions,10
+sxm_slice_1ghz,hold_slack_ns,0.010109
+sxm_slice_1ghz,max_delays_ns,1
+sxm_slice_1ghz,period_ns,1
+sxm_slice_1ghz,power_mw,218.609
+sxm_slice_1ghz,setup_slack_ns,0.059503
+sxm_slice_1ghz,synth_cells,12957
+sxm_slice_1ghz,timed_endpoints,30654
+sxm_slice_1ghz,wire_length_um,853754
