@@ -274,6 +274,8 @@ own-checks:
 	test $$failed -eq 0
 
 # Sign-off of every level from a clean checkout
+# The kit set-up is made only where it is missing, since a new one would date every
+# stage of the other grade in the same checkout.
 # Each step is its own make call, so that the partition's views come from its
 # final database once that exists. The slice is synthesized after them, because
 # synthesis times the partition by its slow view where one exists. RECORD=1
@@ -284,7 +286,7 @@ SIGNOFF_FLAGS = $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE))
 signoff:
 	@if [ "$(RECORD)" = 1 ] && [ "$(RELEASE)" = 1 ]; then \
 	  echo "signoff: a release run compares with the record, so write the record in a run of its own"; exit 1; fi
-	$(MAKE) kit
+	$(MAKE) build/kit/kit.tcl
 	$(MAKE) synth LEVEL=$(PARTITION)
 	$(MAKE) gds LEVEL=$(PARTITION)
 	$(MAKE) views
