@@ -312,18 +312,18 @@ HANDOFF_SPEFS = $(PARTITION_SPEF_slow) $(PARTITION_SPEF_fast) $(TOP_SPEF_slow) $
 .PHONY: handoff-check
 handoff-check:
 	@for level in $(PARTITION) $(TOP); do \
-	  gds=$(BUILD)/$$level$(G)/final/final.gds; report=$(BUILD)/signoff/$$level$(G)/report.json; \
+	  gds=$(BUILD)/$${level}$(G)/final/final.gds; report=$(BUILD)/signoff/$${level}$(G)/report.json; \
 	  if ! $(MAKE) -q --no-print-directory $$gds; then \
 	    echo "handoff: the layout of $$level is older than its inputs; run make signoff"; exit 1; fi; \
 	  if [ ! -f $$report ] || [ $$report -ot $$gds ]; then \
 	    echo "handoff: no sign-off of $$level after its layout; run make signoff"; exit 1; fi; \
 	  verdict=$$(grep -o '"verdict": *"[A-Z]*"' $$report | head -1 | grep -o '[A-Z]*"$$' | tr -d '"'); \
 	  if [ "$$verdict" = OPEN ]; then \
-	    echo "handoff: the sign-off of $$level$(G) is OPEN; these rows of signoff/pending stay open:"; \
-	    grep "^$$level$(G):" signoff/pending | cut -c1-160 | sed 's/^/handoff:   /'; continue; fi; \
+	    echo "handoff: the sign-off of $${level}$(G) is OPEN; these rows of signoff/pending stay open:"; \
+	    grep "^$${level}$(G):" signoff/pending | cut -c1-160 | sed 's/^/handoff:   /'; continue; fi; \
 	  if [ "$$verdict" != PASS ]; then \
-	    echo "handoff: the sign-off of $$level$(G) says $${verdict:-nothing}, not PASS"; exit 1; fi; \
-	  echo "handoff: $$level$(G) passed its sign-off"; \
+	    echo "handoff: the sign-off of $${level}$(G) says $${verdict:-nothing}, not PASS"; exit 1; fi; \
+	  echo "handoff: $${level}$(G) passed its sign-off"; \
 	done
 
 # The views and parasitics are made in a second make call, so that nothing is
@@ -336,8 +336,8 @@ handoff-files: $(HANDOFF_VIEWS) $(HANDOFF_SPEFS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/$(PARTITION) $(HANDOFF)/$(TOP)
 	@for level in $(PARTITION) $(TOP); do \
-	  cp $(BUILD)/$$level$(G)/final/final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp $(BUILD)/$$level$(G)/final/final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp $(BUILD)/$${level}$(G)/final/final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $(BUILD)/$${level}$(G)/final/final.v $(HANDOFF)/$$level/$$level.v; \
 	  cp constraints/$${level}$(G)_func.sdc constraints/$${level}$(G)_shift.sdc $(HANDOFF)/$$level/; \
 	done
 	cp $(PARTITION_LEF) $(PARTITION_LIBS) $(HANDOFF)/$(PARTITION)/
