@@ -363,6 +363,54 @@ reads "not yet recorded", or "planned" where the check does not exist yet.
      - Flat clock check in ``make signoff`` at SS and FF.
      - Run 17. Partition clock pins 1.9 ps apart at SS and FF, top
        registers 6.8 ps and 9.0 ps from the partitions' mean.
+   * - R23
+     - minor
+     - The hold of the crossings between the partitions and the top was
+       only seen inside the flat hold figure over all paths, so a crossing
+       with little margin could hide behind a worse path elsewhere.
+     - Flat timing by class of path: inside a partition, partition to band
+       and back, inside the top, the pattern macros and each kind of port,
+       each with its worst setup and hold and its failing endpoints.
+     - ``make flat-classes`` among the own checks of ``make signoff`` at
+       both grades, and ``make flat-checks-bad``.
+     - Runs 18 and 20. At FF the partition-to-band crossings hold by
+       +33.2 ps and the band-to-partition ones by +43.2 ps at 850 MHz, and
+       by +32.8 ps and +44.5 ps at 1 GHz.
+   * - R24
+     - serious
+     - Built from its own, smaller netlist, the 1 GHz partition sized its
+       outline 140.544 um wide instead of 141.12 um. The slice shrank to
+       161.280 x 403.380 um and 1,101 of the partition's 1,412 pins moved,
+       so the grade no longer fitted the column site.
+     - The 1 GHz grade takes the released partition width, from which the
+       slice's outline and pins follow.
+     - ``make site-check``, which compares both levels' abstracts of the two
+       grades, and ``make site-check-bad``.
+     - Runs 19 and 20. Both levels' abstracts equal the 850 MHz grade's in
+       size and in every pin.
+   * - R25
+     - serious
+     - At 1 GHz the slice's routed gated clock trees came out up to 38.8 ps
+       ahead of the partitions' mean, where the tree builder's estimate saw
+       them balanced, and the tuning after routing left the top registers
+       23.4 ps early against the plan's 10 ps.
+     - In the 1 GHz grade a BUFx12f ahead of each top clock gate, before the
+       repairs. A BUFx2 overshot by about 35 ps.
+     - Flat clock check in ``make signoff GRADE=1ghz`` at SS and FF.
+     - Runs 19 and 20. Top registers 8.9 ps (SS) and 14.1 ps (FF) from the
+       partitions' mean, within 10 and 20 ps.
+   * - R26
+     - minor
+     - The testbench's ``test=errors``, step 6, sends 2,000 cycles of bad
+       indexes and needs them to outlast two commits and two macro reads on
+       the 10 ns ``regclk``. At 1.000 ns the stream ends first, and the step
+       stops on its own precondition, so it cannot show at 1 GHz that a
+       commit and a load during bad indexes read no macro.
+     - None in the design, whose outputs stay correct. The stream's length
+       would have to follow the clock ratio, and the testbench is locked.
+     - Sign-off's bench, coverage, mutant and netlist-simulation items of
+       the 1 GHz slice.
+     - Open, in signoff/pending (run 19). The step passes at 1.176 ns.
 
 The review found these parts sound: the Clos bit count (1,664 = 4 x 352 +
 256) and a non-blocking setting for every permutation and for broadcast, the

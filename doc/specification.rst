@@ -1324,6 +1324,16 @@ recorded in the run record of the 1 GHz build. The scan ports keep their
 token budget of 100 ps in ``func`` and the ``shift`` budgets of the 850 MHz
 grade.
 
+Verification
+------------
+
+The testbench runs ``clk`` at the grade's period and ``regclk`` at 10 ns, as
+at 850 MHz. Every run passes at 1.000 ns but ``test=errors``, whose step 6
+needs its 2,000-cycle stream of bad indexes to outlast two commits and two
+macro reads on ``regclk``. At 1.000 ns the stream ends first and the step
+stops on its own precondition, with no wrong output. That item stays open
+(Design Review, finding R26), because the testbench is locked.
+
 Building the Grade
 ------------------
 

@@ -230,6 +230,16 @@ wires.
      - 0
      - 31,638
      - ``098b855``
+   * - 20
+     - both (depth 64), both grades
+     - release 1.2: 850 MHz SIGNOFF PASS under the release bars; 1 GHz partition SIGNOFF PASS, slice open on ``test=errors``
+     - +127.7 / +59.5
+     - 0
+     - +11.9 / +10.1
+     - all free
+     - 0
+     - 30,588 / 31,638
+     - ``fe295fc``
 
 Records:
 
@@ -254,3 +264,4 @@ Records:
    17_release_1_1
    18_1ghz_starting_point
    19_1ghz_closure
+   20_release_1_2
