@@ -240,6 +240,16 @@ wires.
      - 0
      - 30,588 / 31,638
      - ``fe295fc``
+   * - 21
+     - both (depth 64), 1 GHz
+     - release 1.2, 1 GHz rerun: partition SIGNOFF PASS; slice SIGNOFF OPEN on ``test=errors``; own checks 6 of 6; hand-off
+     - +47.4 / +59.5
+     - 0
+     - +14.2 / +10.1
+     - all free
+     - 0
+     - 31,638
+     - ``75bb369``
 
 Records:
 
@@ -265,3 +275,4 @@ Records:
    18_1ghz_starting_point
    19_1ghz_closure
    20_release_1_2
+   21_release_1_2_1ghz
