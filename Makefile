@@ -116,6 +116,23 @@ four-state-bad:
 	  grep -q '^four_state: FAIL at time [0-9]*: {stream_out_valid, scan_out} is x' $(FOUR_STATE_DIR)/bad.log && \
 	  echo "four-state fails on the RTL without the transposer's read-out reset, as it must"
 
+# Slice testbench at both table depths and at clk periods of both grades and beyond
+# No step may depend on the ratio of the two clocks, so every run must pass at each period.
+BENCH_PERIODS ?= 1.176 1.000 0.800
+BENCH_JOBS ?= 4
+.PHONY: bench-periods bench-cases bench-cases-stream
+bench-periods:
+	tests/bench_periods.sh -j $(BENCH_JOBS) -o $(BUILD)/bench/periods $(BENCH_PERIODS)
+	tests/bench_periods.sh -d 128 -j $(BENCH_JOBS) -o $(BUILD)/bench/periods $(BENCH_PERIODS)
+
+# Bad RTL and bad benches that the slice testbench must catch
+bench-cases:
+	tests/cases/run_bench_cases.sh
+
+# The bench whose stream of bad indexes is a fixed 2,000 cycles again fails at 1.000 ns
+bench-cases-stream:
+	tests/cases/run_bench_cases.sh tests/cases/bench_fixed_error_stream.patch
+
 # Parasitics of a routed level, when the sign-off run has written none
 # The routed database is not a prerequisite, so that no check starts the layout flow:
 # the recipe runs every time and extracts only where the files are missing or older.

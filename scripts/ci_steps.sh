@@ -54,6 +54,10 @@ step flow_bad_cases make check-flow-bad THREADS=$threads
 step floorplan_bad_case make check-floorplan-bad THREADS=$threads
 step vt_count_bad_case bash -c '! tclsh scripts/count_slvt.tcl tests/cases/slvt_instance.v'
 
+# The slice bench at three clk periods and both depths, and a bench that depends on the ratio
+step bench_periods make bench-periods BENCH_JOBS=$threads
+step bench_stream_bad_case make bench-cases-stream
+
 # Four-state simulation of the RTL, and its bad input
 step four_state make four-state
 step four_state_bad_case make four-state-bad

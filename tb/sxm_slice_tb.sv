@@ -79,6 +79,78 @@ class sxm_driver;
     end
   endfunction
 
+  // One random instruction, or none, and the cycles that stream under it
+  function int random_span(int entries[$]);
+    int spans[11] = '{1, 1, 2, 3, 4, 6, 8, 16, 17, 32, 48};
+    int choice = rng.below(100);
+    int span = spans[rng.below(11)];
+    int op = choice < 55 ? OP_PERMUTE : choice < 80 ? OP_TRANSPOSE : choice < 90 ? OP_IDLE :
+             choice < 95 ? OP_UNDEFINED : -1;
+    int index = entries[rng.below(entries.size())];
+    if (op == OP_PERMUTE && rng.below(25) == 0) index = rng.below(INDEX_LIMIT);
+    if (op != OP_PERMUTE) index = rng.below(INDEX_LIMIT);
+    if (op >= 0) issue(op, index);
+    repeat (span) push(rng.below(12) != 0, rng.vector());
+    return span;
+  endfunction
+
+  // Open streams
+  // An open stream starts with the instructions given and then goes on in the same way until
+  // the test closes it, so that it covers register work in regclk cycles at any clock ratio.
+  localparam int OPEN_PERMUTE = 0;
+  localparam int OPEN_VECTORS = 1;
+  localparam int OPEN_RANDOM  = 2;
+  bit        stream_open;
+  int        open_kind;
+  int        open_entries[$];
+  int        open_spacing;
+  int        open_next;
+
+  function void open_permute_stream(int entries[$], int count, int spacing);
+    permute_stream(entries, count, spacing);
+    open_kind = OPEN_PERMUTE;
+    open_entries = entries;
+    open_spacing = spacing;
+    open_next = count;
+    stream_open = 1;
+  endfunction
+
+  function void open_vectors(int count);
+    vectors(count);
+    open_kind = OPEN_VECTORS;
+    stream_open = 1;
+  endfunction
+
+  function void open_random(int entries[$]);
+    open_kind = OPEN_RANDOM;
+    open_entries = entries;
+    stream_open = 1;
+  endfunction
+
+  function void extend_stream();
+    case (open_kind)
+      OPEN_PERMUTE: begin
+        issue(OP_PERMUTE, open_entries[open_next % open_entries.size()]);
+        vectors(open_spacing);
+        open_next++;
+      end
+      OPEN_VECTORS: vectors(1);
+      default: void'(random_span(open_entries));
+    endcase
+  endfunction
+
+  // Clock periods, for waits in regclk cycles on work counted in clk cycles
+  real clk_period_ns = 1.176;
+  real regclk_period_ns = 10.0;
+
+  function int regclk_cycles(int clk_cycles);
+    return int'($ceil(clk_cycles * clk_period_ns / regclk_period_ns));
+  endfunction
+
+  function int clk_cycles(real ns);
+    return int'($ceil(ns / clk_period_ns));
+  endfunction
+
   bit          request_pending;
   bit          request_write;
   int          request_addr;
@@ -118,7 +190,9 @@ class sxm_driver;
       fail($sformatf("register 0x%03h: expected %08h (mask %08h) got %08h", addr, value, care, data));
   endtask
 
+  // Allow one more poll for every four regclk cycles of stream still queued
   task poll_status(output logic [31:0] status, input int limit = 50);
+    limit += regclk_cycles(program_q.size()) / 4;
     for (int i = 0; i < limit; i++) begin
       reg_read_word(ADDR_STATUS, status);
       if (status[STATUS_PENDING] == 1'b0) return;
@@ -209,6 +283,12 @@ module sxm_slice_tb;
   localparam real WATCHDOG_NS = 400000.0;
   localparam int  FIRST_CHECKED_CYCLE = 4;
   localparam int  ACK_EDGES = 3;
+  // An open stream keeps at least this many cycles queued
+  localparam int  STREAM_CUSHION = 32;
+  // An access that is not held ends within this many regclk edges of its request, so a stream
+  // that must hold one off is closed only after them
+  localparam int  HELD_EDGES = 8;
+  localparam int  NEVER_CYCLE = 32'h3fff_ffff;
   // Entries are named relative to the depth, so the tests run at 64 and at 128; at 128 the
   // upper half is set 1
   localparam int  HALF_DEPTH = DEPTH / 2;
@@ -293,8 +373,11 @@ module sxm_slice_tb;
     $display("test=%s step %0d: %s (cycle %0d)", test_name, step_number, text, cycle);
   endfunction
 
+  // The runs count clk cycles, so the watchdog grows with clk periods beyond 1.176 ns
   initial begin
-    #(WATCHDOG_NS);
+    real period;
+    if (!$value$plusargs("period_ns=%f", period)) period = 1.176;
+    #(WATCHDOG_NS * (period > 1.176 ? period / 1.176 : 1.0));
     fail("watchdog: the test did not finish");
   end
 
@@ -340,6 +423,9 @@ module sxm_slice_tb;
       busy_last_ns = $realtime;
     end
 
+    // Keep an open stream going
+    while (drv.stream_open && drv.program_q.size() < STREAM_CUSHION) drv.extend_stream();
+
     // Drive the next cycle
     if (drv.program_q.size() > 0) begin
       s = drv.program_q.pop_front();
@@ -371,6 +457,24 @@ module sxm_slice_tb;
     drain();
     repeat (TRANSPOSE_LATENCY + TILE_ROWS + 4) @(negedge clk);
   endtask
+
+  // Close the open stream and give the cycle after its last queued entry
+  task automatic close_stream(output int stop_cycle);
+    drv.stream_open = 0;
+    stop_cycle = cycle + drv.program_q.size();
+  endtask
+
+  // Close it once the next register request has waited HELD_EDGES regclk edges
+  task automatic close_after_request(output int stop_cycle);
+    @(posedge reg_req);
+    repeat (HELD_EDGES) @(posedge regclk);
+    close_stream(stop_cycle);
+  endtask
+
+  // Cycle after the last queued entry, or never while the stream is open
+  function automatic int stream_stop_cycle();
+    return drv.stream_open ? NEVER_CYCLE : cycle + drv.program_q.size();
+  endfunction
 
   // Register port checker: reg_ack and reg_rdata in every regclk cycle
 
@@ -443,9 +547,10 @@ module sxm_slice_tb;
       if (drv.request_write) model.write_start(drv.request_addr, drv.request_wdata, first);
       do begin
         @(negedge regclk);
-        if (reg_edge - sample_edge > drv.request_limit)
+        // A held access may also wait for the stream still queued
+        if (reg_edge - sample_edge > drv.request_limit + drv.regclk_cycles(drv.program_q.size()))
           fail($sformatf("no reg_ack for %s of 0x%03h after %0d regclk cycles",
-                         drv.request_write ? "write" : "read", drv.request_addr, drv.request_limit));
+                         drv.request_write ? "write" : "read", drv.request_addr, reg_edge - sample_edge));
       end while (reg_ack !== 1'b1);
       last = cycle;
       drv.request_rdata = reg_rdata;
@@ -518,6 +623,7 @@ module sxm_slice_tb;
 
   task automatic test_permute();
     int failures;
+    int stop_cycle;
     lane_map_t forward;
     lane_map_t reverse;
     int pairs[$];
@@ -556,9 +662,11 @@ module sxm_slice_tb;
 
     step("change MODE.FILL while a shift streams");
     drv.issue(OP_PERMUTE, names[1]);
-    drv.vectors(300);
+    drv.open_vectors(300);
     repeat (20) @(negedge clk);
     drv.reg_write_word(ADDR_MODE, 32'h3c);
+    if (drv.program_q.size() == 0) fail("the shift ended before MODE.FILL changed");
+    close_stream(stop_cycle);
     settle();
     drv.expect_read(ADDR_MODE, 32'h3c);
     drv.expect_read(ADDR_ERROR, 0);
@@ -735,6 +843,7 @@ module sxm_slice_tb;
   endtask
 
   task automatic test_mixed();
+    int stop_cycle;
     step("load a rotate and a shift with fill");
     drv.write_entry(11, route(rotate_map(11)));
     drv.write_entry(HALF_DEPTH + 12, route(shift_map(-3)));
@@ -777,11 +886,13 @@ module sxm_slice_tb;
 
     step("change MODE.FILL under a shift, then transpose after permute");
     drv.issue(OP_PERMUTE, HALF_DEPTH + 12);
-    drv.vectors(200);
-    drv.issue(OP_TRANSPOSE, 0);
-    drv.vectors(3 + 4 * TILE_ROWS);
+    drv.open_vectors(200);
     repeat (30) @(negedge clk);
     drv.reg_write_word(ADDR_MODE, 32'hee);
+    if (drv.program_q.size() == 0) fail("the shift ended before MODE.FILL changed");
+    close_stream(stop_cycle);
+    drv.issue(OP_TRANSPOSE, 0);
+    drv.vectors(3 + 4 * TILE_ROWS);
     settle();
     drv.expect_read(ADDR_ERROR, 0);
   endtask
@@ -793,6 +904,7 @@ module sxm_slice_tb;
     pattern_t p0, p_low, p_high, p_last;
     int rmw_entries[2] = '{HALF_DEPTH - 1, DEPTH - 1};
     int unmapped[5] = '{'h006, 'h007, 'h010, 'h0ff, 'hfff};
+    int stop_cycle;
 
     step("unmapped addresses read 0 and ignore writes");
     foreach (unmapped[i]) begin
@@ -891,11 +1003,14 @@ module sxm_slice_tb;
     drv.expect_read(ADDR_SELECT, 2 | (5 << 8));
     for (int i = 0; i < 8; i++) drv.reg_write_word(ADDR_BUFFER + i, scrambled[32*i +: 32]);
     streamed = '{0};
-    drv.permute_stream(streamed, 600, 1);
+    drv.open_permute_stream(streamed, 600, 1);
     repeat (20) @(negedge clk);
     drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
     drv.expect_read(ADDR_STATUS, 1 << STATUS_PENDING);
-    drv.reg_write_word(ADDR_BUFFER + 3, 32'h0);
+    fork
+      drv.reg_write_word(ADDR_BUFFER + 3, 32'h0);
+      close_after_request(stop_cycle);
+    join
     if (drv.program_q.size() > 0) fail("buffer write served while a COMMIT was held off");
     drv.reg_write_word(ADDR_BUFFER + 3, scrambled[96 +: 32]);
     drv.reg_write_word(ADDR_COMMAND, CMD_LOAD);
@@ -918,19 +1033,21 @@ module sxm_slice_tb;
                    entry, macro));
     drv.fill_buffer(w);
     names = (spacing == 2) ? '{entry, other} : '{entry};
-    drv.permute_stream(names, 420 / spacing, spacing);
-    stop_cycle = cycle + drv.program_q.size();
+    drv.open_permute_stream(names, 420 / spacing, spacing);
     repeat (30) @(negedge clk);
     drv.select(entry, macro);
     drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
     drv.reg_read_word(ADDR_STATUS, status);
-    if (spacing <= 4 && cycle < stop_cycle - 20 && status[0] !== 1'b1)
+    if (spacing <= 4 && cycle < stream_stop_cycle() - 20 && status[0] !== 1'b1)
       fail("STATUS.PENDING is 0 while the stream holds the commit off");
     drv.reg_read_word(ADDR_ERROR, status);
     drv.reg_read_word(ADDR_STATUS, status);
 
     // SELECT is held while the commit waits
-    drv.reg_read_word(ADDR_SELECT, status);
+    fork
+      drv.reg_read_word(ADDR_SELECT, status);
+      close_after_request(stop_cycle);
+    join
     if (spacing <= 4 && cycle < stop_cycle)
       fail($sformatf("SELECT read served at cycle %0d while the commit was held off until %0d", cycle,
                      stop_cycle));
@@ -953,6 +1070,22 @@ module sxm_slice_tb;
     if (cycle < gap_cycle)
       fail($sformatf("%s acknowledged at cycle %0d, before the commands could leave the queue at %0d", what,
                      cycle, gap_cycle));
+  endtask
+
+  // End the open burst once the next request has waited, with one cycle without an
+  // instruction, and start the next burst: open unless it is the last
+  task automatic end_burst(int next_length, bit last, output int gap_cycle);
+    int names[$] = '{20, 21};
+    int stop_cycle;
+    close_after_request(stop_cycle);
+    gap_cycle = stop_cycle;
+    drv.vectors(1);
+    if (last) begin
+      drv.permute_stream(names, next_length, 1);
+      drv.vectors(1);
+    end else begin
+      drv.open_permute_stream(names, next_length, 1);
+    end
   endtask
 
   // Commands queued behind a stream that reads macro 3 in every cycle, each followed at once by
@@ -980,41 +1113,51 @@ module sxm_slice_tb;
     loaded = word5;
     loaded[31:0] = last_word;
 
-    // Bursts of instructions in every cycle, then one cycle without an instruction
-    foreach (bursts[b]) begin
-      drv.permute_stream(names, bursts[b], 1);
-      gaps[b] = cycle + drv.program_q.size();
-      drv.vectors(1);
-    end
+    // Bursts of instructions in every cycle, each ended by one cycle without an instruction.
+    // A burst keeps its length at least, and ends only once the access that it must hold off
+    // has waited HELD_EDGES regclk edges.
+    drv.open_permute_stream(names, bursts[0], 1);
     repeat (20) @(negedge clk);
 
     step("COMMIT to entry 5, then SELECT entry 6 and write BUFFER0 at once");
     drv.reg_write_word(ADDR_SELECT, 5 | (3 << 8));
     for (int i = 0; i < 8; i++) drv.reg_write_word(ADDR_BUFFER + i, word5[32*i +: 32]);
-    if (cycle > gaps[0] - 100) fail("the first burst ended before its COMMIT");
+    if (!drv.stream_open) fail("the first burst ended before its COMMIT");
     drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
-    drv.reg_write_word(ADDR_SELECT, 6 | (3 << 8));
+    fork
+      drv.reg_write_word(ADDR_SELECT, 6 | (3 << 8));
+      end_burst(bursts[1], 0, gaps[0]);
+    join
     expect_held_until(gaps[0], "SELECT after a queued COMMIT");
     drv.reg_write_word(ADDR_BUFFER, first_word);
 
     step("second COMMIT, to entry 6, then write BUFFER0 at once");
-    if (cycle > gaps[1] - 100) fail("the second burst ended before its COMMIT");
+    if (!drv.stream_open) fail("the second burst ended before its COMMIT");
     drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
-    drv.reg_write_word(ADDR_BUFFER, last_word);
+    fork
+      drv.reg_write_word(ADDR_BUFFER, last_word);
+      end_burst(bursts[2], 0, gaps[1]);
+    join
     expect_held_until(gaps[1], "BUFFER0 write after a queued COMMIT");
 
     step("LOAD from entry 7, then SELECT entry 5 at once");
     drv.reg_write_word(ADDR_SELECT, 7 | (3 << 8));
-    if (cycle > gaps[2] - 100) fail("the third burst ended before its LOAD");
+    if (!drv.stream_open) fail("the third burst ended before its LOAD");
     drv.reg_write_word(ADDR_COMMAND, CMD_LOAD);
-    drv.reg_write_word(ADDR_SELECT, 5 | (3 << 8));
+    fork
+      drv.reg_write_word(ADDR_SELECT, 5 | (3 << 8));
+      end_burst(bursts[3], 0, gaps[2]);
+    join
     expect_held_until(gaps[2], "SELECT after a queued LOAD");
     for (int i = 0; i < 8; i++) drv.expect_read(ADDR_BUFFER + i, old7[32*i +: 32]);
 
     step("LOAD from entry 5, then write BUFFER0 at once");
-    if (cycle > gaps[3] - 100) fail("the fourth burst ended before its LOAD");
+    if (!drv.stream_open) fail("the fourth burst ended before its LOAD");
     drv.reg_write_word(ADDR_COMMAND, CMD_LOAD);
-    drv.reg_write_word(ADDR_BUFFER, last_word);
+    fork
+      drv.reg_write_word(ADDR_BUFFER, last_word);
+      end_burst(bursts[4], 1, gaps[3]);
+    join
     expect_held_until(gaps[3], "BUFFER0 write after a queued LOAD");
     for (int i = 0; i < 8; i++) drv.expect_read(ADDR_BUFFER + i, loaded[32*i +: 32]);
     drain();
@@ -1030,6 +1173,7 @@ module sxm_slice_tb;
   task automatic test_arbitration();
     logic [31:0] status;
     int names[$];
+    int stop_cycle;
     int upper_first = HALF_DEPTH + 20;
     int upper_second = HALF_DEPTH + 21;
 
@@ -1052,7 +1196,7 @@ module sxm_slice_tb;
       step("commit to set 1 while instructions name set 0 in every cycle: it lands at once");
       drv.fill_buffer(rng.word());
       names = '{20, 21};
-      drv.permute_stream(names, 2000, 1);
+      drv.open_permute_stream(names, 2000, 1);
       repeat (20) @(negedge clk);
       drv.select(upper_first, 0);
       drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
@@ -1060,13 +1204,14 @@ module sxm_slice_tb;
       drv.read_macro(upper_first, 0);
       drv.read_macro(upper_second, 6);
       if (drv.program_q.size() == 0) fail("the set 0 stream ended before the set 1 accesses");
+      close_stream(stop_cycle);
       drain();
       settle();
 
       step("commit and load in set 0 while instructions name set 1 in every cycle");
       drv.fill_buffer(rng.word());
       names = '{upper_first, upper_second};
-      drv.permute_stream(names, 2000, 1);
+      drv.open_permute_stream(names, 2000, 1);
       repeat (20) @(negedge clk);
       drv.select(20, 3);
       drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
@@ -1074,6 +1219,7 @@ module sxm_slice_tb;
       drv.read_macro(21, 4);
       drv.read_macro(20, 3);
       if (drv.program_q.size() == 0) fail("the set 1 stream ended before the set 0 accesses");
+      close_stream(stop_cycle);
       drain();
       settle();
       drv.expect_read(ADDR_ERROR, 0);
@@ -1082,12 +1228,13 @@ module sxm_slice_tb;
                      upper_first));
       drv.fill_buffer(rng.word());
       names = '{20, 21};
-      drv.permute_stream(names, 600, 1);
+      drv.open_permute_stream(names, 600, 1);
       repeat (20) @(negedge clk);
       drv.select(upper_first, 0);
       drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
       drv.expect_read(ADDR_STATUS, 1);
       if (drv.program_q.size() == 0) fail("the stream ended before the commit was queued");
+      close_stream(stop_cycle);
       drain();
       drv.wait_not_pending();
       drv.read_macro(upper_first, 0);
@@ -1105,23 +1252,28 @@ module sxm_slice_tb;
     step("commit to an entry the stream does not name: it lands between reads");
     drv.fill_buffer(rng.word());
     names = '{20, 21};
-    drv.permute_stream(names, 200, 2);
+    drv.open_permute_stream(names, 200, 2);
     repeat (20) @(negedge clk);
     drv.select(22, 2);
     drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
     drv.expect_read(ADDR_STATUS, 0);
     drv.read_macro(22, 5);
+    if (drv.program_q.size() == 0) fail("the stream ended before the commit and the load");
+    close_stream(stop_cycle);
     drain();
     settle();
 
     step("LOAD while instructions come every cycle: held until the stream stops");
     names = '{upper_first, upper_second};
-    drv.permute_stream(names, 300, 1);
+    drv.open_permute_stream(names, 300, 1);
     repeat (20) @(negedge clk);
     drv.select(upper_second, 3);
     drv.reg_write_word(ADDR_COMMAND, CMD_LOAD);
     drv.expect_read(ADDR_STATUS, 1);
-    drv.reg_read_word(ADDR_BUFFER + 2, status);
+    fork
+      drv.reg_read_word(ADDR_BUFFER + 2, status);
+      close_after_request(stop_cycle);
+    join
     if (drv.program_q.size() > 0) fail("buffer read served while a LOAD was held off");
     for (int i = 0; i < 8; i++) drv.reg_read_word(ADDR_BUFFER + i, status);
     settle();
@@ -1134,14 +1286,17 @@ module sxm_slice_tb;
                      loaded, streamed));
       for (int k = 0; k < MACROS; k++) begin
         names = '{streamed};
-        drv.permute_stream(names, 300, 1);
+        drv.open_permute_stream(names, 300, 1);
         repeat (20) @(negedge clk);
         drv.select(loaded, k);
         drv.reg_write_word(ADDR_COMMAND, CMD_LOAD);
         drv.reg_read_word(ADDR_STATUS, status);
         if (drv.program_q.size() > 0 && status[0] !== 1'b1)
           fail($sformatf("LOAD from entry %0d macro %0d performed while the stream read the macro", loaded, k));
-        drv.reg_read_word(ADDR_BUFFER + k, status);
+        fork
+          drv.reg_read_word(ADDR_BUFFER + k, status);
+          close_after_request(stop_cycle);
+        join
         if (drv.program_q.size() > 0) fail("buffer read served while a LOAD was held off");
       end
       settle();
@@ -1149,10 +1304,12 @@ module sxm_slice_tb;
 
     step("LOAD while instructions come every 2 cycles");
     names = '{20, 21};
-    drv.permute_stream(names, 200, 2);
+    drv.open_permute_stream(names, 200, 2);
     repeat (20) @(negedge clk);
     drv.read_macro(21, 5);
     drv.read_macro(20, 0);
+    if (drv.program_q.size() == 0) fail("the stream ended before the loads");
+    close_stream(stop_cycle);
     drain();
     settle();
 
@@ -1171,6 +1328,7 @@ module sxm_slice_tb;
     word_t old_word;
     int quiet = HALF_DEPTH - 24;
     int busy = DEPTH - 24;
+    int stop_cycle;
 
     step($sformatf("load entries %0d, %0d, %0d and %0d", quiet, HALF_DEPTH, busy, DEPTH - 1));
     drv.write_entry(quiet, rng.pattern());
@@ -1246,7 +1404,7 @@ module sxm_slice_tb;
       step("commit and load at once while bad indexes come in every cycle: no macro is read");
       drv.fill_buffer(rng.word());
       names = '{DEPTH, INDEX_LIMIT - 1};
-      drv.permute_stream(names, 2000, 1);
+      drv.open_permute_stream(names, 2000, 1);
       repeat (20) @(negedge clk);
       drv.select(0, 0);
       drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
@@ -1257,6 +1415,7 @@ module sxm_slice_tb;
       drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
       drv.expect_read(ADDR_STATUS, 0);
       if (drv.program_q.size() == 0) fail("the stream of bad indexes ended before the table accesses");
+      close_stream(stop_cycle);
       drain();
       settle();
       drv.expect_read(ADDR_ERROR, 1 << ERR_BAD_INDEX);
@@ -1336,13 +1495,14 @@ module sxm_slice_tb;
     step("instruction naming an entry with a commit pending");
     drv.fill_buffer(rng.word());
     names = '{busy};
-    drv.permute_stream(names, 400, 1);
+    drv.open_permute_stream(names, 400, 1);
     repeat (20) @(negedge clk);
     drv.select(busy, 2);
     drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
     repeat (20) @(negedge clk);
     drv.expect_read(ADDR_ERROR, 1 << ERR_ENTRY_BUSY);
     drv.expect_read(ADDR_STATUS, 1);
+    close_stream(stop_cycle);
     drain();
     drv.wait_not_pending();
     drv.reg_write_word(ADDR_ERROR, 1 << ERR_ENTRY_BUSY);
@@ -1406,6 +1566,8 @@ module sxm_slice_tb;
     pattern_t p31 = route(rotate_map(3));
     real delays[6] = '{2.0, 5.0, 9.0, 14.0, 22.0, 31.0};
     int upper_entry = HALF_DEPTH + 30;
+    int stop_cycle;
+    int long_reset;
 
     step($sformatf("load entries 0, 30, 31 and %0d", upper_entry));
     drv.write_macro(0, 0, rng.word());
@@ -1452,10 +1614,18 @@ module sxm_slice_tb;
     drv.vectors(2 * TILE_ROWS);
     settle();
 
+    // rst_n lasts until a request raised four cycles into it has been forwarded and synchronized
     step("register request raised while rst_n is low is served after it");
-    drv.push_reset(30);
+    long_reset = drv.clk_cycles(2.0 * drv.regclk_period_ns) + 8;
+    drv.push_reset(long_reset > 30 ? long_reset : 30);
     repeat (4) @(negedge clk);
-    drv.reg_read_word(ADDR_INFO, data);
+    fork
+      drv.reg_read_word(ADDR_INFO, data);
+      begin
+        @(posedge reg_req);
+        if (rst_n !== 1'b0) fail("the register request rose after rst_n ended");
+      end
+    join
     if (release_cycle < 0 || model.in_reset) fail("register read served during rst_n");
     settle();
 
@@ -1491,11 +1661,12 @@ module sxm_slice_tb;
     drv.clear_core_reset();
     drv.fill_buffer(rng.word());
     names = '{30};
-    drv.permute_stream(names, 200, 1);
+    drv.open_permute_stream(names, 200, 1);
     repeat (20) @(negedge clk);
     drv.select(30, 1);
     drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
     drv.expect_read(ADDR_STATUS, 1 << STATUS_PENDING);
+    close_stream(stop_cycle);
     drain();
     drv.push_reset(4);
     settle();
@@ -1512,10 +1683,12 @@ module sxm_slice_tb;
     drv.fill_buffer(new_word);
     drv.select(30, 1);
     resets_before = core_resets;
-    drv.permute_stream(names, 300, 1);
-    drv.push_reset(4);
+    drv.open_permute_stream(names, 300, 1);
     repeat (20) @(negedge clk);
     drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
+    if (drv.program_q.size() == 0) fail("the stream ended before the commit was queued");
+    close_stream(stop_cycle);
+    drv.push_reset(4);
     drv.poll_status(data);
     if (core_resets != resets_before + 1 || data !== (1 << STATUS_CORE_RESET))
       fail($sformatf("STATUS %08h after rst_n discarded a queued commit, expected CORE_RESET alone", data));
@@ -1538,14 +1711,15 @@ module sxm_slice_tb;
       for (int k = 0; k < MACROS; k++) begin
         drv.fill_buffer(rng.word());
         names = '{streamed};
-        drv.permute_stream(names, 300, 1);
-        drv.gap(k <= 2 ? 0 : k == 3 ? 2 : 4);
-        drv.push_reset(4);
+        drv.open_permute_stream(names, 300, 1);
         repeat (20) @(negedge clk);
         drv.select(committed, k);
         drv.reg_write_word(ADDR_COMMAND, CMD_COMMIT);
         drv.expect_read(ADDR_STATUS, 1 << STATUS_PENDING, 1 << STATUS_PENDING);
         if (drv.program_q.size() < 10) fail("the stream ended before the commit was queued");
+        close_stream(stop_cycle);
+        drv.gap(k <= 2 ? 0 : k == 3 ? 2 : 4);
+        drv.push_reset(4);
         drain();
         settle();
         drv.reg_write_word(ADDR_COMMAND, CMD_LOAD);
@@ -1578,6 +1752,10 @@ module sxm_slice_tb;
     logic [31:0] data;
     int names[$];
     word_t new_word;
+    int stop_cycle;
+    int performed_cycle;
+    int released_cycle;
+    sxm_error_event error_set;
 
     step("load entry 50");
     drv.write_entry(50, rng.pattern());
@@ -1588,7 +1766,7 @@ module sxm_slice_tb;
     drv.permute_stream(names, 40, 6);
     drv.issue(OP_TRANSPOSE, 0);
     drv.vectors(3 + 4 * TILE_ROWS);
-    drv.permute_stream(names, 40, 3);
+    drv.open_permute_stream(names, 40, 3);
     repeat (30) @(negedge clk);
     fork
       drv.reg_read_word(ADDR_STATUS, data);
@@ -1596,9 +1774,11 @@ module sxm_slice_tb;
         @(posedge reg_req);
         repeat (2) @(posedge regclk);
         reg_reset_pulse(3);
+        if (drv.program_q.size() == 0) fail("the stream ended before reg_rst_n did");
       end
     join
     drv.expect_read(ADDR_MODE, 32'h3c);
+    close_stream(stop_cycle);
     drain();
     settle();
 
@@ -1658,6 +1838,36 @@ module sxm_slice_tb;
     drv.issue(OP_PERMUTE, 50);
     drv.vectors(20);
     settle();
+    drv.expect_read(ADDR_ERROR, 1 << ERR_COLLISION);
+
+    // The held request is performed again after reg_rst_n, and ERROR is write-1-to-clear, so
+    // the second performance also clears the BAD_OP that set after the first
+    step("ERROR written with BAD_OP, reg_rst_n before the acknowledge, BAD_OP set again between the two performances");
+    drv.issue(OP_UNDEFINED, 0);
+    drv.vectors(4);
+    settle();
+    drv.expect_read(ADDR_ERROR, (1 << ERR_COLLISION) | (1 << ERR_BAD_OP));
+    fork
+      drv.reg_write_word(ADDR_ERROR, 1 << ERR_BAD_OP);
+      begin
+        @(posedge reg_req);
+        repeat (2) @(posedge regclk);
+        performed_cycle = cycle;
+        fork
+          reg_reset_pulse(3);
+          begin
+            @(negedge reg_rst_n);
+            drv.issue(OP_UNDEFINED, 0);
+            drv.push(0, '0);
+          end
+        join
+        released_cycle = cycle;
+      end
+    join
+    error_set = model.error_events[model.error_events.size() - 1];
+    if (error_set.index != ERR_BAD_OP || error_set.first <= performed_cycle || error_set.last >= released_cycle)
+      fail($sformatf("BAD_OP set in cycles %0d to %0d, not between the first performance (by %0d) and reg_rst_n's end (%0d)",
+                     error_set.first, error_set.last, performed_cycle, released_cycle));
     drv.expect_read(ADDR_ERROR, 1 << ERR_COLLISION);
   endtask
 
@@ -1736,7 +1946,7 @@ module sxm_slice_tb;
   task automatic test_random();
     int entries[$];
     int segments = 8;
-    int spans[11] = '{1, 1, 2, 3, 4, 6, 8, 16, 17, 32, 48};
+    int stop_cycle;
 
     step($sformatf("load four entries, two in each half of the table (seed %0d)", seed));
     while (entries.size() < 4) begin
@@ -1754,21 +1964,11 @@ module sxm_slice_tb;
     for (int segment = 0; segment < segments; segment++) begin
       int length = 0;
       step($sformatf("segment %0d", segment));
-      while (length < 350) begin
-        int choice = rng.below(100);
-        int span = spans[rng.below(11)];
-        int op = choice < 55 ? OP_PERMUTE : choice < 80 ? OP_TRANSPOSE : choice < 90 ? OP_IDLE :
-                 choice < 95 ? OP_UNDEFINED : -1;
-        int index = entries[rng.below(entries.size())];
-        if (op == OP_PERMUTE && rng.below(25) == 0) index = rng.below(INDEX_LIMIT);
-        if (op != OP_PERMUTE) index = rng.below(INDEX_LIMIT);
-        if (op >= 0) drv.issue(op, index);
-        repeat (span) drv.push(rng.below(12) != 0, rng.vector());
-        length += span;
-      end
+      while (length < 350) length += drv.random_span(entries);
       if (segment == segments / 2 && seed % 2 == 1) drv.push_reset(3 + rng.below(4));
 
-      // Register traffic while the segment streams
+      // Register traffic while the segment streams, which goes on until the traffic ends
+      drv.open_random(entries);
       repeat (6) begin
         logic [31:0] data;
         int choice = rng.below(10);
@@ -1808,6 +2008,7 @@ module sxm_slice_tb;
           end
         endcase
       end
+      close_stream(stop_cycle);
       drain();
       settle();
       drv.wait_not_pending();
@@ -1831,6 +2032,8 @@ module sxm_slice_tb;
     begin
       real period;
       if (!$value$plusargs("period_ns=%f", period)) period = 1.176;
+      drv.clk_period_ns = period;
+      drv.regclk_period_ns = 2.0 * REGCLK_HALF_NS;
       drv.push_reset(int'($ceil(6.0 * REGCLK_HALF_NS / period)) + 4);
     end
     repeat (3) @(negedge regclk);

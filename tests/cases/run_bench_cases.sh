@@ -1,5 +1,5 @@
 #!/bin/sh
-# Bad RTL against the slice testbench
+# Bad RTL and bad benches against the slice testbench
 # Usage: tests/cases/run_bench_cases.sh [PATCH...]   (default: every tests/cases/bench_*.patch)
 set -u
 cd "$(dirname "$0")/../.."
@@ -13,6 +13,9 @@ fi
 for patch in "$@"; do
   name=$(basename "$patch" .patch)
   run=$(sed -n 's/^Expected: \(test=[^ ]*\) .*/\1/p' "$patch")
+  period=$(sed -n 's/^Period: \([0-9.]*\)$/\1/p' "$patch")
+  period=${period:-1.176}
+  message=$(sed -n 's/^Message: \(.*\)$/\1/p' "$patch")
   dir=$work/$name
 
   # Copy the sources and damage them
@@ -35,10 +38,13 @@ for patch in "$@"; do
     continue
   fi
   args=$(echo "+$run" | sed 's/,/ +/g')
-  (cd "$dir" && timeout 120 obj/sxm_slice_tb $args +period_ns=1.176) > "$dir/run.log" 2>&1
+  (cd "$dir" && timeout 120 obj/sxm_slice_tb $args +period_ns=$period) > "$dir/run.log" 2>&1
   # A failed assertion in the RTL stops the run before the testbench can print its verdict
-  if grep -q -e '^BENCH FAIL' -e 'Assertion failed' "$dir/run.log"; then
-    echo "$name: caught by $run: $(grep -m1 -e 'FAIL at' -e 'Assertion failed' "$dir/run.log" | cut -c1-160)"
+  if [ -n "$message" ] && ! grep -q "FAIL at .*$message" "$dir/run.log"; then
+    echo "$name: NOT caught by $run at $period ns with the message '$message'"
+    status=1
+  elif grep -q -e '^BENCH FAIL' -e 'Assertion failed' "$dir/run.log"; then
+    echo "$name: caught by $run at $period ns: $(grep -m1 -e 'FAIL at' -e 'Assertion failed' "$dir/run.log" | cut -c1-160)"
   else
     echo "$name: NOT caught by $run"
     status=1
