@@ -406,11 +406,47 @@ reads "not yet recorded", or "planned" where the check does not exist yet.
        the 10 ns ``regclk``. At 1.000 ns the stream ends first, and the step
        stops on its own precondition, so it cannot show at 1 GHz that a
        commit and a load during bad indexes read no macro.
-     - None in the design, whose outputs stay correct. The stream's length
-       would have to follow the clock ratio, and the testbench is locked.
+     - None in the design, whose outputs stay correct. The stream now goes
+       on until the accesses end (R27).
      - Sign-off's bench, coverage, mutant and netlist-simulation items of
-       the 1 GHz slice.
-     - Open, in signoff/pending (run 19). The step passes at 1.176 ns.
+       the 1 GHz slice, and the bad bench ``bench_fixed_error_stream``,
+       which puts the fixed stream back and stops at 1.000 ns.
+     - Run 22. The step passes at 1.176, 1.000 and 0.800 ns.
+   * - R27
+     - serious
+     - Steps of the testbench queue a stream of a fixed number of ``clk``
+       cycles for register work counted in ``regclk`` cycles. The faster
+       ``clk`` runs, the less of the work falls inside the stream. At
+       0.800 ns three runs stopped on their preconditions or expected
+       PENDING, and at 1.176 ns two steps already did part of their work
+       after the stream, unchecked, and a held SELECT read came so late that
+       it would have ended after the stream unheld.
+     - Open streams that go on until the register work that they cover has
+       ended, or until the access that they hold off has waited 8
+       ``regclk`` edges, each at least its old length. Waits on held
+       accesses count the stream still queued.
+     - ``make bench-periods``: all twelve runs at 1.176, 1.000 and
+       0.800 ns, at depths 64 and 128, in CI.
+     - Run 22. 72 of 72 runs pass. The old bench failed 3 runs at
+       0.800 ns at depth 64, 2 at depth 128, and ``test=errors`` at
+       1.000 ns.
+   * - R28
+     - minor
+     - The Interface said that an access repeated after ``reg_rst_n``, or
+       after ``rst_n`` before the acknowledge is seen, leaves the same
+       result because no register clears on access. ERROR and
+       STATUS.CORE_RESET are write-1-to-clear, so a repeated write of 1s
+       also clears what set between the two performances, after ``rst_n``
+       the CORE_RESET flag that this reset set among them.
+     - The Interface, section Resets in Mid-Traffic, and the Specification
+       say so. The command sequence loses nothing by it, because a command
+       issued after CORE_RESET is cleared comes after the reset.
+     - ``test=reset_reg``, last step: a write of 1 to ERROR.BAD_OP,
+       ``reg_rst_n`` before its acknowledge, BAD_OP set again between the
+       two performances (checked from the model), then ERROR read with
+       BAD_OP clear. The ``rst_n`` and CORE_RESET case has no step of its
+       own; the model allows either outcome there.
+     - Run 22. The step passes at all three periods and both depths.
 
 The review found these parts sound: the Clos bit count (1,664 = 4 x 352 +
 256) and a non-blocking setting for every permutation and for broadcast, the

@@ -950,7 +950,13 @@ Each reset can be applied alone while the other domain runs.
        transfer ends, or it does not and the access is performed again after
        reset from the same hold registers. Because no register of the map
        increments or clears on access, and SELECT keeps its value across the
-       reset, the repeated access leaves the same result as the first.
+       reset, the repeated access leaves the same result as the first, with
+       one exception. ERROR and STATUS.CORE_RESET are write-1-to-clear, so a
+       repeated write of 1s also clears what set between ``rst_n`` and the
+       second performance: errors of those bits, and the CORE_RESET flag
+       that this ``rst_n`` set. The command sequence in section Commands
+       loses nothing by it, because a command that you issue after clearing
+       CORE_RESET comes after the reset.
    * - ``rst_n`` with a command queued
      - The command is discarded and PENDING reads 0, although the command
        was acknowledged. STATUS.CORE_RESET reads 1, and you issue the
@@ -967,11 +973,15 @@ Each reset can be applied alone while the other domain runs.
      - ``fwd`` and ``reg_ack`` are cleared. The core has performed the
        access and drops its acknowledge once the synchronized request falls.
        A request still held is forwarded and performed a second time with
-       the same result. A repeated COMMIT is held until the first has reached
-       its macro and then writes the same word again.
+       the same result, except for a write of 1s to ERROR, which also clears
+       any error of those bits that set between the two performances. A
+       repeated COMMIT is held until the first has reached its macro and then
+       writes the same word again.
    * - ``reg_rst_n`` with ``reg_ack`` = 1
      - ``reg_ack`` falls and ``reg_rdata`` keeps its value. A request still
-       held is performed a second time with the same result.
+       held is performed a second time with the same result, except for a
+       write of 1s to ERROR, which also clears any error of those bits that
+       set between the two performances.
    * - ``reg_rst_n`` during a stream
      - The stream is not affected.
 

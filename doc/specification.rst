@@ -540,7 +540,9 @@ Each reset alone:
        second time with the same result. The stream is not affected.
 
 No auto-increment and directly addressed buffer words make a repeated
-transfer write the same bits again (the Design Review, finding R5). SELECT
+transfer write the same bits again (the Design Review, finding R5). The
+write-1-to-clear bits are the exception: a repeated write of 1s to ERROR or
+STATUS.CORE_RESET also clears what set between the two performances. SELECT
 has no reset, so a COMMAND write repeated after ``rst_n`` acts on the same
 entry and macro as the first time. The Interface, section Resets in
 Mid-Traffic, gives the outcome for each register.
