@@ -250,6 +250,16 @@ wires.
      - 0
      - 31,638
      - ``75bb369``
+   * - 22
+     - testbench, RTL of both levels
+     - twelve runs at 1.176, 1.000 and 0.800 ns at depths 64 and 128, all pass; bench, coverage and mutants of all four configurations pass
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``a7f7a05``
 
 Records:
 
@@ -276,3 +286,4 @@ Records:
    19_1ghz_closure
    20_release_1_2
    21_release_1_2_1ghz
+   22_bench_clock_ratio
