@@ -1330,11 +1330,13 @@ Verification
 ------------
 
 The testbench runs ``clk`` at the grade's period and ``regclk`` at 10 ns, as
-at 850 MHz. Every run passes at 1.000 ns but ``test=errors``, whose step 6
-needs its 2,000-cycle stream of bad indexes to outlast two commits and two
-macro reads on ``regclk``. At 1.000 ns the stream ends first and the step
-stops on its own precondition, with no wrong output. That item stays open
-(Design Review, finding R26), because the testbench is locked.
+at 850 MHz. No step depends on the ratio of the two clocks. A stream that
+must cover register work goes on until that work has ended, or until the
+access that it holds off has waited 8 ``regclk`` edges (Design Review,
+findings R26 and R27). ``make bench-periods`` runs all twelve runs at 1.176,
+1.000 and 0.800 ns at both depths, of which 0.800 ns is no grade. At
+1.000 ns the slice reaches 100% of lines and branches and its mutant draw
+catches 29 of 30 and 19 of 20, as at 850 MHz (run 22).
 
 Building the Grade
 ------------------
