@@ -261,6 +261,17 @@ wires.
      - not run
      - ``a7f7a05``
 
+   * - 23
+     - both (depth 64), both grades
+     - release 1.2.1: SIGNOFF PASS at both levels and both grades under the release bars; own checks 6 of 6 each; hand-off; site check
+     - +127.7 / +59.5
+     - 0
+     - +11.9 / +10.1
+     - all free
+     - 0
+     - 30,588 / 31,638
+     - ``b87f731``
+
 Records:
 
 .. toctree::
@@ -287,3 +298,4 @@ Records:
    20_release_1_2
    21_release_1_2_1ghz
    22_bench_clock_ratio
+   23_release_1_2_1
