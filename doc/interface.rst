@@ -478,6 +478,11 @@ read-only register is acknowledged and has no effect.
      - WO, reads 0
      - none
      -
+   * - 0x006
+     - ERROR_INFO
+     - RO
+     - 0x00000000
+     - ``rst_n``
    * - 0x008 to 0x00F
      - BUFFER0 to BUFFER7
      - RW
@@ -535,6 +540,20 @@ Fields
      - BAD_SELECT
      - A COMMIT or LOAD had SELECT.ENTRY of 64 or more or SELECT.MACRO = 7.
        At depth 128 only SELECT.MACRO = 7 sets it.
+   * - ERROR_INFO
+     - [2:0]
+     - CAUSE
+     - ERROR bit number of the recorded error, 0 (COLLISION) to 4
+       (BAD_SELECT)
+   * - ERROR_INFO
+     - [22:16]
+     - INDEX
+     - Index of the recorded error (section Error Info)
+   * - ERROR_INFO
+     - [31]
+     - VALID
+     - 1 while ERROR is not zero. The whole register reads 0 while VALID
+       is 0.
    * - SELECT
      - [6:0]
      - ENTRY
@@ -561,6 +580,83 @@ SELECT and the buffer words have no reset. They are unknown at power-up and
 keep their values across both resets, so you must write SELECT before the
 first command.
 
+Error Info
+----------
+
+ERROR_INFO exists from release 1.3 on. It was added as an ECO of the
+released layouts of both grades, and earlier releases read 0 at its address
+as at any unmapped one.
+
+ERROR_INFO records the first error since ERROR was last zero, so that you
+can tell which error came first and which instruction or command caused it.
+It is loaded in every cycle in which an error bit sets and no ERROR bit is
+left set by that cycle's write of 1s to ERROR. It then takes VALID = 1 and
+the CAUSE and INDEX of the lowest-numbered bit that sets in that cycle. In
+every other cycle it holds. VALID is cleared in the cycle in which ERROR
+becomes zero, so it always equals ERROR != 0.
+
+A later error therefore leaves the record alone until every ERROR bit has
+been cleared. If you clear the recorded bit alone while another bit stays
+set, ERROR_INFO keeps naming the cleared bit. Read ERROR_INFO before you
+write 1s to ERROR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - CAUSE
+     - INDEX
+   * - 0 COLLISION
+     - 0
+   * - 1 BAD_OP
+     - 0, whatever ``instr_pattern`` was
+   * - 2 BAD_INDEX
+     - ``instr_pattern`` of the PERMUTE that set the bit
+   * - 3 ENTRY_BUSY
+     - ``instr_pattern`` of the PERMUTE that set the bit, which is the entry
+       of the pending COMMIT
+   * - 4 BAD_SELECT
+     - SELECT.ENTRY of the COMMIT or LOAD that set the bit
+
+The table gives the outcome where ERROR_INFO meets other events. Edge n is
+the first ``clk`` edge that samples ``rst_n`` = 1, as in section First
+Accepted Cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Several errors set in one cycle while ERROR is zero
+     - ERROR_INFO takes the lowest-numbered of them. ERROR shows them all.
+   * - A write of 1s to ERROR in the cycle in which an error sets, and no
+       other ERROR bit is left set
+     - The new error is recorded, also when its bit is one that the write
+       clears and was set before. ERROR keeps that bit, because the set
+       wins.
+   * - The same write with another ERROR bit left set
+     - ERROR_INFO keeps its record.
+   * - A read of ERROR_INFO performed in the cycle in which it is loaded
+     - The read returns the value from before, 0 or the earlier record. A
+       read performed in the next cycle or later returns the new record. A
+       read of ERROR behaves the same way.
+   * - An error from the first accepted instruction after ``rst_n``
+     - An instruction in cycle n+1 that sets BAD_OP or BAD_INDEX loads ERROR
+       and ERROR_INFO in cycle n+2 (its S0), as in any other cycle. No
+       error can set in cycle n+1.
+   * - A read of ERROR_INFO held through ``rst_n``
+     - It is performed in cycle n+3 at the earliest. Performed there, it
+       returns the error of an instruction in cycle n+1 but not that of one
+       in cycle n+2, which is recorded in the same cycle.
+   * - A write of 1s to ERROR performed twice around ``reg_rst_n`` (section
+       Resets in Mid-Traffic)
+     - Each performance acts as a write of its own. An error of the written
+       bits that sets between the two is cleared again by the second, in
+       ERROR and so in ERROR_INFO, which reads 0 after it if no other bit is
+       set. If ERROR was zero after the first performance, an error of a
+       bit not written that sets between the two is recorded and stays.
+
 Commands
 --------
 
@@ -574,8 +670,8 @@ While PENDING is 1, accesses to SELECT, COMMAND and BUFFER0 to BUFFER7 (reads
 and writes) are held without an acknowledge until PENDING clears. They are
 then performed. A read of a buffer word after a LOAD therefore returns the
 loaded word, and a write to SELECT or a buffer word right after a command
-cannot change what the command writes or loads. INFO, MODE, STATUS and ERROR
-are served at once, so they stay readable during a stream.
+cannot change what the command writes or loads. INFO, MODE, STATUS, ERROR
+and ERROR_INFO are served at once, so they stay readable during a stream.
 
 A COMMIT or LOAD whose selection is out of range does nothing, is not queued
 and sets ERROR.BAD_SELECT. The write to COMMAND is acknowledged as usual.
@@ -852,7 +948,7 @@ Where Requests Meet
      - Acknowledged, nothing queued, ERROR.BAD_SELECT set.
    * - Access to SELECT, COMMAND or a buffer word while PENDING is 1
      - Held without an acknowledge until PENDING clears, then performed.
-   * - Access to INFO, MODE, STATUS or ERROR while PENDING is 1
+   * - Access to INFO, MODE, STATUS, ERROR or ERROR_INFO while PENDING is 1
      - Served at once.
    * - A write of 1 to an ERROR bit in the cycle in which an event sets it
      - The event wins and the bit reads 1 afterwards, so no event is lost.
@@ -938,9 +1034,9 @@ Each reset can be applied alone while the other domain runs.
      - Outcome
    * - ``rst_n`` during a stream
      - Instructions, vectors, partial and completed tiles in flight are
-       discarded. No operation is in force after reset. MODE and ERROR
-       read 0 and STATUS reads 0x00000002. SELECT, the pattern table and
-       the buffer keep their contents.
+       discarded. No operation is in force after reset. MODE, ERROR and
+       ERROR_INFO read 0 and STATUS reads 0x00000002. SELECT, the pattern
+       table and the buffer keep their contents.
    * - ``rst_n`` with a request forwarded but not yet performed
      - ``reg_ack`` stays 0 while the core is in reset. The access is
        performed once after reset.
@@ -953,10 +1049,11 @@ Each reset can be applied alone while the other domain runs.
        reset, the repeated access leaves the same result as the first, with
        one exception. ERROR and STATUS.CORE_RESET are write-1-to-clear, so a
        repeated write of 1s also clears what set between ``rst_n`` and the
-       second performance: errors of those bits, and the CORE_RESET flag
-       that this ``rst_n`` set. The command sequence in section Commands
-       loses nothing by it, because a command that you issue after clearing
-       CORE_RESET comes after the reset.
+       second performance: errors of those bits, in ERROR and so in
+       ERROR_INFO, and the CORE_RESET flag that this ``rst_n`` set. The
+       command sequence in section Commands loses nothing by it, because a
+       command that you issue after clearing CORE_RESET comes after the
+       reset.
    * - ``rst_n`` with a command queued
      - The command is discarded and PENDING reads 0, although the command
        was acknowledged. STATUS.CORE_RESET reads 1, and you issue the
@@ -974,16 +1071,17 @@ Each reset can be applied alone while the other domain runs.
        access and drops its acknowledge once the synchronized request falls.
        A request still held is forwarded and performed a second time with
        the same result, except for a write of 1s to ERROR, which also clears
-       any error of those bits that set between the two performances. A
-       repeated COMMIT is held until the first has reached its macro and then
-       writes the same word again.
+       any error of those bits that set between the two performances, in
+       ERROR and so in ERROR_INFO. A repeated COMMIT is held until the first
+       has reached its macro and then writes the same word again.
    * - ``reg_rst_n`` with ``reg_ack`` = 1
      - ``reg_ack`` falls and ``reg_rdata`` keeps its value. A request still
        held is performed a second time with the same result, except for a
        write of 1s to ERROR, which also clears any error of those bits that
-       set between the two performances.
+       set between the two performances, in ERROR and so in ERROR_INFO.
    * - ``reg_rst_n`` during a stream
-     - The stream is not affected.
+     - The stream is not affected, and ERROR and ERROR_INFO keep their
+       values.
 
 No transfer is performed with a different address or data, because there is
 no auto-increment and the hold registers are loaded only when ``fwd`` sets.

@@ -287,7 +287,7 @@ PERMUTE instructions that name entry e at intervals of 5 cycles or less keep
 one of them in S0 to S4 in every cycle and hold a COMMIT to entry e off. When
 they come every 6 cycles or more and no other instruction reads the macro, a
 COMMIT to the entry in use is written within one interval. PENDING shows the
-wait, and INFO, MODE, STATUS and ERROR stay readable meanwhile.
+wait, and INFO, MODE, STATUS, ERROR and ERROR_INFO stay readable meanwhile.
 
 
 Transpose
@@ -400,6 +400,57 @@ schedule leaves 13 cycles between the last row of a tile and the first vector
 to be permuted.
 
 
+Error Registers
+===============
+
+The register file keeps the five sticky ERROR bits on ``clk``. A bit is set
+by its event and cleared by a write of 1, and the set wins in a cycle that
+has both. COLLISION is set from ``u_group0.collision``, registered once more
+in the top. BAD_OP and BAD_INDEX are set at S0 from the instruction register,
+ENTRY_BUSY at S0 by the pattern table, and BAD_SELECT in the cycle that
+performs the COMMAND write.
+
+From release 1.3 on, the register file also holds ERROR_INFO, the record of
+the first error since ERROR was last zero (the Interface, section Error
+Info). It was added to the released layouts as an ECO. Its cause and index
+are loaded in every cycle in which ``error_set`` is not zero and
+``error & ~error_clear`` is, that is where an error sets and no ERROR bit
+survives the cycle's write of 1s. A priority chain takes the lowest bit that
+sets. VALID is not stored, because it equals ERROR != 0. The read returns 0
+while ERROR is zero, so the cause and index flops need no reset.
+
+The index needs no new pipeline register, because a registered copy is there
+in the cycle in which each bit sets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Cause
+     - Index taken from
+     - Cycle
+   * - BAD_INDEX
+     - Instruction register (``stage_index[0]``, the pattern index of S0),
+       carried from the instruction pipe as ``pattern_index``
+     - S0
+   * - ENTRY_BUSY
+     - SELECT.ENTRY. The PERMUTE sets the bit only when its index matches
+       SELECT.ENTRY, which cannot change while the COMMIT is pending.
+     - S0
+   * - BAD_SELECT
+     - SELECT.ENTRY
+     - The cycle that performs the COMMAND write
+   * - COLLISION, BAD_OP
+     - None, the index is 0
+     -
+
+The ECO adds 10 flops to the top's ``clk`` domain (3 for the cause and 7 for
+the index, each with a load enable), the load condition, the priority chain,
+the index select and one more entry of the read select, and a 7-bit port on
+the register file. The instruction pipe, the pattern table and the
+partition are unchanged.
+
+
 Hazards
 =======
 
@@ -434,6 +485,10 @@ Requests Meet.
        acknowledge until PENDING clears.
    * - Staging bank ports
      - At most one write and one read per bank per cycle, by the bank mapping.
+   * - Several errors, or an error and a write of 1s, in one cycle
+     - Every bit that sets is set, and the set wins over the clear.
+       ERROR_INFO takes the lowest bit that sets if no ERROR bit survives
+       the write (section Error Registers).
    * - Reset of one clock domain alone
      - The four-phase handshake recovers from either reset, and a cut
        transfer is performed once or twice (section Resets).
@@ -490,6 +545,7 @@ Both resets are synchronous and active low. The top registers ``rst_n`` once
 full cycle. ``reg_rst_n`` is registered once on ``regclk`` (``reg_rst_q``).
 Only control state is reset. This covers the valids, tokens, the op in force,
 tile counters, the tile slot, PENDING, the handshake flops, MODE and ERROR.
+ERROR_INFO reads 0 with ERROR, and its cause and index flops are not reset.
 STATUS.CORE_RESET is the exception, because ``rst_n`` sets it and software
 clears it.
 Data registers, SELECT, the buffer and all macros are not reset. SELECT is
@@ -542,7 +598,8 @@ Each reset alone:
 No auto-increment and directly addressed buffer words make a repeated
 transfer write the same bits again (the Design Review, finding R5). The
 write-1-to-clear bits are the exception: a repeated write of 1s to ERROR or
-STATUS.CORE_RESET also clears what set between the two performances. SELECT
+STATUS.CORE_RESET also clears what set between the two performances, and
+ERROR_INFO follows ERROR. SELECT
 has no reset, so a COMMAND write repeated after ``rst_n`` acts on the same
 entry and macro as the first time. The Interface, section Resets in
 Mid-Traffic, gives the outcome for each register.
