@@ -133,6 +133,41 @@ bench-cases:
 bench-cases-stream:
 	tests/cases/run_bench_cases.sh tests/cases/bench_fixed_error_stream.patch
 
+# Bad ERROR_INFO logic that the ECO's bench must catch, each on top of the ECO's patch
+.PHONY: eco-bench-cases
+eco-bench-cases:
+	BASE_PATCH=eco/error_info.patch CASES_DIR=$(BUILD)/eco/cases tests/cases/run_bench_cases.sh tests/cases/eco_*.patch
+
+# Sources with ERROR_INFO: rtl, models and tb with the ECO's patch applied, for the bench
+# and the ECO's sign-off configurations
+ECO_SRC = $(BUILD)/eco/src
+.PHONY: eco-src
+eco-src:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl models tb $(ECO_SRC)/
+	patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch -d $(ECO_SRC) < eco/error_info.patch
+
+# Synthesis of the patched copy for the grade, into build/sxm_slice_eco or build/sxm_slice_1ghz_eco
+# The synthesis script reads rtl/ where it runs, so it runs in the copy, beside links to the
+# constraints, the tools' folder and the kit. The partition keeps its released slow view.
+ECO_DIR = $(BUILD)/$(TOP)$(G)_eco
+.PHONY: eco-synth
+eco-synth: eco-src build/kit/kit.tcl
+	ln -sfn $(CURDIR)/constraints $(ECO_SRC)/constraints
+	ln -sfn $(CURDIR)/tools $(ECO_SRC)/tools
+	mkdir -p $(ECO_SRC)/build
+	ln -sfn $(abspath $(KIT)) $(ECO_SRC)/build/kit
+	rm -rf $(ECO_DIR)/synth
+	mkdir -p $(ECO_DIR)/synth
+	@cd $(ECO_SRC) && start=$$(date +%s); \
+	THREADS=$(THREADS) SYNTH_DIR=$(abspath $(ECO_DIR))/synth SYNTH_SDC=$(SDC_$(TOP)) \
+	  PARTITION_SLOW_VIEW=$(abspath $(PARTITION_VIEWS))/$(PARTITION)_slow.lib \
+	  $(SYNTH_RUN) $(TOP) > $(abspath $(ECO_DIR))/synth/synth.log 2>&1 || { tail -30 $(abspath $(ECO_DIR))/synth/synth.log; exit 1; }; \
+	echo "run_time_s $$(( $$(date +%s) - start ))" >> $(abspath $(ECO_DIR))/synth/summary.txt
+	@cat $(ECO_DIR)/synth/summary.txt
+	@tclsh scripts/count_slvt.tcl $(ECO_DIR)/synth/netlist.v > $(ECO_DIR)/synth/vt_mix.txt 2>&1; status=$$?; cat $(ECO_DIR)/synth/vt_mix.txt; exit $$status
+
 # Parasitics of a routed level, when the sign-off run has written none
 # The routed database is not a prerequisite, so that no check starts the layout flow:
 # the recipe runs every time and extracts only where the files are missing or older.

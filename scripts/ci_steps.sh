@@ -58,6 +58,13 @@ step vt_count_bad_case bash -c '! tclsh scripts/count_slvt.tcl tests/cases/slvt_
 step bench_periods make bench-periods BENCH_JOBS=$threads
 step bench_stream_bad_case make bench-cases-stream
 
+# The ERROR_INFO ECO: its patched copy, the design and bench checks of both grades' ECO
+# configurations, and its bad RTL
+step eco_src make eco-src
+step eco_function signoff run signoff/sxm_slice_eco.toml -j $jobs --only design,bench --out build/ci/eco_function
+step eco_function_1ghz signoff run signoff/sxm_slice_eco_1ghz.toml -j $jobs --only design,bench --out build/ci/eco_function_1ghz
+step eco_bad_cases make eco-bench-cases
+
 # Four-state simulation of the RTL, and its bad input
 step four_state make four-state
 step four_state_bad_case make four-state-bad

@@ -1,19 +1,22 @@
 #!/usr/bin/env bash
 # Slice testbench at several clk periods
-# Usage: tests/bench_periods.sh [-d DEPTH] [-j JOBS] [-o DIR] PERIOD_NS...
+# Usage: tests/bench_periods.sh [-d DEPTH] [-j JOBS] [-o DIR] [-s DIR] PERIOD_NS...
 # Runs the twelve runs of the design description at each period, on a copy of rtl, models
 # and tb built for the table depth given (64 by default), and prints each run's cycle count.
+# -s takes rtl, models and tb from another folder, such as a patched copy.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 depth=64
 jobs=4
 out=build/bench/periods
-while getopts "d:j:o:" option; do
+sources=.
+while getopts "d:j:o:s:" option; do
   case $option in
     d) depth=$OPTARG ;;
     j) jobs=$OPTARG ;;
     o) out=$OPTARG ;;
+    s) sources=$OPTARG ;;
     *) echo "bench_periods: unknown option"; exit 2 ;;
   esac
 done
@@ -26,12 +29,15 @@ case $depth in
   64|128) ;;
   *) echo "bench_periods: depth must be 64 or 128, not $depth"; exit 2 ;;
 esac
+for folder in rtl models tb; do
+  [ -d "$sources/$folder" ] || { echo "bench_periods: no $folder in $sources"; exit 2; }
+done
 
 # Copy the sources and set the depth in the RTL and the model
 dir=$out/depth$depth
 rm -rf "$dir"
 mkdir -p "$dir"
-cp -r rtl models tb "$dir"/
+cp -r "$sources/rtl" "$sources/models" "$sources/tb" "$dir"/
 sed -i "s/^\( *parameter int PATTERN_DEPTH *= *\)[0-9]*/\1$depth/" "$dir/rtl/sxm_slice.sv"
 sed -i "s/^\( *localparam int DEPTH *= *\)[0-9]*;/\1$depth;/" "$dir/tb/sxm_model.sv"
 grep -q "PATTERN_DEPTH = $depth" "$dir/rtl/sxm_slice.sv" && grep -q "DEPTH *= $depth;" "$dir/tb/sxm_model.sv" || {

@@ -1,10 +1,13 @@
 #!/bin/sh
 # Bad RTL and bad benches against the slice testbench
 # Usage: tests/cases/run_bench_cases.sh [PATCH...]   (default: every tests/cases/bench_*.patch)
+# BASE_PATCH names a patch applied to the copy before each case (eco/error_info.patch for the
+# eco_*.patch cases), and CASES_DIR the work folder (build/bench/cases by default).
 set -u
 cd "$(dirname "$0")/../.."
 
-work=build/bench/cases
+work=${CASES_DIR:-build/bench/cases}
+base=${BASE_PATCH:-}
 status=0
 if [ $# -eq 0 ]; then
   set -- tests/cases/bench_*.patch
@@ -22,6 +25,11 @@ for patch in "$@"; do
   rm -rf "$dir"
   mkdir -p "$dir"
   cp -r rtl models tb "$dir"/
+  if [ -n "$base" ] && ! patch -s -p1 --fuzz=0 -d "$dir" < "$base"; then
+    echo "$name: $base does not apply"
+    status=1
+    continue
+  fi
   if ! patch -s -p1 -d "$dir" < "$patch"; then
     echo "$name: patch does not apply"
     status=1
