@@ -168,6 +168,87 @@ eco-synth: eco-src build/kit/kit.tcl
 	@cat $(ECO_DIR)/synth/summary.txt
 	@tclsh scripts/count_slvt.tcl $(ECO_DIR)/synth/netlist.v > $(ECO_DIR)/synth/vt_mix.txt 2>&1; status=$$?; cat $(ECO_DIR)/synth/vt_mix.txt; exit $$status
 
+# Layout of the ECO on the routed slice of the grade, one database a step
+# Each step reads the database of the step before, so make redoes only the steps
+# after the one whose inputs changed. The base's layout is named by its full path,
+# which no rule builds, so that no ECO target can start the base's flow again.
+ECO_BASE = $(abspath $(BUILD)/$(TOP)$(G)/final)
+ECO_SCRIPTS = scripts/eco/eco_setup.tcl $(STAGE_SCRIPTS)
+ECO_RUN = LEVEL=$(TOP) SDC_FILE=$(SDC_$(TOP))
+ECO_LEFS = $(CELL_LEFS) $(MACRO_LEFS) $(PARTITION_LEF)
+
+# Setup slack that the repairs of the new logic aim for, in ps
+# The repair on placement estimates aims well past the released slice's worst setup
+# slack at SS (55.7 ps at 1 GHz), since the routed wires take much of it. The routed
+# repair mends misses alone: a margin there made the repair try moves, take them back
+# and still leave the nets that it had touched without wires.
+ECO_SETUP_MARGIN = 0
+ECO_PLACED_SETUP_MARGIN = 110
+
+# Run one ECO step: script, input database, output folder, log name, extra settings
+define eco_step
+	mkdir -p $(3)
+	@start=$$(date +%s); \
+	$(ECO_RUN) DESIGN_DB=$(2) OUT_DIR=$(3) $(5) $(PNR) $(1) > $(3)/$(4).log 2>&1 || { grep -E 'FLOW-ERROR|^\[ERROR' $(3)/$(4).log; tail -5 $(3)/$(4).log; exit 1; }; \
+	echo "run_time_s $$(( $$(date +%s) - start ))" >> $(3)/$(4).log
+	@grep -E '^(ECO|Legalized|run_time_s)' $(3)/$(4).log
+endef
+
+# Copy the changed registers' cones from the ECO netlist and sweep the old ones
+$(ECO_DIR)/patch/patch.odb: $(ECO_BASE)/final.odb $(ECO_BASE)/final.v $(NETLIST_$(TOP)) $(ECO_DIR)/synth/netlist.v \
+    scripts/eco/eco_patch.py scripts/eco/patch.tcl $(ECO_SCRIPTS)
+	mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/eco/eco_patch.py --base $(NETLIST_$(TOP)) --eco $(ECO_DIR)/synth/netlist.v \
+	  --layout $(ECO_BASE)/final.v --base-registers $(dir $(NETLIST_$(TOP)))registers.tsv \
+	  --eco-registers $(ECO_DIR)/synth/registers.tsv --lef $(ECO_LEFS) --liberty $(LIBS_SLOW) \
+	  --tcl $(@D)/cones.tcl --report $(@D)/cones.tsv > $(@D)/cones.log 2>&1; status=$$?; cat $(@D)/cones.log; exit $$status
+	$(call eco_step,scripts/eco/patch.tcl,$<,$(@D),patch,PATCH_TCL=$(@D)/cones.tcl)
+
+# Place the new cells beside their pins, with every released cell locked
+$(ECO_DIR)/place/place.odb: $(ECO_DIR)/patch/patch.odb scripts/eco/place.tcl $(ECO_SCRIPTS)
+	$(call eco_step,scripts/eco/place.tcl,$<,$(@D),place,ADDED_CELLS=$(<D)/added_cells.txt)
+
+# Swap the new flops to scan flops, stitch them into the clk chains and clock them
+$(ECO_DIR)/scan/scan.odb: $(ECO_DIR)/place/place.odb scripts/eco/scan.tcl $(ECO_SCRIPTS)
+	$(call eco_step,scripts/eco/scan.tcl,$<,$(@D),scan,ADDED_CELLS=$(ECO_DIR)/patch/added_cells.txt SETUP_MARGIN=$(ECO_PLACED_SETUP_MARGIN))
+
+# Route the nets that the steps before touched, and fill the rows again
+$(ECO_DIR)/route/route.odb: $(ECO_DIR)/scan/scan.odb scripts/eco/route.tcl $(ECO_SCRIPTS)
+	$(call eco_step,scripts/eco/route.tcl,$<,$(@D),route,ADDED_CELLS=$(ECO_DIR)/patch/added_cells.txt)
+
+# Time both corners on extracted wires, repair the new logic and route again what changed
+$(ECO_DIR)/repair/repair.odb: $(ECO_DIR)/route/route.odb scripts/eco/repair.tcl $(ECO_SCRIPTS)
+	$(call eco_step,scripts/eco/repair.tcl,$<,$(@D),repair,\
+	  ADDED_CELLS=$(ECO_DIR)/patch/added_cells.txt REPAIR_CELLS=$(ECO_DIR)/scan/repair_cells.txt SETUP_MARGIN=$(ECO_SETUP_MARGIN))
+
+# Fill, write and report the final slice by the base's own final stage
+# The base's clock cells keep their flavours, so the stage gets no swaps.
+$(ECO_DIR)/final/final.def $(ECO_DIR)/final/final.odb $(ECO_DIR)/final/final.v &: \
+    $(ECO_DIR)/repair/repair.odb $(SDC_$(TOP)) $(ROUTE_SCRIPT_$(TOP)) $(STAGE_SCRIPTS)
+	mkdir -p $(@D)
+	echo "# no clock cell swaps" > $(@D)/clock_swaps.tcl
+	@start=$$(date +%s); \
+	LEVEL=$(TOP) ROUTE_STAGE=final DESIGN_DB=$< SDC_FILE=$(SDC_$(TOP)) OUT_DIR=$(@D) CLOCK_SWAPS=$(@D)/clock_swaps.tcl \
+	  $(PNR) $(ROUTE_SCRIPT_$(TOP)) > $(@D)/final.log 2>&1 || { tail -20 $(@D)/final.log; exit 1; }; \
+	echo "run_time_s $$(( $$(date +%s) - start ))" >> $(@D)/final.log
+	@grep -E '^(Design area|worst slack|tns|run_time_s)' $(@D)/final.log
+
+# The partition's GDS is named in the recipe alone, so that no ECO target rebuilds it
+$(ECO_DIR)/final/final.gds: $(ECO_DIR)/final/final.def flow/gds_merge.py
+	DEF_FILE=$< GDS_FILE=$@ CELL_GDS="$(CELL_GDS_$(TOP))" LAYER_MAP_FILE=$(LAYER_MAP_FILE) \
+	  MACRO_LEFS="$(MACRO_LEFS) $(GDS_LEFS_$(TOP))" BLACK_BOXES="$(GDS_BLACK_BOXES)" \
+	  $(PYTHON_EXE) flow/gds_merge.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	@grep -E '^(Black boxes|Pin shapes|Wrote)' $(@D)/gds.log
+
+.PHONY: eco-patch eco-place eco-scan eco-route eco-repair eco-final eco-layout
+eco-patch: $(ECO_DIR)/patch/patch.odb
+eco-place: $(ECO_DIR)/place/place.odb
+eco-scan: $(ECO_DIR)/scan/scan.odb
+eco-route: $(ECO_DIR)/route/route.odb
+eco-repair: $(ECO_DIR)/repair/repair.odb
+eco-final: $(ECO_DIR)/final/final.gds
+eco-layout: eco-final
+
 # Parasitics of a routed level, when the sign-off run has written none
 # The routed database is not a prerequisite, so that no check starts the layout flow:
 # the recipe runs every time and extracts only where the files are missing or older.

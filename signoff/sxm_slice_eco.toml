@@ -18,13 +18,13 @@ except = [
   # New flops of ERROR_INFO, new sinks of the clock tree
   "u_registers.info_cause*", "u_registers.info_index*",
   # Cells of the old read-data cones that nothing reads any more, removed
-  "_18704_", "_18705_", "_18708_", "_18709_", "_18710_", "_24062_", "_24065_", "_24066_", "_24067_", "_24070_",
-  "_24072_", "_24073_", "_24074_", "_24075_", "_24076_", "_24077_", "_24078_", "_24079_", "_24080_", "_24081_",
-  "_24082_", "_24083_", "_24084_", "_24087_", "_24088_", "_24166_", "_24167_", "_24168_", "_24169_", "_24170_",
-  "_24171_", "_24172_", "_24173_", "_24174_", "_24175_", "_24176_", "_24177_", "_24178_", "_24179_", "_24180_",
-  "_24181_", "_24182_", "_24183_", "_24184_", "_24185_", "_24186_", "_24187_", "_24188_", "_24189_", "_24190_",
-  "_24191_", "_24192_", "_24193_", "_24194_", "_24195_", "_24196_", "_24197_", "_24198_", "_24199_", "_24200_",
-  "_24237_", "load_slew319646", "load_slew331854", "load_slew333130", "rebuffer335424",
+  "_18707_", "_18708_", "_18712_", "_18713_", "_18714_", "_24069_", "_24070_", "_24071_", "_24072_", "_24075_",
+  "_24077_", "_24078_", "_24079_", "_24080_", "_24081_", "_24082_", "_24083_", "_24084_", "_24085_", "_24086_",
+  "_24087_", "_24088_", "_24089_", "_24092_", "_24093_", "_24170_", "_24171_", "_24172_", "_24173_", "_24174_",
+  "_24175_", "_24176_", "_24177_", "_24178_", "_24179_", "_24180_", "_24181_", "_24182_", "_24183_", "_24184_",
+  "_24185_", "_24186_", "_24187_", "_24188_", "_24189_", "_24190_", "_24191_", "_24192_", "_24193_", "_24194_",
+  "_24195_", "_24196_", "_24197_", "_24198_", "_24199_", "_24200_", "_24201_", "_24202_", "_24203_", "_24204_",
+  "_24237_", "load_slew333662",
 ]
 reason = "ERROR_INFO adds ten flops, which are new sinks on existing clock leaves, and changes the read data of eleven bits, whose old cones lose the gates that nothing reads any more"
 
