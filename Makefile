@@ -104,7 +104,7 @@ FOUR_STATE_PLUSARGS_1ghz = +period_ns=1.000
 .PHONY: four-state four-state-bad
 four-state:
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" FOUR_STATE_PLUSARGS="$(FOUR_STATE_PLUSARGS_$(GRADE))" \
-	  scripts/four_state.sh $(FOUR_STATE_DIR)/rtl
+	  scripts/four_state.sh $(FOUR_STATE_DIR)/rtl $(FOUR_STATE_PATCH)
 
 # Show that it fails on RTL with a reset removed
 four-state-bad:
@@ -239,6 +239,28 @@ $(ECO_DIR)/final/final.gds: $(ECO_DIR)/final/final.def flow/gds_merge.py
 	  MACRO_LEFS="$(MACRO_LEFS) $(GDS_LEFS_$(TOP))" BLACK_BOXES="$(GDS_BLACK_BOXES)" \
 	  $(PYTHON_EXE) flow/gds_merge.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 	@grep -E '^(Black boxes|Pin shapes|Wrote)' $(@D)/gds.log
+
+# Abstract views of the ECO'd slice, by the base's rules from the ECO's final database
+ECO_VIEW_SETTINGS = TOP_VIEWS=$(ECO_DIR)/views TOP_VIEW_DB=$(ECO_DIR)/final/final.odb \
+  TOP_VIEW_DEF=$(ECO_DIR)/final/final.def
+.PHONY: eco-views eco-site-check
+eco-views:
+	$(MAKE) --no-print-directory top-views $(ECO_VIEW_SETTINGS)
+
+# The ECO'd slice keeps the released site: its abstract against the base's, size and every pin
+eco-site-check: eco-views
+	$(MAKE) --no-print-directory top-views
+	$(PYTHON_EXE) scripts/site_check.py $(BUILD)/$(TOP)$(G)/views/$(TOP).lef $(ECO_DIR)/views/$(TOP).lef
+
+# Own checks of the ECO'd slice: the same six on its final netlist, the parasitics of its
+# sign-off run, and the patched RTL
+ECO_SIGNOFF = $(BUILD)/signoff/$(TOP)$(G)_eco
+.PHONY: eco-own-checks
+eco-own-checks:
+	$(MAKE) --no-print-directory own-checks OWN_DIR=$(BUILD)/own$(G)_eco \
+	  FINAL_NETLIST_$(TOP)=$(ECO_DIR)/final/final.v \
+	  TOP_SPEF_slow=$(ECO_SIGNOFF)/parasitics/SS.spef TOP_SPEF_fast=$(ECO_SIGNOFF)/parasitics/FF.spef \
+	  FOUR_STATE_PATCH=$(CURDIR)/eco/error_info.patch
 
 .PHONY: eco-patch eco-place eco-scan eco-route eco-repair eco-final eco-layout
 eco-patch: $(ECO_DIR)/patch/patch.odb
@@ -413,7 +435,8 @@ own-checks:
 # final database once that exists. The slice is synthesized after them, because
 # synthesis times the partition by its slow view where one exists. RECORD=1
 # renews runs/signoff.csv, and RELEASE=1 applies the release bars and compares
-# with that record, so the two go in runs of their own.
+# with that record, so the two go in runs of their own. The ERROR_INFO ECO follows
+# on the slice that the base's steps judged, with its own sign-off and checks.
 SIGNOFF_FLAGS = $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)
 .PHONY: signoff handoff
 signoff:
@@ -431,11 +454,30 @@ signoff:
 	$(MAKE) slvt
 	$(MAKE) check-floorplan LEVEL=$(PARTITION)
 	$(MAKE) check-floorplan LEVEL=$(TOP)
+	$(MAKE) eco-synth
+	$(MAKE) eco-layout
+	signoff run signoff/$(TOP)$(G)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)$(G)_eco
+	$(MAKE) eco-own-checks
+	$(MAKE) eco-site-check
 
 # Hand-off views of both levels, from the layouts that make signoff judged
 # The parasitics are the sign-off run's. Where it left a corner out, the flow
 # extracts that corner from the same database (see the parasitics rule above).
 HANDOFF = $(BUILD)/handoff$(G)
+
+# The slice handed off is the ECO'd one from release 1.3 on; HANDOFF_BASE=1 hands off the
+# base layout instead. Its views, parasitics and layout then come from the ECO's folder.
+HANDOFF_BASE ?=
+ifeq ($(HANDOFF_BASE),1)
+  HANDOFF_TOP_NAME = $(TOP)$(G)
+  HANDOFF_TOP_DIR = $(BUILD)/$(TOP)$(G)
+  HANDOFF_TOP_SETTINGS =
+else
+  HANDOFF_TOP_NAME = $(TOP)$(G)_eco
+  HANDOFF_TOP_DIR = $(ECO_DIR)
+  HANDOFF_TOP_SETTINGS = $(ECO_VIEW_SETTINGS) \
+    TOP_SPEF_slow=$(ECO_SIGNOFF)/parasitics/SS.spef TOP_SPEF_fast=$(ECO_SIGNOFF)/parasitics/FF.spef
+endif
 HANDOFF_VIEWS = $(PARTITION_LEF) $(PARTITION_LIBS) $(TOP_LEF) $(TOP_LIBS)
 HANDOFF_SPEFS = $(PARTITION_SPEF_slow) $(PARTITION_SPEF_fast) $(TOP_SPEF_slow) $(TOP_SPEF_fast)
 
@@ -444,40 +486,42 @@ HANDOFF_SPEFS = $(PARTITION_SPEF_slow) $(PARTITION_SPEF_fast) $(TOP_SPEF_slow) $
 # has its reason; FAIL and ERROR stop.
 .PHONY: handoff-check
 handoff-check:
-	@for level in $(PARTITION) $(TOP); do \
-	  gds=$(BUILD)/$${level}$(G)/final/final.gds; report=$(BUILD)/signoff/$${level}$(G)/report.json; \
+	@for pair in $(PARTITION)$(G):$(BUILD)/$(PARTITION)$(G) $(HANDOFF_TOP_NAME):$(HANDOFF_TOP_DIR); do \
+	  level=$${pair%%:*}; folder=$${pair#*:}; \
+	  gds=$$folder/final/final.gds; report=$(BUILD)/signoff/$$level/report.json; \
 	  if ! $(MAKE) -q --no-print-directory $$gds; then \
 	    echo "handoff: the layout of $$level is older than its inputs; run make signoff"; exit 1; fi; \
 	  if [ ! -f $$report ] || [ $$report -ot $$gds ]; then \
 	    echo "handoff: no sign-off of $$level after its layout; run make signoff"; exit 1; fi; \
 	  verdict=$$(grep -o '"verdict": *"[A-Z]*"' $$report | head -1 | grep -o '[A-Z]*"$$' | tr -d '"'); \
 	  if [ "$$verdict" = OPEN ]; then \
-	    echo "handoff: the sign-off of $${level}$(G) is OPEN; these rows of signoff/pending stay open:"; \
-	    grep "^$${level}$(G):" signoff/pending | cut -c1-160 | sed 's/^/handoff:   /'; continue; fi; \
+	    echo "handoff: the sign-off of $$level is OPEN; these rows of signoff/pending stay open:"; \
+	    grep "^$$level:" signoff/pending | cut -c1-160 | sed 's/^/handoff:   /'; continue; fi; \
 	  if [ "$$verdict" != PASS ]; then \
-	    echo "handoff: the sign-off of $${level}$(G) says $${verdict:-nothing}, not PASS"; exit 1; fi; \
-	  echo "handoff: $${level}$(G) passed its sign-off"; \
+	    echo "handoff: the sign-off of $$level says $${verdict:-nothing}, not PASS"; exit 1; fi; \
+	  echo "handoff: $$level passed its sign-off"; \
 	done
 
 # The views and parasitics are made in a second make call, so that nothing is
 # built for a layout that the check refuses.
 .PHONY: handoff-files
 handoff: handoff-check
-	$(MAKE) --no-print-directory handoff-files
+	$(MAKE) --no-print-directory handoff-files HANDOFF_TOP_DIR=$(HANDOFF_TOP_DIR) $(HANDOFF_TOP_SETTINGS)
 
 handoff-files: $(HANDOFF_VIEWS) $(HANDOFF_SPEFS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/$(PARTITION) $(HANDOFF)/$(TOP)
-	@for level in $(PARTITION) $(TOP); do \
-	  cp $(BUILD)/$${level}$(G)/final/final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp $(BUILD)/$${level}$(G)/final/final.v $(HANDOFF)/$$level/$$level.v; \
+	@for pair in $(PARTITION):$(BUILD)/$(PARTITION)$(G) $(TOP):$(HANDOFF_TOP_DIR); do \
+	  level=$${pair%%:*}; folder=$${pair#*:}; \
+	  cp $$folder/final/final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $$folder/final/final.v $(HANDOFF)/$$level/$$level.v; \
 	  cp constraints/$${level}$(G)_func.sdc constraints/$${level}$(G)_shift.sdc $(HANDOFF)/$$level/; \
 	done
 	cp $(PARTITION_LEF) $(PARTITION_LIBS) $(HANDOFF)/$(PARTITION)/
 	cp $(PARTITION_SPEF_slow) $(HANDOFF)/$(PARTITION)/$(PARTITION)_slow.spef
 	cp $(PARTITION_SPEF_fast) $(HANDOFF)/$(PARTITION)/$(PARTITION)_fast.spef
 	cp $(TOP_LEF) $(TOP_LIBS) $(HANDOFF)/$(TOP)/
-	cp $(BUILD)/$(TOP)$(G)/final/final.def $(HANDOFF)/$(TOP)/$(TOP).def
+	cp $(HANDOFF_TOP_DIR)/final/final.def $(HANDOFF)/$(TOP)/$(TOP).def
 	cp $(TOP_SPEF_slow) $(HANDOFF)/$(TOP)/$(TOP)_slow.spef
 	cp $(TOP_SPEF_fast) $(HANDOFF)/$(TOP)/$(TOP)_fast.spef
 	@ls -l $(HANDOFF)/$(PARTITION) $(HANDOFF)/$(TOP)

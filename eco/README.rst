@@ -28,7 +28,7 @@ applies with ``patch -p1`` to a copy of ``rtl/``, ``models/`` and ``tb/``.
      - The patched bench's twelve runs at several ``clk`` periods
 
 The sign-off configurations ``signoff/sxm_slice_eco.toml`` and
-``signoff/sxm_slice_eco_1ghz.toml`` take each grade's limits and name the
+``signoff/sxm_slice_1ghz_eco.toml`` take each grade's limits and name the
 patched copy as the design, so the bench, coverage, mutant, equivalence and
 RTL checks judge the changed function. Their mutant draw leaves out the
 modules that the ECO does not change.

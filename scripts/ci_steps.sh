@@ -62,7 +62,7 @@ step bench_stream_bad_case make bench-cases-stream
 # configurations, and its bad RTL
 step eco_src make eco-src
 step eco_function signoff run signoff/sxm_slice_eco.toml -j $jobs --only design,bench --out build/ci/eco_function
-step eco_function_1ghz signoff run signoff/sxm_slice_eco_1ghz.toml -j $jobs --only design,bench --out build/ci/eco_function_1ghz
+step eco_function_1ghz signoff run signoff/sxm_slice_1ghz_eco.toml -j $jobs --only design,bench --out build/ci/eco_function_1ghz
 step eco_bad_cases make eco-bench-cases
 
 # Four-state simulation of the RTL, and its bad input

@@ -1,6 +1,6 @@
 # Slice top sign-off, 1 GHz grade, ERROR_INFO ECO
 include = "signoff/sxm_slice_1ghz.limits.toml"
-design = "designs/sxm_slice_eco_1ghz.json"
+design = "designs/sxm_slice_1ghz_eco.json"
 
 [files]
 synth = "build/sxm_slice_1ghz_eco/synth/netlist.v"
