@@ -447,6 +447,54 @@ reads "not yet recorded", or "planned" where the check does not exist yet.
        BAD_OP clear. The ``rst_n`` and CORE_RESET case has no step of its
        own; the model allows either outcome there.
      - Run 22. The step passes at all three periods and both depths.
+   * - R29
+     - serious
+     - ERROR_INFO (release 1.3) meets a write of 1s to ERROR in the cycle in
+       which another error sets. If the record only loaded while ERROR was
+       zero, a write that clears the recorded bit as a new error sets would
+       leave ERROR non-zero and VALID set over a stale record.
+     - The record loads in every cycle in which an error sets and no ERROR
+       bit survives that cycle's write, so the write records the new error.
+     - ``test=errors``, steps "writes of 1s while errors set in every cycle"
+       and "clearing the recorded bit alone keeps the record", and the
+       bad-RTL case ``eco_info_clear_ignored``.
+     - Run 24, on the ECO's copy of the RTL.
+   * - R30
+     - minor
+     - Two errors in one cycle, or in two cycles in a row, need a rule for
+       which one ERROR_INFO names.
+     - The lowest bit that sets in the cycle of the load, and otherwise the
+       earlier error.
+     - ``test=errors``, steps "collision and a bad index in the same cycle"
+       and "in the cycle before", both checked against the model's edges,
+       and the bad-RTL cases ``eco_info_every_error`` and
+       ``eco_info_index_late``.
+     - Run 24.
+   * - R31
+     - minor
+     - An error from the first accepted instruction after ``rst_n``, and a
+       read of ERROR_INFO in the cycle in which it loads, each need an
+       outcome that software can rely on.
+     - The Interface, section Error Info, gives both: the error of an
+       instruction in cycle n+1 is recorded in cycle n+2, and a read
+       performed in the capture cycle returns the value from before.
+     - ``test=reset_core``, steps "rst_n alone in mid-traffic clears
+       ERROR_INFO", "ERROR_INFO read held through rst_n shows an error from
+       the first accepted cycle" and "... in the cycle that an error sets
+       reads the value before it".
+     - Run 24.
+   * - R32
+     - minor
+     - A write of 1s to ERROR repeated after ``reg_rst_n`` alone also clears
+       an error of those bits that set between the two performances (R28),
+       and so changes ERROR_INFO too.
+     - The Interface, sections Error Info and Resets in Mid-Traffic, say so.
+       ERROR_INFO follows ERROR and needs no logic of its own for it.
+     - ``test=reset_reg``, the repeated-write step with ERROR_INFO checked,
+       "the same with ERROR zero before BAD_OP" and "reg_rst_n alone while
+       errors set in every cycle", and a request to ERROR_INFO in the first
+       accepted ``regclk`` cycle after ``reg_rst_n``.
+     - Run 24.
 
 The review found these parts sound: the Clos bit count (1,664 = 4 x 352 +
 256) and a non-blocking setting for every permutation and for broadcast, the

@@ -467,6 +467,29 @@ Interface, section Register Map, and the handshake in its section Register
 Port Handshake. The sequence that repeats a command discarded by a core reset
 is given in its section Commands.
 
+Release 1.3 adds one register to the map. Every other address, field and
+reset value is as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Address
+     - Register
+     - Change
+   * - 0x006
+     - ERROR_INFO
+     - New, read-only, served at once like ERROR. VALID (bit 31) is 1 while
+       ERROR is not zero, CAUSE (bits 2:0) and INDEX (bits 22:16) name the
+       first error since ERROR was last zero. Earlier releases read 0 here,
+       as at any unmapped address. Writes are acknowledged and have no
+       effect, as before.
+
+The register was added to the released layouts of both grades as an ECO.
+The outline, every pin and the partitions are unchanged, so a column built on
+release 1.2.1 takes the ECO'd slice without change. The rules of the new
+register are in the Interface, section Error Info.
+
 
 Scan
 ====
@@ -515,13 +538,38 @@ alone.
      - 82
      - none
 
-The lengths are those of the scan stitching of both levels (run 17). A lockup
+The lengths are those of the scan stitching of both levels (run 17). The
+ERROR_INFO ECO of release 1.3 inserted its 10 new flops into the nearest
+chains, so these chains of the table above grow at each grade (run 24).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Grade
+     - Chain
+     - Top stripe
+     - Flops
+   * - 850 MHz
+     - 1
+     - 546
+     - 1,914
+   * - 850 MHz
+     - 2
+     - 550
+     - 1,918
+   * - 1 GHz
+     - 2
+     - 553
+     - 1,921
+ A lockup
 latch launches on the falling edge, so the hop that starts at it has half a
 cycle, and in this order every such hop is short. No chain mixes the two
 clocks and no chain ends on the first stage of a synchronizer.
 
 In the ``shift`` mode both clocks run at 10 ns (100 MHz), so one load of the
-longest chain takes 1,912 cycles or about 19 us. The budget outside the slice
+longest chain takes 1,918 cycles at the 850 MHz grade and 1,921 at the
+1 GHz grade, about 19 us. The budget outside the slice
 is 4 ns for each scan input and output in that mode. In the ``func`` mode the
 scan ports carry nothing and have 100 ps outside. In flat timing of both
 levels the ``shift`` mode holds setup by 331.8 ps at SS and hold by 11.9 ps

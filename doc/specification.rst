@@ -1643,7 +1643,10 @@ Scan Chain Length
 Slice chain k holds four partition chains of 341 or 342 flops and a stripe of
 543 or 544 top flops, 1,907 to 1,912 flops in all, and four lockup latches
 (one at the end of each partition chain).
-One load takes 1,912 shift cycles, about 19 us at 100 MHz. Chain 8 holds the
+One load takes 1,912 shift cycles, about 19 us at 100 MHz. The ERROR_INFO
+ECO of release 1.3 adds its 10 flops to the nearest chains: chains 1 and 2
+hold 1,914 and 1,918 flops at 850 MHz, and chain 2 holds 1,921 at 1 GHz, so
+one load takes 1,918 or 1,921 cycles. Chain 8 holds the
 82 ``regclk`` flops (``reg_rst_q``, ``fwd``, 45 hold register bits,
 ``reg_ack``, the two synchronizer flops and 32 bits of ``reg_rdata``).
 
