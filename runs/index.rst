@@ -272,6 +272,17 @@ wires.
      - 30,588 / 31,638
      - ``b87f731``
 
+   * - 24
+     - top (depth 64), both grades, ECO
+     - ERROR_INFO ECO on the released slices: SIGNOFF PASS of both ECO configurations (no release bars), frozen placement and clock tree kept; own checks 6 of 6 at 1 GHz, 5 of 6 at 850 MHz (top registers 14.4 ps at SS)
+     - +125.6 / +39.7
+     - 0
+     - +10.5 / +9.1
+     - not run
+     - 0
+     - 178 / 174 added
+     - ``7131010``
+
 Records:
 
 .. toctree::
@@ -299,3 +310,4 @@ Records:
    21_release_1_2_1ghz
    22_bench_clock_ratio
    23_release_1_2_1
+   24_error_info_eco
