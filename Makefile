@@ -208,9 +208,16 @@ $(ECO_DIR)/patch/patch.odb: $(ECO_BASE)/final.odb $(ECO_BASE)/final.v $(NETLIST_
 $(ECO_DIR)/place/place.odb: $(ECO_DIR)/patch/patch.odb scripts/eco/place.tcl $(ECO_SCRIPTS)
 	$(call eco_step,scripts/eco/place.tcl,$<,$(@D),place,ADDED_CELLS=$(<D)/added_cells.txt)
 
+# Clock offsets of the released slice's top leaves, timed flat at each corner
+# The scan step hangs the new flops on leaves that these offsets and its own estimates
+# keep within the plan's budget for the top registers.
+ECO_OFFSETS = $(ECO_DIR)/offsets
+
 # Swap the new flops to scan flops, stitch them into the clk chains and clock them
-$(ECO_DIR)/scan/scan.odb: $(ECO_DIR)/place/place.odb scripts/eco/scan.tcl $(ECO_SCRIPTS)
-	$(call eco_step,scripts/eco/scan.tcl,$<,$(@D),scan,ADDED_CELLS=$(ECO_DIR)/patch/added_cells.txt SETUP_MARGIN=$(ECO_PLACED_SETUP_MARGIN))
+$(ECO_DIR)/scan/scan.odb: $(ECO_DIR)/place/place.odb scripts/eco/scan.tcl $(ECO_SCRIPTS) \
+    $(ECO_OFFSETS)/leaf_slow.tsv $(ECO_OFFSETS)/leaf_fast.tsv
+	$(call eco_step,scripts/eco/scan.tcl,$<,$(@D),scan,ADDED_CELLS=$(ECO_DIR)/patch/added_cells.txt \
+	  SETUP_MARGIN=$(ECO_PLACED_SETUP_MARGIN) LEAF_OFFSETS=$(ECO_OFFSETS))
 
 # Route the nets that the steps before touched, and fill the rows again
 $(ECO_DIR)/route/route.odb: $(ECO_DIR)/scan/scan.odb scripts/eco/route.tcl $(ECO_SCRIPTS)
@@ -247,7 +254,6 @@ ECO_VIEW_SETTINGS = TOP_VIEWS=$(ECO_DIR)/views TOP_VIEW_DB=$(ECO_DIR)/final/fina
 eco-views:
 	$(MAKE) --no-print-directory top-views $(ECO_VIEW_SETTINGS)
 
-# The ECO'd slice keeps the released site: its abstract against the base's, size and every pin
 eco-site-check: eco-views
 	$(MAKE) --no-print-directory top-views
 	$(PYTHON_EXE) scripts/site_check.py $(BUILD)/$(TOP)$(G)/views/$(TOP).lef $(ECO_DIR)/views/$(TOP).lef
@@ -301,6 +307,22 @@ TOP_SPEF_fast ?= $(or $(call signoff_spef,$(TOP),FF),$(SPEF_ROOT)/$(TOP)$(G)/fin
 FLAT_DIR ?= $(OWN_DIR)/flat
 FLAT_EXTRA ?=
 FLAT_SPEFS = $(PARTITION_SPEF_slow) $(PARTITION_SPEF_fast) $(TOP_SPEF_slow) $(TOP_SPEF_fast)
+
+# Clock offsets of the released slice's top leaves for the ECO's scan step, one corner a session
+$(ECO_OFFSETS)/leaf_slow.tsv $(ECO_OFFSETS)/leaf_fast.tsv &: $(FLAT_SPEFS) $(FINAL_NETLIST_$(PARTITION)) \
+    $(FINAL_NETLIST_$(TOP)) scripts/eco/leaf_offsets.tcl scripts/flat_setup.tcl
+	mkdir -p $(ECO_OFFSETS)
+	@for corner in slow fast; do \
+	  if [ $$corner = slow ]; then partition_spef=$(PARTITION_SPEF_slow); top_spef=$(TOP_SPEF_slow); \
+	  else partition_spef=$(PARTITION_SPEF_fast); top_spef=$(TOP_SPEF_fast); fi; \
+	  CORNER=$$corner MODE=func SDC_FILE=constraints/$(TOP)$(G)_func.sdc \
+	    PARTITION_NETLIST=$(FINAL_NETLIST_$(PARTITION)) TOP_NETLIST=$(FINAL_NETLIST_$(TOP)) \
+	    PARTITION_SPEF=$$partition_spef TOP_SPEF=$$top_spef OUT_DIR=$(ECO_OFFSETS) \
+	    $(PNR) scripts/eco/leaf_offsets.tcl > $(ECO_OFFSETS)/$$corner.log 2>&1; \
+	  grep -E '^leaf_offsets: (netlists|parasitics|.*passed|FAIL)' $(ECO_OFFSETS)/$$corner.log; \
+	  grep -q "^leaf_offsets: $$corner corner passed" $(ECO_OFFSETS)/$$corner.log || \
+	    { rm -f $(ECO_OFFSETS)/leaf_$$corner.tsv; tail -5 $(ECO_OFFSETS)/$$corner.log; exit 1; }; \
+	done
 
 # Run one flat check at every corner and mode that it names, and keep going past a failure
 # Arguments: check name, modes
