@@ -254,6 +254,16 @@ ECO_VIEW_SETTINGS = TOP_VIEWS=$(ECO_DIR)/views TOP_VIEW_DB=$(ECO_DIR)/final/fina
 eco-views:
 	$(MAKE) --no-print-directory top-views $(ECO_VIEW_SETTINGS)
 
+# Layout pictures of the ECO'd slice, with the ECO's cells marked, for the run records
+.PHONY: eco-pictures
+eco-pictures: $(ECO_DIR)/final/final.def
+	DEF_FILE=$< ECO_LISTS="$(ECO_DIR)/patch/added_cells.txt $(ECO_DIR)/scan/repair_cells.txt $(ECO_DIR)/repair/repair_cells.txt" \
+	  IMAGE=runs/slice_eco_layout$(G).png DETAIL_IMAGE=runs/slice_eco_detail$(G).png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/eco/eco_image.tcl > $(ECO_DIR)/pictures.log 2>&1 || \
+	  { tail -5 $(ECO_DIR)/pictures.log; exit 1; }
+	@grep '^eco_image' $(ECO_DIR)/pictures.log
+
+# The ECO'd slice keeps the released site: its abstract against the base's, size and every pin
 eco-site-check: eco-views
 	$(MAKE) --no-print-directory top-views
 	$(PYTHON_EXE) scripts/site_check.py $(BUILD)/$(TOP)$(G)/views/$(TOP).lef $(ECO_DIR)/views/$(TOP).lef
