@@ -495,6 +495,19 @@ reads "not yet recorded", or "planned" where the check does not exist yet.
        errors set in every cycle", and a request to ERROR_INFO in the first
        accepted ``regclk`` cycle after ``reg_rst_n``.
      - Run 24.
+   * - R33
+     - serious
+     - The ECO's clock step (release 1.3) hung each new flop on the nearest
+       register-file leaf by distance alone. At 850 MHz five flops went on
+       one leaf 10 to 12 um from its sinks, whose released sinks already sat
+       5 ps late, and the top registers reached 14.4 ps from the partitions'
+       mean at SS, over the plan's 10 ps.
+     - The step takes each top leaf's offsets in the released slice from a
+       flat session at each corner, estimates each candidate leaf's arrivals
+       with and without the flop, and hangs the flop on the nearest
+       free-running leaf that stays within 70% of the budget at SS and FF.
+     - The flat clock check of own checks on the ECO'd slice at both grades.
+     - Run 25: 7.3 ps at SS and 9.0 ps at FF at 850 MHz.
 
 The review found these parts sound: the Clos bit count (1,664 = 4 x 352 +
 256) and a non-blocking setting for every permutation and for broadcast, the

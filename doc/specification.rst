@@ -450,6 +450,13 @@ the index select and one more entry of the read select, and a 7-bit port on
 the register file. The instruction pipe, the pattern table and the
 partition are unchanged.
 
+The new flops are clocked from the released ``clk`` tree of the top, with no
+new clock cell. Each hangs on the nearest free-running leaf whose sinks and
+new flops, with the added load, stay within 70% of the plan's budget for the
+top registers (10 ps at SS, 20 ps at FF from the partitions' mean, section
+Clocking), as the leaf's offsets in the released slice and the ECO step's
+estimates of the change give them (run 25).
+
 
 Hazards
 =======

@@ -32,3 +32,43 @@ The sign-off configurations ``signoff/sxm_slice_eco.toml`` and
 patched copy as the design, so the bench, coverage, mutant, equivalence and
 RTL checks judge the changed function. Their mutant draw leaves out the
 modules that the ECO does not change.
+
+Layout
+------
+
+``make eco-layout`` (``GRADE=1ghz``) runs the ECO on the grade's released
+routed slice, each step saving a database in ``build/sxm_slice_eco`` or
+``build/sxm_slice_1ghz_eco`` and starting again from the step whose inputs
+changed. The scripts are in ``scripts/eco/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Step
+     - What it does
+   * - patch
+     - Compares the base's and the patched copy's synthesized netlists by
+       the structure of every register's cone, proves the rebuilt cones
+       equal with ``z3``, copies the changed registers' cones and the new
+       flops into the routed database and removes the gates that nothing
+       reads any more
+   * - place
+     - Places the new cells at the centre of their pins, every released
+       cell locked
+   * - offsets
+     - Times the released slice flat at SS and FF and writes each top clock
+       leaf's offsets from the partitions' mean (``leaf_offsets.tcl``)
+   * - scan
+     - Swaps the new flops to scan flops, hangs each on the nearest
+       free-running ``clk`` leaf that keeps its sinks within 70% of the
+       plan's budget for the top registers, inserts it between the chain
+       neighbours that it lengthens least, and repairs the new logic on
+       placement estimates
+   * - route
+     - Routes the touched nets again incrementally and fills the rows
+   * - repair
+     - Times both corners on extracted wires and mends misses on the new
+       logic only, released cells locked
+   * - final
+     - The flow's own final stage and GDS merge

@@ -104,16 +104,16 @@ sxm_slice_eco,bench_cycles,20330
 sxm_slice_eco,bench_permute_latency_cycles,7
 sxm_slice_eco,bench_transpose_latency_cycles,20
 sxm_slice_eco,bench_vectors_per_cycle,1
-sxm_slice_eco,cell_area_um2,4215.79
+sxm_slice_eco,cell_area_um2,4216.01
 sxm_slice_eco,core_area_um2,64933.4
 sxm_slice_eco,die_area_um2,65551.7
 sxm_slice_eco,excepted_endpoints,1460
 sxm_slice_eco,exceptions,10
-sxm_slice_eco,hold_slack_ns,0.010507
+sxm_slice_eco,hold_slack_ns,0.011582
 sxm_slice_eco,max_delays_ns,1.176
 sxm_slice_eco,period_ns,1.176
-sxm_slice_eco,power_mw,185.184
-sxm_slice_eco,setup_slack_ns,0.125604
+sxm_slice_eco,power_mw,185.18
+sxm_slice_eco,setup_slack_ns,0.125146
 sxm_slice_eco,synth_cells,13022
 sxm_slice_eco,timed_endpoints,30694
-sxm_slice_eco,wire_length_um,861223
+sxm_slice_eco,wire_length_um,861126
