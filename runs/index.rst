@@ -283,6 +283,17 @@ wires.
      - 178 / 174 added
      - ``7131010``
 
+   * - 25
+     - top (depth 64), both grades, ECO
+     - ECO clock leaves chosen by the released leaves' offsets: 850 MHz ECO SIGNOFF PASS (no release bars), own checks 6 of 6, top registers 7.3 ps at SS; 1 GHz ECO layout only
+     - +125.1 / not run
+     - 0
+     - +11.6 / not run
+     - not run
+     - 0
+     - 180 / not run added
+     - ``9439891``
+
 Records:
 
 .. toctree::
@@ -311,3 +322,4 @@ Records:
    22_bench_clock_ratio
    23_release_1_2_1
    24_error_info_eco
+   25_eco_clock_leaves
