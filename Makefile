@@ -319,14 +319,22 @@ FLAT_EXTRA ?=
 FLAT_SPEFS = $(PARTITION_SPEF_slow) $(PARTITION_SPEF_fast) $(TOP_SPEF_slow) $(TOP_SPEF_fast)
 
 # Clock offsets of the released slice's top leaves for the ECO's scan step, one corner a session
-$(ECO_OFFSETS)/leaf_slow.tsv $(ECO_OFFSETS)/leaf_fast.tsv &: $(FLAT_SPEFS) $(FINAL_NETLIST_$(PARTITION)) \
-    $(FINAL_NETLIST_$(TOP)) scripts/eco/leaf_offsets.tcl scripts/flat_setup.tcl
+# The released slice's netlists and parasitics have names of their own here, since the
+# hand-off and the ECO's own checks point TOP_SPEF_* and the top netlist at the ECO'd slice.
+ECO_BASE_NETLISTS = $(BUILD)/$(PARTITION)$(G)/final/final.v $(BUILD)/$(TOP)$(G)/final/final.v
+ECO_BASE_SPEF_PARTITION_slow = $(or $(call signoff_spef,$(PARTITION),SS),$(SPEF_ROOT)/$(PARTITION)$(G)/final/slow.spef)
+ECO_BASE_SPEF_PARTITION_fast = $(or $(call signoff_spef,$(PARTITION),FF),$(SPEF_ROOT)/$(PARTITION)$(G)/final/fast.spef)
+ECO_BASE_SPEF_TOP_slow = $(or $(call signoff_spef,$(TOP),SS),$(SPEF_ROOT)/$(TOP)$(G)/final/slow.spef)
+ECO_BASE_SPEF_TOP_fast = $(or $(call signoff_spef,$(TOP),FF),$(SPEF_ROOT)/$(TOP)$(G)/final/fast.spef)
+$(ECO_OFFSETS)/leaf_slow.tsv $(ECO_OFFSETS)/leaf_fast.tsv &: $(ECO_BASE_NETLISTS) \
+    $(ECO_BASE_SPEF_PARTITION_slow) $(ECO_BASE_SPEF_PARTITION_fast) $(ECO_BASE_SPEF_TOP_slow) $(ECO_BASE_SPEF_TOP_fast) \
+    scripts/eco/leaf_offsets.tcl scripts/flat_setup.tcl
 	mkdir -p $(ECO_OFFSETS)
 	@for corner in slow fast; do \
-	  if [ $$corner = slow ]; then partition_spef=$(PARTITION_SPEF_slow); top_spef=$(TOP_SPEF_slow); \
-	  else partition_spef=$(PARTITION_SPEF_fast); top_spef=$(TOP_SPEF_fast); fi; \
+	  if [ $$corner = slow ]; then partition_spef=$(ECO_BASE_SPEF_PARTITION_slow); top_spef=$(ECO_BASE_SPEF_TOP_slow); \
+	  else partition_spef=$(ECO_BASE_SPEF_PARTITION_fast); top_spef=$(ECO_BASE_SPEF_TOP_fast); fi; \
 	  CORNER=$$corner MODE=func SDC_FILE=constraints/$(TOP)$(G)_func.sdc \
-	    PARTITION_NETLIST=$(FINAL_NETLIST_$(PARTITION)) TOP_NETLIST=$(FINAL_NETLIST_$(TOP)) \
+	    PARTITION_NETLIST=$(word 1,$(ECO_BASE_NETLISTS)) TOP_NETLIST=$(word 2,$(ECO_BASE_NETLISTS)) \
 	    PARTITION_SPEF=$$partition_spef TOP_SPEF=$$top_spef OUT_DIR=$(ECO_OFFSETS) \
 	    $(PNR) scripts/eco/leaf_offsets.tcl > $(ECO_OFFSETS)/$$corner.log 2>&1; \
 	  grep -E '^leaf_offsets: (netlists|parasitics|.*passed|FAIL)' $(ECO_OFFSETS)/$$corner.log; \
