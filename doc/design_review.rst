@@ -507,7 +507,8 @@ reads "not yet recorded", or "planned" where the check does not exist yet.
        with and without the flop, and hangs the flop on the nearest
        free-running leaf that stays within 70% of the budget at SS and FF.
      - The flat clock check of own checks on the ECO'd slice at both grades.
-     - Run 25: 7.3 ps at SS and 9.0 ps at FF at 850 MHz.
+     - Runs 25 and 26: 7.3 ps at SS and 9.0 ps at FF at 850 MHz; 8.6 ps
+       and 13.8 ps at 1 GHz (run 26).
 
 The review found these parts sound: the Clos bit count (1,664 = 4 x 352 +
 256) and a non-blocking setting for every permutation and for broadcast, the

@@ -294,6 +294,17 @@ wires.
      - 180 / not run added
      - ``9439891``
 
+   * - 26
+     - both (depth 64), both grades, base and ECO
+     - release 1.3: SIGNOFF PASS of both levels and of the ECO'd slice at both grades under the release bars; own checks 6 of 6 each; hand-off of the ECO'd slice; site checks; base DEFs as in release 1.2.1
+     - +125.1 / +45.8 (ECO)
+     - 0
+     - +11.6 / +10.2 (ECO)
+     - all free
+     - 0
+     - 180 / 175 added
+     - ``fbf23f4``
+
 Records:
 
 .. toctree::
@@ -323,3 +334,4 @@ Records:
    23_release_1_2_1
    24_error_info_eco
    25_eco_clock_leaves
+   26_release_1_3
