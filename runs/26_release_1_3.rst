@@ -118,11 +118,14 @@ At 1 GHz the scan step hung nine flops on ``clknet_leaf_74_clk``, 2.3 to
 the budgets by the step's estimate. At 850 MHz the flops went on five leaves
 as in run 25.
 
-The record rows of ``sxm_slice_1ghz_eco`` are still run 24's, made before
-the leaf change of run 25. This run's figures lie within their bounds (the
+The record rows of ``sxm_slice_1ghz_eco`` were run 24's, made before the
+leaf change of run 25, and this run's figures lay within their bounds (the
 record check passed): setup 45.8 ps against 39.7 recorded, within 20 ps;
-hold 10.2 ps against 9.1, within 20 ps; area, power and wire length within
-0.1%.
+hold 10.2 ps against 9.1; area, power and wire length within 0.1%. After the
+release steps, ``signoff run signoff/sxm_slice_1ghz_eco.toml --only
+size,placement,routing,power,slack --record`` on this run's build wrote
+this run's figures into those rows (SIGNOFF PARTIAL, 5 passed, as an
+``--only`` run gives).
 
 Worst path through the new logic
 --------------------------------
@@ -324,4 +327,3 @@ Hand-off and site:
    site_check fails on the slice abstract with two lanes swapped, as it must
 
 Not done in this run: nothing that the release steps name was left out.
-The record rows of the 1 GHz ECO were not written again (see above).
