@@ -540,7 +540,8 @@ alone.
 
 The lengths are those of the scan stitching of both levels (run 17). The
 ERROR_INFO ECO of release 1.3 inserted its 10 new flops into the nearest
-chains, so these chains of the table above grow at each grade (run 24).
+chains, so these chains of the table above grow at each grade (run 24; the
+scan shift check of release 1.3, run 26, passes at these lengths).
 
 .. list-table::
    :header-rows: 1
