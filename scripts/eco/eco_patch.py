@@ -129,8 +129,9 @@ class Hasher:
     def number(self, *key):
         return self.keys.setdefault(key, len(self.keys) + 1)
 
-    def table(self, netlist):
+    def table(self, netlist, leaf_names=None):
         numbers = {}
+        leaf_names = leaf_names or {}
 
         def of(net):
             if net in numbers:
@@ -151,7 +152,7 @@ class Hasher:
             if kind == "tie":
                 numbers[net] = self.number("const", "1" if "HI" in master else "0")
             elif kind == "leaf":
-                numbers[net] = self.number("leaf", inst, pin)
+                numbers[net] = self.number("leaf", leaf_names.get(inst, inst), pin)
             else:
                 function = CELL_SUFFIX.sub("", master)
                 inputs = tuple(sorted((p, of(n)) for p, n in pins.items()
@@ -378,14 +379,20 @@ def main():
     layout = Netlist(args.layout, lef_pins, widths)
     print(f"eco_patch: base {len(base.instances)}, eco {len(eco.instances)}, layout {len(layout.instances)} cells")
 
-    hasher = Hasher(lef_pins)
-    base_numbers, base_of = hasher.table(base)
-    eco_numbers, eco_of = hasher.table(eco)
-    layout_numbers, layout_of = hasher.table(layout)
-
-    # Pair registers by their source name, and keep those whose cones differ in structure
+    # Pair registers by their source name
+    # Synthesis names a flop by its source and its kind, so a register that loses its
+    # reset is renamed. Its ECO leaf takes the base's name, as the layout has it.
     base_registers = register_map(args.base_registers)
     eco_registers = register_map(args.eco_registers)
+    leaf_names = {eco_name: base_registers[source] for source, eco_name in eco_registers.items()
+                  if source in base_registers and base_registers[source] != eco_name}
+
+    hasher = Hasher(lef_pins)
+    base_numbers, base_of = hasher.table(base)
+    eco_numbers, eco_of = hasher.table(eco, leaf_names)
+    layout_numbers, layout_of = hasher.table(layout)
+
+    # Keep the registers whose cones differ in structure
     removed = sorted(set(base_registers) - set(eco_registers))
     if removed:
         raise SystemExit(f"eco_patch: registers removed by the change: {removed[:5]}")
@@ -455,6 +462,7 @@ def main():
     new_cells = []
     mapped = {}
     new_registers = {eco_name for _, eco_name in added}
+    root = [""]
 
     def cell_name(name):
         return args.prefix + re.sub(r"[^\w]", "", name).strip("_")
@@ -485,8 +493,10 @@ def main():
             new_cells.append(name)
             return f"[$block findNet {name}]"
         if number in layout_nets:
-            layout_net = layout_nets[number][0][1]
-            mapped[net] = f"[layout_net {{{layout_net}}}]"
+            # Where buffers have made copies of the net, take the copy whose driver lies
+            # nearest to the register being patched, as the old cone did
+            copies = " ".join(f"{{{name}}}" for _, name in layout_nets[number])
+            mapped[net] = f"[layout_net_near {{{root[0]}}} {copies}]"
             return mapped[net]
         for candidate in by_word.get(words[number], [])[:4]:
             if not differing(hasher, [(number, candidate)], functions, args.solver):
@@ -527,6 +537,7 @@ def main():
         tcl.append(f"[$inst findITerm D] connect {data}")
         new_cells.append(layout_name)
     for source, base_name, eco_name in changed:
+        root[0] = base_name
         data = net_of(eco.instances[eco_name][1]["D"])
         tcl.append(f"reconnect_data {{{base_name}}} {data}")
 

@@ -25,6 +25,34 @@ proc layout_net {name} {
   return $net
 }
 
+# Take the copy of a buffered net whose driver lies nearest to a released cell
+# Without a cell, or with one copy, the copy nearest to the source is taken.
+proc layout_net_near {root args} {
+  set chosen [lindex $args 0]
+  set inst [expr {$root eq "" ? "NULL" : [$::block findInst $root]}]
+  if {$inst ne "NULL" && [llength $args] > 1} {
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach name $args {
+      set net [$::block findNet $name]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set chosen $name
+      }
+    }
+  }
+  return [layout_net $chosen]
+}
+
 proc reconnect_data {name net} {
   set data [[eco_inst $name] findITerm D]
   set old [$data getNet]
