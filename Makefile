@@ -133,20 +133,23 @@ bench-cases:
 bench-cases-stream:
 	tests/cases/run_bench_cases.sh tests/cases/bench_fixed_error_stream.patch
 
-# Bad ERROR_INFO logic that the ECO's bench must catch, each on top of the ECO's patch
+# Bad register-file logic that the ECO's bench must catch, each on top of the ECO's patches
 .PHONY: eco-bench-cases
 eco-bench-cases:
-	BASE_PATCH=eco/error_info.patch CASES_DIR=$(BUILD)/eco/cases tests/cases/run_bench_cases.sh tests/cases/eco_*.patch
+	BASE_PATCH="$(ECO_PATCHES)" CASES_DIR=$(BUILD)/eco/cases tests/cases/run_bench_cases.sh tests/cases/eco_*.patch
 
-# Sources with ERROR_INFO: rtl, models and tb with the ECO's patch applied, for the bench
-# and the ECO's sign-off configurations
+# Sources of the ECO'd slice: rtl, models and tb with the ECO's patches applied in order,
+# for the bench and the ECO's sign-off configurations
+ECO_PATCHES = eco/error_info.patch eco/short_reset.patch
 ECO_SRC = $(BUILD)/eco/src
 .PHONY: eco-src
 eco-src:
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl models tb $(ECO_SRC)/
-	patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch -d $(ECO_SRC) < eco/error_info.patch
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
 
 # Synthesis of the patched copy for the grade, into build/sxm_slice_eco or build/sxm_slice_1ghz_eco
 # The synthesis script reads rtl/ where it runs, so it runs in the copy, beside links to the
@@ -276,7 +279,7 @@ eco-own-checks:
 	$(MAKE) --no-print-directory own-checks OWN_DIR=$(BUILD)/own$(G)_eco \
 	  FINAL_NETLIST_$(TOP)=$(ECO_DIR)/final/final.v \
 	  TOP_SPEF_slow=$(ECO_SIGNOFF)/parasitics/SS.spef TOP_SPEF_fast=$(ECO_SIGNOFF)/parasitics/FF.spef \
-	  FOUR_STATE_PATCH=$(CURDIR)/eco/error_info.patch
+	  FOUR_STATE_PATCH="$(addprefix $(CURDIR)/,$(ECO_PATCHES))"
 
 .PHONY: eco-patch eco-place eco-scan eco-route eco-repair eco-final eco-layout
 eco-patch: $(ECO_DIR)/patch/patch.odb

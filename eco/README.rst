@@ -1,14 +1,28 @@
-ERROR_INFO ECO
-==============
+Register File ECO
+=================
 
-Release 1.3 adds the register ERROR_INFO (the Interface, section Error Info)
-to the released slice of both grades as an ECO. The frozen design's RTL,
-testbench, constraints and flow stay as they are, so ``make signoff`` still
-rebuilds the base layouts byte for byte. The partitions are not touched.
+The delivered slice of both grades is the released base slice with an ECO of
+its register file. The frozen design's RTL, testbench, constraints and flow
+stay as they are, so ``make signoff`` still rebuilds the base layouts byte
+for byte. The partitions are not touched.
 
-This folder holds the change. ``error_info.patch`` changes the register file
-and its instance in the top, the reference model and the testbench. It
-applies with ``patch -p1`` to a copy of ``rtl/``, ``models/`` and ``tb/``.
+This folder holds the change as two patches, which apply in order with
+``patch -p1`` to a copy of ``rtl/``, ``models/`` and ``tb/``. Each changes
+the register file, the reference model and the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Patch
+     - Change
+   * - ``error_info.patch``
+     - The register ERROR_INFO (the Interface, section Error Info) and its
+       instance in the top
+   * - ``short_reset.patch``
+     - ``rst_n`` leaves the core's side of the register-port handshake
+       alone, and ERROR.COLLISION ignores a partition's pulse from before
+       the partition's reset (the Design Review, findings R34 and R35)
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +37,7 @@ applies with ``patch -p1`` to a copy of ``rtl/``, ``models/`` and ``tb/``.
        ``build/sxm_slice_eco/synth`` or ``build/sxm_slice_1ghz_eco/synth``,
        with the partition timed by its released slow view
    * - ``make eco-bench-cases``
-     - Bad ERROR_INFO logic that the patched bench must catch
+     - Bad register-file logic that the patched bench must catch
    * - ``tests/bench_periods.sh -s build/eco/src``
      - The patched bench's twelve runs at several ``clk`` periods
 
@@ -49,7 +63,8 @@ changed. The scripts are in ``scripts/eco/``.
      - What it does
    * - patch
      - Compares the base's and the patched copy's synthesized netlists by
-       the structure of every register's cone, proves the rebuilt cones
+       the structure of every register's cone, with registers paired by
+       their source name, proves the rebuilt cones
        equal with ``z3``, copies the changed registers' cones and the new
        flops into the routed database and removes the gates that nothing
        reads any more
@@ -72,3 +87,7 @@ changed. The scripts are in ``scripts/eco/``.
        logic only, released cells locked
    * - final
      - The flow's own final stage and GDS merge
+
+``make eco-slvt`` then counts the Vt mix of the ECO'd slice's synthesized
+and final netlists and fails on any SLVT instance. ``make signoff`` runs it
+after the ECO's layout, ahead of the ECO's sign-off.

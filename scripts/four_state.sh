@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
 # Four-state simulation of the slice RTL
-# Usage: scripts/four_state.sh WORK_DIR [PATCH]
+# Usage: scripts/four_state.sh WORK_DIR [PATCH...]
 # FOUR_STATE_SIM gives the simulator's command, FOUR_STATE_TESTS the tests to run and
 # FOUR_STATE_PLUSARGS further plusargs, such as the grade's clock period.
 set -uo pipefail
 
-work=${1:?usage: scripts/four_state.sh WORK_DIR [PATCH]}
-patch_file=${2:-}
+work=${1:?usage: scripts/four_state.sh WORK_DIR [PATCH...]}
+shift
 tests=${FOUR_STATE_TESTS:-smoke reset_core}
 if [ -z "${FOUR_STATE_SIM:-}" ]; then
     echo "four_state: FAIL: FOUR_STATE_SIM is not set"
@@ -18,13 +18,13 @@ root=$(pwd)
 rm -rf "$work"
 mkdir -p "$work"
 cp -r rtl models tb "$work"/ || exit 1
-if [ -n "$patch_file" ]; then
+for patch_file in "$@"; do
     if ! patch -s -p1 -d "$work" < "$patch_file"; then
         echo "four_state: FAIL: $patch_file does not apply"
         exit 1
     fi
     echo "four_state: sources patched with $patch_file"
-fi
+done
 
 failed=0
 for test in $tests; do

@@ -1,8 +1,8 @@
 #!/bin/sh
 # Bad RTL and bad benches against the slice testbench
 # Usage: tests/cases/run_bench_cases.sh [PATCH...]   (default: every tests/cases/bench_*.patch)
-# BASE_PATCH names a patch applied to the copy before each case (eco/error_info.patch for the
-# eco_*.patch cases), and CASES_DIR the work folder (build/bench/cases by default).
+# BASE_PATCH names patches applied in order to the copy before each case (the ECO's patches
+# for the eco_*.patch cases), and CASES_DIR the work folder (build/bench/cases by default).
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -25,8 +25,14 @@ for patch in "$@"; do
   rm -rf "$dir"
   mkdir -p "$dir"
   cp -r rtl models tb "$dir"/
-  if [ -n "$base" ] && ! patch -s -p1 --fuzz=0 -d "$dir" < "$base"; then
-    echo "$name: $base does not apply"
+  applied=1
+  for base_patch in $base; do
+    if ! patch -s -p1 --fuzz=0 -d "$dir" < "$base_patch"; then
+      echo "$name: $base_patch does not apply"
+      applied=0
+    fi
+  done
+  if [ $applied = 0 ]; then
     status=1
     continue
   fi
