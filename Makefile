@@ -281,6 +281,13 @@ eco-own-checks:
 	  TOP_SPEF_slow=$(ECO_SIGNOFF)/parasitics/SS.spef TOP_SPEF_fast=$(ECO_SIGNOFF)/parasitics/FF.spef \
 	  FOUR_STATE_PATCH="$(addprefix $(CURDIR)/,$(ECO_PATCHES))"
 
+# Vt mix of the ECO'd slice: its synthesized netlist and the final one, which holds the
+# ECO's scan flops, repair buffers and clock cells
+.PHONY: eco-slvt
+eco-slvt:
+	@tclsh scripts/count_slvt.tcl $(ECO_DIR)/synth/netlist.v $(ECO_DIR)/final/final.v > $(ECO_DIR)/final/vt_mix.txt 2>&1; \
+	  status=$$?; cat $(ECO_DIR)/final/vt_mix.txt; exit $$status
+
 .PHONY: eco-patch eco-place eco-scan eco-route eco-repair eco-final eco-layout
 eco-patch: $(ECO_DIR)/patch/patch.odb
 eco-place: $(ECO_DIR)/place/place.odb
@@ -478,8 +485,8 @@ own-checks:
 # final database once that exists. The slice is synthesized after them, because
 # synthesis times the partition by its slow view where one exists. RECORD=1
 # renews runs/signoff.csv, and RELEASE=1 applies the release bars and compares
-# with that record, so the two go in runs of their own. The ERROR_INFO ECO follows
-# on the slice that the base's steps judged, with its own sign-off and checks.
+# with that record, so the two go in runs of their own. The ECO follows on the
+# slice that the base's steps judged, with its Vt count, its own sign-off and checks.
 SIGNOFF_FLAGS = $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)
 .PHONY: signoff handoff
 signoff:
@@ -499,6 +506,7 @@ signoff:
 	$(MAKE) check-floorplan LEVEL=$(TOP)
 	$(MAKE) eco-synth
 	$(MAKE) eco-layout
+	$(MAKE) eco-slvt
 	signoff run signoff/$(TOP)$(G)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)$(G)_eco
 	$(MAKE) eco-own-checks
 	$(MAKE) eco-site-check
