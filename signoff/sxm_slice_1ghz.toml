@@ -58,7 +58,7 @@ reason = "held while the forwarded request is high; the core reads them only whi
 scheme = "qualified"
 from = ["u_registers.core_rdata"]
 to = ["u_register_port.reg_rdata"]
-reason = "held from the core acknowledge until the request falls; regclk loads reg_rdata only when the synchronized acknowledge is high"
+reason = "held from the core acknowledge until the request falls, except where a one-cycle rst_n clears the acknowledge after regclk has taken it and the core performs the read again, which the ECO'd slice mends (Design Review, R35) and this base layout, the starting point of the ECO, keeps; regclk loads reg_rdata only when the synchronized acknowledge is high"
 
 # Bumps of the slice column
 # Each rail has a bump every second strap of its own on M9 (43.2 um) and every 48 um

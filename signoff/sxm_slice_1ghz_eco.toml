@@ -15,18 +15,19 @@ gds = "build/sxm_slice_1ghz_eco/final/final.gds"
 start = "build/sxm_slice_1ghz/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  # New flops of ERROR_INFO, new sinks of the clock tree
-  "u_registers.info_cause*", "u_registers.info_index*",
-  # Cells of the old read-data cones that nothing reads any more, removed
-  "_17121_", "_17126_", "_17127_", "_17129_", "_24037_", "_24038_", "_24039_", "_24040_", "_24041_", "_24042_",
-  "_24043_", "_24044_", "_24045_", "_24046_", "_24047_", "_24048_", "_24049_", "_24050_", "_24051_", "_24052_",
-  "_24053_", "_24054_", "_24055_", "_24056_", "_24057_", "_24058_", "_24059_", "_24060_", "_24061_", "_24064_",
-  "_24065_", "_24143_", "_24144_", "_24145_", "_24146_", "_24147_", "_24148_", "_24149_", "_24150_", "_24151_",
-  "_24152_", "_24153_", "_24154_", "_24155_", "_24156_", "_24157_", "_24158_", "_24159_", "_24160_", "_24161_",
-  "_24162_", "_24163_", "_24164_", "_24165_", "_24166_", "_24167_", "_24204_", "_24205_", "_24206_", "_24207_",
-  "_24208_",
+  # New flops of ERROR_INFO and the reset copy, new sinks of the clock tree
+  "u_registers.info_cause*", "u_registers.info_index*", "u_registers.group_rst_q*",
+  # Cells of the old read-data, reset and acknowledge cones that nothing reads any more,
+  # removed (the patch step's list of removed cells)
+  "_17121_", "_17126_", "_17127_", "_17129_", "_24039_", "_24040_", "_24041_", "_24042_", "_24043_", "_24044_",
+  "_24045_", "_24047_", "_24048_", "_24049_", "_24050_", "_24051_", "_24052_", "_24053_", "_24054_", "_24055_",
+  "_24056_", "_24057_", "_24058_", "_24059_", "_24061_", "_24064_", "_24065_", "_24143_", "_24144_", "_24145_",
+  "_24146_", "_24147_", "_24148_", "_24149_", "_24150_", "_24151_", "_24152_", "_24153_", "_24154_", "_24155_",
+  "_24156_", "_24157_", "_24158_", "_24159_", "_24160_", "_24161_", "_24162_", "_24163_", "_24164_", "_24165_",
+  "_24166_", "_24167_", "_24204_", "_24205_", "_24206_", "_24207_", "_24208_", "_24279_", "_24280_", "_24291_",
+  "_24292_",
 ]
-reason = "ERROR_INFO adds ten flops, which are new sinks on existing clock leaves, and changes the read data of eleven bits, whose old cones lose the gates that nothing reads any more"
+reason = "ERROR_INFO adds ten flops and the partitions' reset copy one, which are new sinks on existing clock leaves; the read data of eleven bits, the collision flag, the request synchronizer and the core acknowledge get new cones, and their old cones lose the gates that nothing reads any more"
 
 # Figures of the ECO
 # Every released cell stays locked while the ECO places, and is held by dont_touch
@@ -99,7 +100,7 @@ reason = "held while the forwarded request is high; the core reads them only whi
 scheme = "qualified"
 from = ["u_registers.core_rdata"]
 to = ["u_register_port.reg_rdata"]
-reason = "held from the core acknowledge until the request falls; regclk loads reg_rdata only when the synchronized acknowledge is high"
+reason = "held from the core acknowledge until the request falls, since rst_n resets neither the acknowledge nor the request synchronizer and the core performs each forwarded access once; regclk loads reg_rdata only when the synchronized acknowledge is high"
 
 # Mutants of the ECO
 # The ECO changes sxm_register_file and sxm_slice alone. Every other module of the slice

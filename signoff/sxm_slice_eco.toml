@@ -15,18 +15,19 @@ gds = "build/sxm_slice_eco/final/final.gds"
 start = "build/sxm_slice/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  # New flops of ERROR_INFO, new sinks of the clock tree
-  "u_registers.info_cause*", "u_registers.info_index*",
-  # Cells of the old read-data cones that nothing reads any more, removed
+  # New flops of ERROR_INFO and the reset copy, new sinks of the clock tree
+  "u_registers.info_cause*", "u_registers.info_index*", "u_registers.group_rst_q*",
+  # Cells of the old read-data, reset and acknowledge cones that nothing reads any more,
+  # removed (the patch step's list of removed cells)
   "_18707_", "_18708_", "_18712_", "_18713_", "_18714_", "_24069_", "_24070_", "_24071_", "_24072_", "_24075_",
   "_24077_", "_24078_", "_24079_", "_24080_", "_24081_", "_24082_", "_24083_", "_24084_", "_24085_", "_24086_",
   "_24087_", "_24088_", "_24089_", "_24092_", "_24093_", "_24170_", "_24171_", "_24172_", "_24173_", "_24174_",
   "_24175_", "_24176_", "_24177_", "_24178_", "_24179_", "_24180_", "_24181_", "_24182_", "_24183_", "_24184_",
   "_24185_", "_24186_", "_24187_", "_24188_", "_24189_", "_24190_", "_24191_", "_24192_", "_24193_", "_24194_",
   "_24195_", "_24196_", "_24197_", "_24198_", "_24199_", "_24200_", "_24201_", "_24202_", "_24203_", "_24204_",
-  "_24237_", "load_slew333662",
+  "_24237_", "_24304_", "_24305_", "_24315_", "_24316_", "load_slew333662",
 ]
-reason = "ERROR_INFO adds ten flops, which are new sinks on existing clock leaves, and changes the read data of eleven bits, whose old cones lose the gates that nothing reads any more"
+reason = "ERROR_INFO adds ten flops and the partitions' reset copy one, which are new sinks on existing clock leaves; the read data of eleven bits, the collision flag, the request synchronizer and the core acknowledge get new cones, and their old cones lose the gates that nothing reads any more"
 
 # Figures of the ECO
 # Every released cell stays locked while the ECO places, and is held by dont_touch
@@ -98,7 +99,7 @@ reason = "held while the forwarded request is high; the core reads them only whi
 scheme = "qualified"
 from = ["u_registers.core_rdata"]
 to = ["u_register_port.reg_rdata"]
-reason = "held from the core acknowledge until the request falls; regclk loads reg_rdata only when the synchronized acknowledge is high"
+reason = "held from the core acknowledge until the request falls, since rst_n resets neither the acknowledge nor the request synchronizer and the core performs each forwarded access once; regclk loads reg_rdata only when the synchronized acknowledge is high"
 
 # Mutants of the ECO
 # The ECO changes sxm_register_file and sxm_slice alone. Every other module of the slice
