@@ -33,7 +33,7 @@ jobs=${SIGNOFF_JOBS:-8}
 # Sign-off of sources, bench and mutants on both levels
 step tools make tools-check
 step slice_function signoff run signoff/sxm_slice.toml -j $jobs --only lock,design,bench,coverage,mutants --out build/ci/slice_function
-step partition_function signoff run signoff/sxm_lane_group.toml -j $jobs --only lock,design,bench --out build/ci/partition_function
+step partition_function signoff run signoff/sxm_lane_group.toml -j $jobs --only lock,design,bench,coverage,mutants --out build/ci/partition_function
 
 # Synthesis of both levels and the partition through global placement
 step kit make kit
@@ -58,11 +58,11 @@ step vt_count_bad_case bash -c '! tclsh scripts/count_slvt.tcl tests/cases/slvt_
 step bench_periods make bench-periods BENCH_JOBS=$threads
 step bench_stream_bad_case make bench-cases-stream
 
-# The ERROR_INFO ECO: its patched copy, the design and bench checks of both grades' ECO
-# configurations, and its bad RTL
+# The ECO'd slice: its patched copy, the sign-off of design, bench, coverage and mutants
+# of both grades' ECO configurations, and its bad RTL
 step eco_src make eco-src
-step eco_function signoff run signoff/sxm_slice_eco.toml -j $jobs --only design,bench --out build/ci/eco_function
-step eco_function_1ghz signoff run signoff/sxm_slice_1ghz_eco.toml -j $jobs --only design,bench --out build/ci/eco_function_1ghz
+step eco_function signoff run signoff/sxm_slice_eco.toml -j $jobs --only design,bench,coverage,mutants --out build/ci/eco_function
+step eco_function_1ghz signoff run signoff/sxm_slice_1ghz_eco.toml -j $jobs --only design,bench,coverage,mutants --out build/ci/eco_function_1ghz
 step eco_bad_cases make eco-bench-cases
 
 # Four-state simulation of the RTL, and its bad input
