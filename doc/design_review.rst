@@ -309,10 +309,11 @@ reads "not yet recorded", or "planned" where the check does not exist yet.
        flop took the core acknowledge of read A clears that acknowledge, the
        core serves A again, and the second acknowledge completes the next
        read B with A's data.
-     - None needed. The core drops the second acknowledge within three
+     - None needed for B. The core drops its acknowledge within three
        ``clk`` cycles of ``fwd`` falling, and the next request is captured
        two ``regclk`` edges later at the earliest. The Specification,
-       section Clocks, gives the rule.
+       section Clocks, gives the rule. Since R35, ``rst_n`` no longer clears
+       the core acknowledge, so the core serves A once.
      - Testbench run ``test=reset_core``. ``rst_n`` pulses of 1, 4 and 9
        cycles start 0 to 29.9 ns after the request of read A, in 0.1 ns
        steps, and read B of another register follows at once. Both values
@@ -439,8 +440,8 @@ reads "not yet recorded", or "planned" where the check does not exist yet.
        also clears what set between the two performances, after ``rst_n``
        the CORE_RESET flag that this reset set among them.
      - The Interface, section Resets in Mid-Traffic, and the Specification
-       say so. The command sequence loses nothing by it, because a command
-       issued after CORE_RESET is cleared comes after the reset.
+       say so for ``reg_rst_n``. Since R35, ``rst_n`` performs each access
+       once, so the case no longer arises after ``rst_n``.
      - ``test=reset_reg``, last step: a write of 1 to ERROR.BAD_OP,
        ``reg_rst_n`` before its acknowledge, BAD_OP set again between the
        two performances (checked from the model), then ERROR read with
@@ -479,10 +480,12 @@ reads "not yet recorded", or "planned" where the check does not exist yet.
        instruction in cycle n+1 is recorded in cycle n+2, and a read
        performed in the capture cycle returns the value from before.
      - ``test=reset_core``, steps "rst_n alone in mid-traffic clears
-       ERROR_INFO", "ERROR_INFO read held through rst_n shows an error from
-       the first accepted cycle" and "... in the cycle that an error sets
-       reads the value before it".
-     - Run 24.
+       ERROR_INFO" and "ERROR_INFO read held through rst_n is performed in
+       the first accepted cycle and reads 0". Since R35 a read held through
+       ``rst_n`` is performed in cycle n+1, before any error can set, so the
+       step that read ERROR_INFO in the cycle of its load after a reset was
+       dropped.
+     - Runs 24 and 27.
    * - R32
      - minor
      - A write of 1s to ERROR repeated after ``reg_rst_n`` alone also clears
@@ -509,6 +512,63 @@ reads "not yet recorded", or "planned" where the check does not exist yet.
      - The flat clock check of own checks on the ECO'd slice at both grades.
      - Runs 25 and 26: 7.3 ps at SS and 9.0 ps at FF at 850 MHz; 8.6 ps
        and 13.8 ps at 1 GHz (run 26).
+   * - R34
+     - serious
+     - A ``rst_n`` of one cycle in cycle r, 21 to 33, of the Interface's
+       collision example left ERROR = 0x00000001 and ERROR_INFO =
+       0x80000000 after the reset. The register file resets at edge r+1 and
+       each partition at r+2, so a partition's ``collision`` flop is still
+       live at r+1 and its pulse set ERROR after the top had left reset.
+     - The register file registers its reset once more, as each partition
+       does, and takes ``collision`` only while that copy is 1. The
+       partitions are unchanged.
+     - ``test=reset_core``, steps "rst_n in cycle r for L cycles while tile
+       0 and permuted vectors collide", r = 21 to 33, L = 1 and 2, and the
+       bad-RTL case ``eco_reset_collision_pulse``.
+     - Run 27. Every r fails on the RTL of release 1.3 with L = 1 and
+       passes with L = 2; all pass on release 1.3.1.
+   * - R35
+     - serious
+     - ``rst_n`` reset the core's request synchronizer and acknowledge. A
+       read that the core had performed and whose acknowledge ``regclk`` had
+       taken was performed again after a short reset, and ``core_rdata``
+       could change within the 1,176 ps that the crossing allows before
+       ``regclk`` loads ``reg_rdata``. A read could return bits of two
+       values (STATUS 0x0 for 0x1 and 0x2), and software would then take a
+       discarded COMMIT as done.
+     - ``rst_n`` resets neither the request synchronizer nor the core
+       acknowledge, and the core performs no access while in reset. Each
+       forwarded access is performed once, and ``core_rdata`` stays still
+       from the acknowledge until the request falls. The Interface, section
+       Resets in Mid-Traffic, gives the outcome.
+     - ``test=reset_core``, step "one-cycle rst_n swept across a STATUS read
+       at four phases": one-cycle pulses from the edge before the core's
+       performance to the first edge after the one that loads ``reg_rdata``,
+       with the request edge at four phases of ``clk``, each read checked
+       for the value of its one performance and one acknowledge; the
+       bad-RTL case ``eco_reset_read_again``.
+     - Run 27. The RTL of release 1.3 returns the second performance's
+       value in 74 of 102 reads at 1.176 ns, 92 of 120 at 1.000 ns and 122
+       of 150 at 0.800 ns; release 1.3.1 returns the first in every read.
+   * - R36
+     - minor
+     - ``make signoff`` counted Vt only in the base levels' netlists, before
+       the ECO, so the final netlist of the ECO'd slice, with its scan flops,
+       repair buffers and clock cells, was never counted.
+     - ``make eco-slvt`` counts the ECO'd slice's synthesized and final
+       netlists after the ECO's layout and fails on any SLVT instance.
+     - ``make signoff`` at both grades.
+     - Run 27.
+   * - R37
+     - minor
+     - CI ran coverage and mutants on the base slice configuration alone,
+       where the partition is a hardened macro, so neither the partition's
+       crossbars and transposer nor the delivered register file was mutated
+       or measured.
+     - CI runs coverage and mutants on the partition and on both ECO'd
+       slice configurations as well.
+     - ``make ci``.
+     - Run 27.
 
 The review found these parts sound: the Clos bit count (1,664 = 4 x 352 +
 256) and a non-blocking setting for every permutation and for broadcast, the

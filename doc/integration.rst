@@ -539,9 +539,10 @@ alone.
      - none
 
 The lengths are those of the scan stitching of both levels (run 17). The
-ERROR_INFO ECO of release 1.3 inserted its 10 new flops into the nearest
-chains, so these chains of the table above grow at each grade (run 24; the
-scan shift check of release 1.3, run 26, passes at these lengths).
+register-file ECO inserts its 11 new flops (ERROR_INFO's ten and the copy of
+the partitions' reset) into the nearest chains, so these chains of the table
+above grow at each grade (the scan shift check of release 1.3.1, run 27,
+passes at these lengths).
 
 .. list-table::
    :header-rows: 1
@@ -553,23 +554,23 @@ scan shift check of release 1.3, run 26, passes at these lengths).
      - Flops
    * - 850 MHz
      - 1
-     - 546
-     - 1,914
+     - 547
+     - 1,915
    * - 850 MHz
      - 2
      - 550
      - 1,918
    * - 1 GHz
      - 2
-     - 553
-     - 1,921
- A lockup
-latch launches on the falling edge, so the hop that starts at it has half a
-cycle, and in this order every such hop is short. No chain mixes the two
-clocks and no chain ends on the first stage of a synchronizer.
+     - 554
+     - 1,922
+
+A lockup latch launches on the falling edge, so the hop that starts at it has
+half a cycle, and in this order every such hop is short. No chain mixes the
+two clocks and no chain ends on the first stage of a synchronizer.
 
 In the ``shift`` mode both clocks run at 10 ns (100 MHz), so one load of the
-longest chain takes 1,918 cycles at the 850 MHz grade and 1,921 at the
+longest chain takes 1,918 cycles at the 850 MHz grade and 1,922 at the
 1 GHz grade, about 19 us. The budget outside the slice
 is 4 ns for each scan input and output in that mode. In the ``func`` mode the
 scan ports carry nothing and have 100 ps outside. In flat timing of both

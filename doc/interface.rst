@@ -646,9 +646,9 @@ Accepted Cycle.
        and ERROR_INFO in cycle n+2 (its S0), as in any other cycle. No
        error can set in cycle n+1.
    * - A read of ERROR_INFO held through ``rst_n``
-     - It is performed in cycle n+3 at the earliest. Performed there, it
-       returns the error of an instruction in cycle n+1 but not that of one
-       in cycle n+2, which is recorded in the same cycle.
+     - It is performed in cycle n+1 if its request was synchronized during
+       the reset, and then returns 0, because the error of an instruction in
+       cycle n+1 is recorded in cycle n+2.
    * - A write of 1s to ERROR performed twice around ``reg_rst_n`` (section
        Resets in Mid-Traffic)
      - Each performance acts as a write of its own. An error of the written
@@ -993,10 +993,10 @@ Let edge n be the first ``regclk`` edge that samples ``reg_rst_n`` = 1. A
 request sampled at edge n+1 or later is forwarded, and a request sampled at
 edge n+1 is acknowledged at edge n+4.
 
-The register port keeps forwarding while ``rst_n`` is low, but the core gives
-no acknowledge until it is out of reset. A request held through ``rst_n`` is
-then performed at the first ``clk`` edge at which the synchronized request is
-1 and the core is out of reset.
+The register port keeps forwarding while ``rst_n`` is low, but the core
+performs no access until it is out of reset. A request held through ``rst_n``
+is then performed at the first ``clk`` edge at which the synchronized request
+is 1 and the core is out of reset.
 
 Entering Reset
 --------------
@@ -1042,27 +1042,16 @@ Each reset can be applied alone while the other domain runs.
        performed once after reset.
    * - ``rst_n`` after the core performed an access that ``regclk`` has not
        yet seen
-     - The order is free. Either ``regclk`` sees the acknowledge and the
-       transfer ends, or it does not and the access is performed again after
-       reset from the same hold registers. Because no register of the map
-       increments or clears on access, and SELECT keeps its value across the
-       reset, the repeated access leaves the same result as the first, with
-       one exception. ERROR and STATUS.CORE_RESET are write-1-to-clear, so a
-       repeated write of 1s also clears what set between ``rst_n`` and the
-       second performance: errors of those bits, in ERROR and so in
-       ERROR_INFO, and the CORE_RESET flag that this ``rst_n`` set. The
-       command sequence in section Commands loses nothing by it, because a
-       command that you issue after clearing CORE_RESET comes after the
-       reset.
+     - The access is not performed again. ``rst_n`` leaves the core's
+       acknowledge and read data alone, so ``regclk`` ends the transfer as
+       usual. A read returns the value that the register held when the core
+       performed it, before the reset, and a write has acted once, before
+       the reset. A COMMAND write has queued its command, which the reset
+       discards unless it reached its macro by edge r (section Commands).
    * - ``rst_n`` with a command queued
      - The command is discarded and PENDING reads 0, although the command
        was acknowledged. STATUS.CORE_RESET reads 1, and you issue the
        command again (section Commands).
-   * - ``rst_n`` after a COMMAND write was performed but not yet seen by
-       ``regclk``
-     - The command is performed again after reset with the same SELECT, so a
-       repeated COMMIT writes the same word and a repeated LOAD loads the
-       same word into the buffer.
    * - ``reg_rst_n`` before the request is forwarded
      - The request is not forwarded and ``reg_ack`` stays 0. A request still
        held is forwarded from the first accepted ``regclk`` edge.

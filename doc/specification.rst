@@ -406,7 +406,10 @@ Error Registers
 The register file keeps the five sticky ERROR bits on ``clk``. A bit is set
 by its event and cleared by a write of 1, and the set wins in a cycle that
 has both. COLLISION is set from ``u_group0.collision``, registered once more
-in the top. BAD_OP and BAD_INDEX are set at S0 from the instruction register,
+in the top. The top takes it only while its copy of the partitions' reset
+(``rst_n`` registered twice) is high, because a partition resets one cycle
+after the top and can still register a collision at the edge at which the
+top resets. BAD_OP and BAD_INDEX are set at S0 from the instruction register,
 ENTRY_BUSY at S0 by the pattern table, and BAD_SELECT in the cycle that
 performs the COMMAND write.
 
@@ -447,8 +450,10 @@ in the cycle in which each bit sets.
 The ECO adds 10 flops to the top's ``clk`` domain (3 for the cause and 7 for
 the index, each with a load enable), the load condition, the priority chain,
 the index select and one more entry of the read select, and a 7-bit port on
-the register file. The instruction pipe, the pattern table and the
-partition are unchanged.
+the register file. From release 1.3.1 it also adds the copy of the
+partitions' reset that gates COLLISION, and removes the ``rst_n`` terms of
+the request synchronizer and the core acknowledge. The instruction pipe, the
+pattern table and the partition are unchanged.
 
 The new flops are clocked from the released ``clk`` tree of the top, with no
 new clock cell. Each hangs on the nearest free-running leaf whose sinks and
@@ -497,8 +502,10 @@ Requests Meet.
        ERROR_INFO takes the lowest bit that sets if no ERROR bit survives
        the write (section Error Registers).
    * - Reset of one clock domain alone
-     - The four-phase handshake recovers from either reset, and a cut
-       transfer is performed once or twice (section Resets).
+     - The four-phase handshake recovers from either reset. ``rst_n`` leaves
+       the core's side of it alone, so each transfer is performed once. A
+       transfer that ``reg_rst_n`` cuts after it was forwarded is performed
+       once or twice (section Resets).
 
 
 Clocks and Resets
@@ -540,9 +547,15 @@ drops its acknowledge at most three ``clk`` cycles (3.5 ns) after ``fwd``
 falls. That is within the ``regclk`` cycle in which ``reg_ack`` rises, and
 the next request is captured two ``regclk`` edges later at the earliest. The
 first synchronizer flop therefore holds no acknowledge of a finished access
-when a new request is captured. This also holds when ``rst_n`` clears the core
-acknowledge and the core performs the access again, and it needs a
-``regclk`` period longer than three ``clk`` periods.
+when a new request is captured. This needs a ``regclk`` period longer than
+three ``clk`` periods.
+
+``rst_n`` resets neither the request synchronizer nor the core acknowledge,
+and the core performs no access while it is in reset. Each forwarded access
+is therefore performed once, and the core read data stays still from the
+core acknowledge until the request falls, whenever ``rst_n`` pulses. This is
+the condition under which ``regclk`` may load ``reg_rdata`` from the core read
+data, a path that the constraints bound to one ``clk`` period.
 
 Resets
 ------
@@ -551,20 +564,22 @@ Both resets are synchronous and active low. The top registers ``rst_n`` once
 (``rst_q``) and each partition registers it again, so the reset fan-out gets a
 full cycle. ``reg_rst_n`` is registered once on ``regclk`` (``reg_rst_q``).
 Only control state is reset. This covers the valids, tokens, the op in force,
-tile counters, the tile slot, PENDING, the handshake flops, MODE and ERROR.
-ERROR_INFO reads 0 with ERROR, and its cause and index flops are not reset.
-STATUS.CORE_RESET is the exception, because ``rst_n`` sets it and software
-clears it.
-Data registers, SELECT, the buffer and all macros are not reset. SELECT is
-unknown at power-up and keeps its value across ``rst_n``, so you must write it
-before the first command.
+tile counters, the tile slot, PENDING, the ``regclk`` handshake flops, MODE
+and ERROR. The core's request synchronizer and acknowledge are cleared by the
+request falling, not by ``rst_n`` (section Clocks). ERROR_INFO reads 0 with
+ERROR, and its cause and index flops are not reset. STATUS.CORE_RESET is the
+exception, because ``rst_n`` sets it and software clears it. Data registers,
+SELECT, the buffer and all macros are not reset. SELECT is unknown at power-up
+and keeps its value across ``rst_n``, so you must write it before the first
+command.
 
 Power-up. Both resets must be asserted together and held for at least three
-``regclk`` cycles (30 ns), so that each domain clears its side of the
-register-port handshake before the other leaves reset. Otherwise a power-up
-value of the forwarded request can reach the core once it leaves reset and
-perform an access from the unreset hold registers. The rules for a reset of
-one domain alone hold once both domains have been reset.
+``regclk`` cycles (30 ns), so that ``fwd`` is cleared and the core's
+synchronized request and acknowledge have fallen before either domain leaves
+reset. Otherwise a power-up value of the forwarded request can reach the core
+once it leaves reset and perform an access from the unreset hold registers.
+The rules for a reset of one domain alone hold once both domains have been
+reset.
 
 First accepted cycle. Let edge n be the first ``clk`` edge that samples
 ``rst_n`` = 1. The instruction port accepts an instruction sampled at edge n+1
@@ -592,8 +607,8 @@ Each reset alone:
        stays 0, and a request still held is served after reset. A queued
        command that has not reached its macro is discarded, and
        STATUS.CORE_RESET is set so that software can repeat the command. A
-       core access that was performed but not yet seen by ``regclk`` is
-       performed again after reset from the same hold registers.
+       core access that was performed but not yet seen by ``regclk`` is not
+       performed again, and ``regclk`` ends it as usual.
        Instructions, vectors, tiles and pending rows in flight are
        discarded.
    * - ``reg_rst_n`` alone
@@ -602,14 +617,14 @@ Each reset alone:
        held across the reset is forwarded again afterwards and performed a
        second time with the same result. The stream is not affected.
 
-No auto-increment and directly addressed buffer words make a repeated
-transfer write the same bits again (the Design Review, finding R5). The
-write-1-to-clear bits are the exception: a repeated write of 1s to ERROR or
-STATUS.CORE_RESET also clears what set between the two performances, and
-ERROR_INFO follows ERROR. SELECT
-has no reset, so a COMMAND write repeated after ``rst_n`` acts on the same
-entry and macro as the first time. The Interface, section Resets in
-Mid-Traffic, gives the outcome for each register.
+No auto-increment and directly addressed buffer words make a transfer that
+``reg_rst_n`` repeats write the same bits again (the Design Review, finding
+R5). The write-1-to-clear bits are the exception: a repeated write of 1s to
+ERROR or STATUS.CORE_RESET also clears what set between the two performances,
+and ERROR_INFO follows ERROR. SELECT has no reset, so a command that software
+repeats after ``rst_n`` acts on the same entry and macro as the first time.
+The Interface, section Resets in Mid-Traffic, gives the outcome for each
+register.
 
 
 Scan and Clock Gating
@@ -1650,10 +1665,10 @@ Scan Chain Length
 Slice chain k holds four partition chains of 341 or 342 flops and a stripe of
 543 or 544 top flops, 1,907 to 1,912 flops in all, and four lockup latches
 (one at the end of each partition chain).
-One load takes 1,912 shift cycles, about 19 us at 100 MHz. The ERROR_INFO
-ECO of release 1.3 adds its 10 flops to the nearest chains: chains 1 and 2
-hold 1,914 and 1,918 flops at 850 MHz, and chain 2 holds 1,921 at 1 GHz, so
-one load takes 1,918 or 1,921 cycles. Chain 8 holds the
+One load takes 1,912 shift cycles, about 19 us at 100 MHz. The register-file
+ECO adds its 11 flops to the nearest chains: chains 1 and 2 hold 1,915 and
+1,918 flops at 850 MHz, and chain 2 holds 1,922 at 1 GHz, so one load takes
+1,918 or 1,922 cycles. Chain 8 holds the
 82 ``regclk`` flops (``reg_rst_q``, ``fwd``, 45 hold register bits,
 ``reg_ack``, the two synchronizer flops and 32 bits of ``reg_rdata``).
 
