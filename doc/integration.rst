@@ -444,8 +444,8 @@ is the one at edge n+4. Let edge n be the first ``regclk`` edge that samples
 
 After power-up either reset can be applied alone while the other domain runs.
 Let edge r be the first ``clk`` edge that samples ``rst_n`` = 0.
-``stream_out_valid`` can still be 1 after edges r+1 and r+2, so the next
-slice can still receive vectors in those cycles, and it is 0 from edge r+3
+``stream_out_valid`` can still be 1 in cycles r+1 and r+2, so the next
+slice can still receive vectors in those cycles, and it is 0 from cycle r+3
 until the first instruction after reset produces output. MODE returns to 0 on
 every ``rst_n``, so you must write it again after a core reset if you use a
 fill byte. The pattern table, the buffer and SELECT keep their contents. The

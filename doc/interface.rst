@@ -427,9 +427,10 @@ permuted.
      - P36 on
      - P29 on
 
-Thirteen permuted vectors (P16 to P28) are dropped and ERROR.COLLISION is
-set. To avoid a collision, leave 13 cycles between the last row of a completed
-tile and the first vector to be permuted.
+Thirteen permuted vectors (P16 to P28) are dropped. ERROR.COLLISION is loaded
+in cycle 24, the cycle after P16 was due, as it is in the cycle after any
+dropped vector was due. To avoid a collision, leave 13 cycles between the last
+row of a completed tile and the first vector to be permuted.
 
 
 Register Map
@@ -676,8 +677,10 @@ and ERROR_INFO are served at once, so they stay readable during a stream.
 A COMMIT or LOAD whose selection is out of range does nothing, is not queued
 and sets ERROR.BAD_SELECT. The write to COMMAND is acknowledged as usual.
 
-A command that is queued when ``rst_n`` is asserted is discarded, and PENDING
-then reads 0 as it does after a completed command. STATUS.CORE_RESET tells the
+A command that reaches its macro at edge r (section Entering Reset) is still
+performed, and a LOAD that read its macro at edge r still loads the buffer at
+r+1. A command still queued after edge r is discarded, and PENDING then reads
+0 as it does after a completed command. STATUS.CORE_RESET tells the
 two apart. Write 1 to it once after power-up, and issue every COMMIT and LOAD
 as follows:
 
@@ -956,7 +959,9 @@ Where Requests Meet
      - Every bit concerned is set.
    * - A write to MODE while vectors with fill lanes are in flight
      - Every vector carries one fill byte in all its lanes, old or new.
-       Which vector is the first with the new byte is free.
+       Which vector is the first with the new byte is free, but every vector
+       that leaves after ``reg_ack`` rises for the write carries the new
+       byte, and no vector after the first with it carries the old.
    * - ``reg_rdata`` after a write
      - Zero from the edge that raises ``reg_ack``.
 
@@ -1013,10 +1018,11 @@ Let edge r be the first ``clk`` edge that samples ``rst_n`` = 0.
      - ``rst_q`` is loaded with 0. Every instruction from this cycle on is
        discarded.
    * - r + 1
-     - The top's control state is reset. ``stream_out_valid`` may be 1.
+     - The top's control state is reset. The vector or row due in this cycle
+       leaves as usual.
    * - r + 2
-     - The partitions' control state is reset. ``stream_out_valid`` may be
-       1.
+     - The partitions' control state is reset. The vector or row due in this
+       cycle leaves as usual.
    * - r + 3
      - ``stream_out_valid`` is 0 and stays 0 until the first instruction
        after reset produces output.
@@ -1024,7 +1030,9 @@ Let edge r be the first ``clk`` edge that samples ``rst_n`` = 0.
 Resets in Mid-Traffic
 ---------------------
 
-Each reset can be applied alone while the other domain runs.
+Each reset can be applied alone while the other domain runs. It may last one
+cycle of its own clock or longer, and the outcomes below hold for every
+length.
 
 .. list-table::
    :header-rows: 1
@@ -1056,13 +1064,18 @@ Each reset can be applied alone while the other domain runs.
      - The request is not forwarded and ``reg_ack`` stays 0. A request still
        held is forwarded from the first accepted ``regclk`` edge.
    * - ``reg_rst_n`` after the request was forwarded
-     - ``fwd`` and ``reg_ack`` are cleared. The core has performed the
-       access and drops its acknowledge once the synchronized request falls.
-       A request still held is forwarded and performed a second time with
-       the same result, except for a write of 1s to ERROR, which also clears
-       any error of those bits that set between the two performances, in
-       ERROR and so in ERROR_INFO. A repeated COMMIT is held until the first
-       has reached its macro and then writes the same word again.
+     - ``fwd`` and ``reg_ack`` are cleared, and the core drops its
+       acknowledge once the synchronized request falls. The core has
+       performed the access, unless it is an access to SELECT, COMMAND or a
+       buffer word held while PENDING is 1. A held access is performed only
+       if PENDING clears before the synchronized request falls. A request
+       still held is forwarded again and performed, once PENDING clears if it
+       is held. Where the first forward was performed, the second
+       performance has the same result, except for a write of 1s to ERROR,
+       which also clears any error of those bits that set between the two
+       performances, in ERROR and so in ERROR_INFO. A repeated COMMIT is held
+       until the first has reached its macro and then writes the same word
+       again.
    * - ``reg_rst_n`` with ``reg_ack`` = 1
      - ``reg_ack`` falls and ``reg_rdata`` keeps its value. A request still
        held is performed a second time with the same result, except for a

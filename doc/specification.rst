@@ -721,8 +721,8 @@ inputs of ``u_group1`` and failed the equivalence check of its macro inputs.
 In the RTL the partition's ``scan_in`` is unread and its ``scan_out`` is 0.
 The top wires chain k from ``scan_in[k]`` through ``u_group3``, ``u_group2``,
 ``u_group1`` and ``u_group0`` to ``scan_out[k]``, leaves ``scan_in[8]`` unread
-and ties ``scan_out[8]`` to 0. Stitching puts the top's flops and their lockup
-latch between ``u_group2`` and ``u_group1`` and builds chain 8.
+and ties ``scan_out[8]`` to 0. Stitching puts stripe k of the top's flops
+after ``u_group0``, ahead of ``scan_out[k]``, and builds chain 8.
 
 
 Floorplan
