@@ -84,19 +84,19 @@ sxm_slice_1ghz_eco,bench_cycles,23522
 sxm_slice_1ghz_eco,bench_permute_latency_cycles,7
 sxm_slice_1ghz_eco,bench_transpose_latency_cycles,20
 sxm_slice_1ghz_eco,bench_vectors_per_cycle,1
-sxm_slice_1ghz_eco,cell_area_um2,4456.68
+sxm_slice_1ghz_eco,cell_area_um2,4455.74
 sxm_slice_1ghz_eco,core_area_um2,64933.4
 sxm_slice_1ghz_eco,die_area_um2,65551.7
 sxm_slice_1ghz_eco,excepted_endpoints,1460
 sxm_slice_1ghz_eco,exceptions,10
-sxm_slice_1ghz_eco,hold_slack_ns,0.01022
+sxm_slice_1ghz_eco,hold_slack_ns,0.010119
 sxm_slice_1ghz_eco,max_delays_ns,1
 sxm_slice_1ghz_eco,period_ns,1
-sxm_slice_1ghz_eco,power_mw,218.637
-sxm_slice_1ghz_eco,setup_slack_ns,0.04583
-sxm_slice_1ghz_eco,synth_cells,13028
-sxm_slice_1ghz_eco,timed_endpoints,30694
-sxm_slice_1ghz_eco,wire_length_um,858324
+sxm_slice_1ghz_eco,power_mw,218.64
+sxm_slice_1ghz_eco,setup_slack_ns,0.00997
+sxm_slice_1ghz_eco,synth_cells,13022
+sxm_slice_1ghz_eco,timed_endpoints,30698
+sxm_slice_1ghz_eco,wire_length_um,857664
 sxm_slice_eco,bench_busy_cycles,2081
 sxm_slice_eco,bench_busy_end_ns,23747
 sxm_slice_eco,bench_busy_start_ns,21300.9
@@ -104,16 +104,16 @@ sxm_slice_eco,bench_cycles,20330
 sxm_slice_eco,bench_permute_latency_cycles,7
 sxm_slice_eco,bench_transpose_latency_cycles,20
 sxm_slice_eco,bench_vectors_per_cycle,1
-sxm_slice_eco,cell_area_um2,4216.01
+sxm_slice_eco,cell_area_um2,4215.63
 sxm_slice_eco,core_area_um2,64933.4
 sxm_slice_eco,die_area_um2,65551.7
 sxm_slice_eco,excepted_endpoints,1460
 sxm_slice_eco,exceptions,10
-sxm_slice_eco,hold_slack_ns,0.011582
+sxm_slice_eco,hold_slack_ns,0.01175
 sxm_slice_eco,max_delays_ns,1.176
 sxm_slice_eco,period_ns,1.176
-sxm_slice_eco,power_mw,185.18
-sxm_slice_eco,setup_slack_ns,0.125146
-sxm_slice_eco,synth_cells,13022
-sxm_slice_eco,timed_endpoints,30694
-sxm_slice_eco,wire_length_um,861126
+sxm_slice_eco,power_mw,185.185
+sxm_slice_eco,setup_slack_ns,0.121976
+sxm_slice_eco,synth_cells,13021
+sxm_slice_eco,timed_endpoints,30698
+sxm_slice_eco,wire_length_um,861700
