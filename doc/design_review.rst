@@ -617,6 +617,10 @@ testbench, with the partition's mutants placed in ``u_group0``.
      - 29 of 30
      - 20 of 20
      - ``sxm_lane_group.sv`` line 157
+   * - ECO'd slice, each grade
+     - 28 of 30
+     - 20 of 20
+     - ``sxm_slice.sv`` lines 112 and 167 (of the patched copy)
 
 The partition's draw also held a survivor at ``rtl/sxm_byte_crossbar.sv``
 line 26, bit 81 of the ingress crossbar's input bytes stuck at 1. The
@@ -629,11 +633,21 @@ same sweep, because the slice already has twelve runs. The bad-RTL case
 ``bench_crossbar_stuck_bit`` shows that the sweep fails on a stuck bit that
 ``test=workload`` misses.
 
+The ECO'd slice's draw falls on the register file and the top alone. The
+1 GHz configuration's draw also held a survivor at line 101 of the patched
+register file, ``write_access`` inverted in ``error_write``: ERROR is then
+cleared by the held write data in every cycle without a write access while
+the held address is ERROR. No step set an error after a write of 1s to ERROR
+without another access in between. The ``test=errors`` step "undefined op
+after a write of 1s to ERROR, with no register access between" now kills it,
+and the bad-RTL case ``eco_error_clear_unwritten`` shows that it fails.
+
 No survivor below changes an output of the slice in two-state simulation,
 for the reasons given, so no slice test can kill it. The sign-off's own
-proof did not finish on the two slice survivors, and it cannot remove the
-partition's, which is seen at the partition's own ports. All three stay
-counted as survivors. The reasoning was not checked by a formal tool.
+proof did not finish on the two base slice survivors, proved none of the
+ECO'd slice's two equal, and cannot remove the partition's, which is seen at
+the partition's own ports. All five stay counted as survivors. The reasoning
+was not checked by a formal tool.
 
 * ``rtl/sxm_transposer.sv`` line 61, reset of ``orientation_q`` lost. The
   orientation decides how a group of four rows is written into the corner
@@ -668,3 +682,15 @@ counted as survivors. The reasoning was not checked by a formal tool.
   With this mutant it passed from zero and from four random start states.
   The bad-RTL case ``bench_fill_mask_unstaged``, which loads the mask a
   cycle early, fails it.
+* ECO'd slice, ``sxm_slice.sv`` line 112, ``scan_en`` stuck at 1 at
+  ``u_middle``. The middle stage's select register then loads
+  ``middle_select`` at every edge rather than on ``stage_token[4]``. The
+  pattern table loads ``middle_select`` only on the token of the stage
+  before, which reaches stage 4 at the next edge unless ``rst_n`` clears it,
+  so the register takes the same value at the same edge. It differs only
+  after a reset cuts the tokens, when no output is valid.
+* ECO'd slice, ``sxm_slice.sv`` line 167, ``scan_en`` stuck at 0 at
+  ``u_group0``. In the RTL ``scan_en`` only drives the test enables of the
+  partition's clock gates, and every bench run holds it at 0, so the mutant
+  equals the design in every run. The chains exist only in the layout, where
+  the scan shift check of own checks drives ``scan_en``.

@@ -139,7 +139,7 @@ index 3c063c5..3ba8a4d 100644
      endfunction
    endclass
 diff --git a/tb/sxm_slice_tb.sv b/tb/sxm_slice_tb.sv
-index 22f41d0..22083db 100644
+index 22f41d0..1e619cc 100644
 --- a/tb/sxm_slice_tb.sv
 +++ b/tb/sxm_slice_tb.sv
 @@ -373,9 +373,18 @@ module sxm_slice_tb;
@@ -162,7 +162,29 @@ index 22f41d0..22083db 100644
    end
  
    // Run state
-@@ -1705,8 +1714,8 @@ module sxm_slice_tb;
+@@ -1407,6 +1416,21 @@ module sxm_slice_tb;
+     drv.expect_read(ADDR_ERROR, 0);
+     drv.expect_read(ADDR_ERROR_INFO, 0);
+ 
++    // The hold registers keep the write's address and data until the next request, and
++    // they must not act on ERROR again without an access
++    step("undefined op after a write of 1s to ERROR, with no register access between: BAD_OP stays set");
++    drv.reg_write_word(ADDR_ERROR, 1 << ERR_BAD_OP);
++    drv.issue(OP_UNDEFINED, 5);
++    drv.vectors(10);
++    drv.issue(OP_PERMUTE, quiet);
++    drv.vectors(6);
++    settle();
++    repeat (4) @(posedge regclk);
++    drv.expect_read(ADDR_ERROR, 1 << ERR_BAD_OP);
++    drv.expect_read(ADDR_ERROR_INFO, info_word(ERR_BAD_OP, 0));
++    drv.reg_write_word(ADDR_ERROR, 1 << ERR_BAD_OP);
++    drv.expect_read(ADDR_ERROR, 0);
++
+     // The core performs a read three or four clk edges after the regclk edge that samples
+     // reg_req, so an undefined op that sets BAD_OP seven edges later must not show in it
+     step("ERROR read that ends after an undefined op: the read holds the value of its access");
+@@ -1705,8 +1729,8 @@ module sxm_slice_tb;
    endtask
  
    // Read ERROR_INFO with a request raised while rst_n is low and an error set in a given cycle
@@ -173,7 +195,7 @@ index 22f41d0..22083db 100644
    task automatic info_read_after_core_reset(int error_cycle, output logic [31:0] data);
      int length = drv.clk_cycles(2.0 * drv.regclk_period_ns) + 8;
      drv.push_reset(length > 30 ? length : 30);
-@@ -1747,19 +1756,154 @@ module sxm_slice_tb;
+@@ -1747,19 +1771,154 @@ module sxm_slice_tb;
      drv.expect_read(ADDR_ERROR, 0);
      drv.expect_read(ADDR_ERROR_INFO, 0);
  
@@ -335,7 +357,7 @@ index 22f41d0..22083db 100644
    localparam int SWEEP_STEPS = 300;
  
    task automatic test_reset_core();
-@@ -1781,11 +1925,26 @@ module sxm_slice_tb;
+@@ -1781,11 +1940,26 @@ module sxm_slice_tb;
      drv.write_entry(30, rng.pattern());
      drv.write_entry(31, p31);
      drv.write_entry(upper_entry, rng.pattern());
@@ -364,7 +386,7 @@ index 22f41d0..22083db 100644
      drv.issue(OP_PERMUTE, 30);
      drv.vectors(30);
      drv.issue(OP_TRANSPOSE, 0);
-@@ -1942,8 +2101,8 @@ module sxm_slice_tb;
+@@ -1942,8 +2116,8 @@ module sxm_slice_tb;
      drv.expect_read(ADDR_STATUS, 0);
      drv.expect_read(ADDR_ERROR, 0);
  
