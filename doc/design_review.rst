@@ -558,7 +558,8 @@ reads "not yet recorded", or "planned" where the check does not exist yet.
      - ``make eco-slvt`` counts the ECO'd slice's synthesized and final
        netlists after the ECO's layout and fails on any SLVT instance.
      - ``make signoff`` at both grades.
-     - Run 27.
+     - Run 27. Final netlists: RVT 29,281, LVT 1,431, SLVT 0 at 850 MHz;
+       RVT 30,464, LVT 1,277, SLVT 0 at 1 GHz.
    * - R37
      - minor
      - CI ran coverage and mutants on the base slice configuration alone,
@@ -568,7 +569,9 @@ reads "not yet recorded", or "planned" where the check does not exist yet.
      - CI runs coverage and mutants on the partition and on both ECO'd
        slice configurations as well.
      - ``make ci``.
-     - Run 27.
+     - Run 27. 34 of 34 steps in 28 minutes; the partition and both ECO'd
+       configurations 100% of lines and branches; mutants 29 of 30 and 20 of
+       20 (partition), 28 of 30 and 20 of 20 (each ECO'd configuration).
 
 The review found these parts sound: the Clos bit count (1,664 = 4 x 352 +
 256) and a non-blocking setting for every permutation and for broadcast, the

@@ -821,3 +821,9 @@ Flat timing across both levels (run 17) gives setup +126.1 ps at SS and hold
 +11.9 ps at FF in the ``func`` mode. Every clock figure is within the plan's
 budgets (the Vector Switch Slice Specification, section Clocking), and no
 item of the plan is open.
+
+The table gives the base slice. The slice that you receive is the ECO'd one
+of release 1.3.1, with the same outline, pins and partitions. Its top has
+setup +122.0 ps at SS, hold +11.8 ps at FF and 4,215.6 um² of cells at
+850 MHz, and +10.0 ps, +10.1 ps and 4,455.7 um² at 1 GHz, and passes its own
+sign-off under the release bars at both grades (run 27).

@@ -305,6 +305,17 @@ wires.
      - 180 / 175 added
      - ``fbf23f4``
 
+   * - 27
+     - both (depth 64), both grades, base and ECO
+     - release 1.3.1: the reset mends as a second ECO patch; SIGNOFF PASS of both levels and of the ECO'd slice at both grades under the release bars; own checks 6 of 6 each; Vt count of the ECO'd netlists; hand-off of the ECO'd slice; site checks
+     - +122.0 / +10.0 (ECO)
+     - 0
+     - +11.8 / +10.1 (ECO)
+     - all free
+     - 0
+     - 190 / 164 added
+     - ``16599af``
+
 Records:
 
 .. toctree::
@@ -335,3 +346,4 @@ Records:
    24_error_info_eco
    25_eco_clock_leaves
    26_release_1_3
+   27_release_1_3_1
