@@ -603,14 +603,14 @@ Each reset alone:
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - The core gives no acknowledge while it is in reset, so ``reg_ack``
-       stays 0, and a request still held is served after reset. A queued
-       command that has not reached its macro is discarded, and
-       STATUS.CORE_RESET is set so that software can repeat the command. A
-       core access that was performed but not yet seen by ``regclk`` is not
-       performed again, and ``regclk`` ends it as usual.
-       Instructions, vectors, tiles and pending rows in flight are
-       discarded.
+     - The core performs no access while it is in reset, so a request that it
+       has not yet performed gets no ``reg_ack`` until after reset, and a
+       request still held is served then. A queued command that has not
+       reached its macro is discarded, and STATUS.CORE_RESET is set so that
+       software can repeat the command. A core access that was performed but
+       not yet seen by ``regclk`` is not performed again, and ``regclk`` ends
+       it as usual. Instructions, vectors, tiles and pending rows in flight
+       are discarded.
    * - ``reg_rst_n`` alone
      - The request is not forwarded (``fwd`` = 0, ``reg_ack`` = 0). The core
        drops its acknowledge once the synchronized request falls. A request
